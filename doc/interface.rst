@@ -207,13 +207,14 @@ Registers sit at 0x0000 to 0x0FFF and the snapshot window at 0x1000 to 0x1FFF.
      - RW
      - 0
      - [0] ``START``: write 1 to request a job, reads 1 while the request waits for the core.
-       [1] ``IRQ_EN``
+       Writing 0 has no effect. [1] ``IRQ_EN``
    * - 0x008
      - ``STATUS``
      - RO, W1C
      - 0x1
      - [0] ``BUSY``. [1] ``DONE``, write 1 to clear. [2] ``CORE_RESET``: the core domain is
-       in reset. [3] ``LOST``: a job was lost to a core reset, write 1 to clear
+       in reset. [3] ``LOST``: a job, or a start request not yet taken by the core, was lost
+       to a core reset, write 1 to clear
    * - 0x00C
      - ``CONFIG``
      - RO
@@ -267,6 +268,21 @@ The exact meaning of each job field, and of the results, is given in the specifi
 to read-only registers get an ERROR response. Bits outside the fields read as 0 and ignore
 writes.
 
+Bus responses
+-------------
+
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq`` are driven from flops. IDLE and
+BUSY transfers get a zero-wait OKAY. A write to a job register or to ``STATUS`` completes
+without wait states. A write to ``CTRL`` and every register read take one wait state, so a
+read always returns the value written by a preceding transfer. A window read takes about 8 to
+10 wait states while the snapshot port is free, and up to 8 more while the core writes a
+snapshot. An ERROR is the two-cycle response: ``ahb_hreadyout`` low with ``ahb_hresp`` high,
+then both high. A refused access and a failed one change nothing. A master must accept any
+number of wait states.
+
+``BUSY`` is sampled at the rising edge that ends the address phase of a job-register write, and
+at the edge that ends the wait state of a ``CTRL`` write or a ``STATUS`` read.
+
 Snapshot window
 ---------------
 
@@ -292,8 +308,10 @@ job. ``STATUS.DONE`` is then set and ``irq`` is raised if ``CTRL.IRQ_EN`` is 1. 
 and the snapshots stay valid until the next job starts.
 
 ``STATUS.BUSY`` is 1 from the write of ``START`` until the core reports the end of the job,
-including the copy of the job registers. It is also 1 for the first cycles after an AHB reset,
-until the core's state has been synchronized.
+including the copy of the job registers. It is also 1 at the first two rising edges of ``hclk``
+after the release of ``hresetn``, until the core's state has been synchronized. ``DONE`` is
+set no later than ``BUSY`` falls, so a ``STATUS`` read that shows ``BUSY`` = 0 after a job also
+shows its ``DONE`` (or its ``LOST``).
 
 Requests that meet
 ------------------
@@ -317,6 +335,18 @@ Requests that meet
      - OKAY after wait states, old or new snapshot (order free)
    * - ``STATUS`` written with ``DONE`` = 1 in the cycle the job ends
      - The end of the job wins, ``DONE`` stays 1
+   * - ``CTRL`` written with ``START`` = 0 while ``BUSY`` is 1
+     - OKAY, ``IRQ_EN`` takes the written value
+   * - A window read while the core domain enters reset
+     - ERROR response
+   * - A core reset within a few cycles of the end of a job
+     - ``DONE``, ``LOST`` or both are set (order free), never neither
+   * - ``hresetn`` asserted while a start request waits
+     - Either the request is withdrawn and no sample is taken, or the core has taken it and
+       the job runs to its ``DONE``. ``BUSY`` shows which after the release
+   * - A job-register write or ``START`` at the first two ``hclk`` edges after the release
+       of ``hresetn``
+     - ERROR response, because ``BUSY`` is 1 there
    * - Stall on ``samp_valid`` or ``soft_ready``
      - The job waits, nothing is lost or repeated
 
@@ -327,14 +357,18 @@ Resets
 low at once and stay low, and the AHB registers keep their contents. While the core domain is
 in reset, and for the synchronizer's cycles after it, ``STATUS.CORE_RESET`` reads 1, and a
 ``START`` write or a window read gets an ERROR response. Other AHB accesses are served as
-usual. If a job was running, ``STATUS.LOST`` is set and ``STATUS.DONE`` is not. After the
-release the first sample of a new job may be offered in the first cycle that ``samp_ready`` is
-high.
+usual. If a job was running, or a start request was waiting, ``STATUS.LOST`` is set and
+``STATUS.DONE`` is not. ``START`` may be written in the first transfer that sees
+``CORE_RESET`` = 0. After the release the first sample of a new job may be offered in the
+first cycle that ``samp_ready`` is high.
 
 ``hresetn`` resets the AHB domain alone. Every register returns to its reset value, and a
 transfer in the first ``hclk`` cycle after the release is taken as usual. A job that is running
 continues with the configuration it copied, and its ``DONE`` is reported after the release. A
-start request that the core has not yet accepted is withdrawn, so no job starts from it.
+start request that the core has not yet accepted is withdrawn, so no job starts from it. The
+core accepts a request three core cycles after it copies the job registers. The ``DONE`` of a
+job that ends within about four ``hclk`` cycles before ``hresetn`` is asserted can be lost, and
+``BUSY`` then reads 0 after the release.
 
 Scan
 ----
