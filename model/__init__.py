@@ -1,0 +1,1 @@
+"""Bit-accurate model of the Louth-BEQ datapath and job flow."""
