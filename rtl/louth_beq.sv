@@ -1,6 +1,6 @@
 // Louth-BEQ top level: equalizer core, job units, memories and the AHB slave.
 module louth_beq #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

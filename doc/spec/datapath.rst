@@ -152,7 +152,7 @@ Both r and 2 y\ :sub:`b` are at 2\ :sup:`11` per z unit. With w = (2048, 0) the 
 exact, so a unit centre tap with every other tap at zero gives z = x\ :sub:`2k`.
 
 The derotator's four 12 x 13 multipliers are shared. Besides the forward sum they form the
-error power for the MER, the products of the constant-modulus error, the error rotated back
+error power and the signal power |d|\ :sup:`2` for the MER, the products of the constant-modulus error, the error rotated back
 into the sample domain and the re-rotation of stored decisions, each in its own cycle of the
 slot. The error rotation uses w\ :sub:`k` itself:
 
@@ -347,9 +347,11 @@ Scalar path timing
 
 The scalar path (``beq_scalar``) takes the two sums from the lanes and returns the errors, the
 decision, the soft word and the next phasor. It is driven by strobes and has no LANES
-parameter. Let Y be the cycle in which ``yf_valid`` is high and B the cycle of ``yb_valid``.
-B must be at least Y+3, because z is formed from the ``yb`` inputs in cycle B without a
-register. At two lanes Y is cycle 10 of the slot and B is cycle 14.
+parameter. Let Y be the cycle in which ``yf_valid`` is high and B the cycle of ``yb_valid``,
+counted from ``slot_start`` in cycle 0. The core loads each sum into its accumulator at the end
+of the cycle before its strobe, so at two lanes Y is cycle 11 and B is cycle 15. B must be at
+least Y+3, because the rotated forward sum is ready in cycle Y+3 and z is formed from the
+``yb`` inputs in cycle B without a register.
 
 .. list-table::
    :header-rows: 1
@@ -360,41 +362,63 @@ register. At two lanes Y is cycle 10 of the slot and B is cycle 14.
      - Held until
    * - ``soft_word``, ``soft_valid`` (one cycle)
      - B+1
-     - 15
+     - 16
      - next B+1
    * - ``dec_i``, ``dec_q``
      - B+2
-     - 16
+     - 17
      - next B+2
    * - ``err_i``, ``err_q``
      - B+5
-     - 19
+     - 20
      - next B+5
    * - ``errw_i``, ``errw_q``
      - B+7
-     - 21
+     - 22
      - next B+7
    * - w\ :sub:`k+1` inside the derotator
-     - B+20
-     - 34
+     - B+23
+     - 38
      - used from the next Y
    * - ``redec_i``, ``redec_q``, ``redec_valid`` (one cycle)
-     - S+7 for ``stored_valid`` in cycle S
-     - 31 for S = 24
+     - S+6 for ``stored_valid`` in cycle S
+     - 29 for S = 23
      - next result
 
-The next slot's Y must come after B+19. ``stored_valid`` in a slot must fall in B+3 to B+10
-(cycles 17 to 24 at two lanes), so that the re-rotation finds the derotator's multipliers and
-the sine table free and reads the loop before this symbol's update (cycle B+18). At the start
-of a backward sweep the eight words of symbols N-2 down to N-9 are presented in that order,
-after ``sweep_start`` and before the first ``slot_start``, at most one a cycle. Stored words
-are taken only while ``sweep_backward`` is high. Words for
-symbols below 0 are not presented, and the core shifts in zero for them. ``reverse`` must come
-at least one cycle before the first stored word and after B+19 of the last slot, and
-``sweep_start`` follows ``reverse``.
+The results above follow from the schedule of the path's register stages.
 
-The MER outputs settle 4 cycles after the last B of the job, and ``carrier_phase`` and
-``carrier_freq`` at B+19.
+- The derotator's operand registers are loaded in the cycle its input is formed, its products
+  are registered a cycle later, and the sum with its rounding constant is used in the cycle
+  after that. The loads fall in cycle Y (forward sum), B+1 (signal power, last sweep only),
+  B+2 (modulus product, first sweep only), B+3 (error power, last sweep only), B+4 (error
+  rotation) and S+2 (stored decision).
+- The phase detector gives theta in cycle B+18. The loop filter registers the two scaled
+  steps, writes f at the end of B+19 and phi at the end of B+20. The sine table is looked up
+  in B+21 and its registered output is selected into w in B+22.
+- The MER accumulators add \|d\|\ :sup:`2` at the end of B+4 and \|e\|\ :sup:`2` at the end
+  of B+6.
+- A stored word is re-rotated with phi + 9f in a slot, or with phi + m f during the preload,
+  both kept ready in registers before the word arrives. Its angle is registered in cycle S,
+  looked up in S+1 and loaded into the derotator in S+2, and its slice is registered in S+5.
+
+We take the following rules on the strobes from this schedule.
+
+- The next slot's Y must come after B+22.
+- ``stored_valid`` in a slot must fall in B+3 to B+10 (cycles 18 to 25 at two lanes), so that
+  the re-rotation finds the derotator and the sine table free and reads the loop before this
+  symbol's update.
+- At the start of a backward sweep the eight words of symbols N-2 down to N-9 are presented
+  in that order, after ``sweep_start`` and before the first ``slot_start``, at most one a
+  cycle. Words for symbols below 0 are not presented, and the core shifts in zero for them.
+  Stored words are taken only while ``sweep_backward`` is high.
+- ``reverse`` must come after B+20 of the last slot, and ``sweep_start`` must follow it by at
+  least one cycle, because the preload phase is formed from phi and f in the cycle of
+  ``sweep_start``.
+
+The core meets these rules at every LANES value. It samples ``errw`` from cycle B+7 and sends
+``stored_valid`` in cycle B+8 (cycles 22 and 23 at two lanes), and its next Y comes 25 cycles
+after B even at three lanes. The MER outputs settle 7 cycles after the last B of the job, and
+``carrier_phase`` and ``carrier_freq`` at B+21.
 
 Model and vectors
 ~~~~~~~~~~~~~~~~~

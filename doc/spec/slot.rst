@@ -99,7 +99,7 @@ The strobes meet the rules of the scalar path (see "Scalar path timing") at ever
 With B the cycle of ``yb_valid``, the update issue starts in cycle B+7, the first cycle in
 which ``errw`` is valid, and samples the error buses in its operand-select stage. The stored
 word goes out in cycle B+8, inside the window B+3 to B+10, and its re-sliced decision comes
-seven cycles later, before the end of the slot. At one and two lanes the accumulator restarts
+six cycles later, before the end of the slot. At one and two lanes the accumulator restarts
 for y\ :sub:`b` right after ``yf_valid``, so y\ :sub:`f` must be taken in the strobe cycle.
 The soft write can be delayed by one cycle, which ``soft_word`` allows because it holds until
 the next B+1.
@@ -164,9 +164,9 @@ through the normal write-back). Each sweep then runs as follows:
    of the last symbol is long complete, and ``sweep_start`` of the next sweep follows in the
    next cycle. After the last sweep ``sweep_done`` is pulsed instead.
 
-The fill takes 13 cycles in a forward sweep. In a backward sweep each stored decision takes 12
-cycles with the present scalar path (request, three cycles of read latency, seven of re-slice
-and the shift), about 100 cycles in all. We accept this, because it happens once a sweep.
+The fill takes 13 cycles in a forward sweep. In a backward sweep each stored decision takes 11
+cycles with the present scalar path (request, three cycles of read latency, six of re-slice
+and the shift), about 90 cycles in all. We accept this, because it happens once a sweep.
 
 Snapshots
 ^^^^^^^^^

@@ -1,6 +1,6 @@
 // Equalizer core: lanes, taps, lines, sweep control and the scalar path.
 module beq_core #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

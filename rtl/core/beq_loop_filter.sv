@@ -1,4 +1,4 @@
-// Second-order carrier loop filter and phase accumulator.
+// Second-order carrier loop filter and phase accumulator, one add a stage.
 module beq_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -8,18 +8,16 @@ module beq_loop_filter (
   input  logic               reverse,
   input  logic               theta_valid,
   input  logic signed [15:0] theta,
-  input  logic               extrapolate,         // stored word, one stage in
-  input  logic [3:0]         distance,            // symbols ahead of the current one
-  output logic [23:0]        phase,               // 2^24 a turn
-  output logic [23:0]        freq,
-  output logic               phase_changed,       // one cycle after an update or reversal
-  output logic [15:0]        extrapolated_phase   // valid the cycle after extrapolate
+  output logic [23:0]        phase,               // 2^24 a turn, written three cycles after theta
+  output logic [23:0]        freq,                // written two cycles after theta
+  output logic               phase_changed        // one cycle after the phase write or a reversal
 );
 
+  logic               step_valid;
+  logic               freq_valid;
   logic signed [23:0] integral_step;
   logic signed [23:0] proportional_step;
-  logic [23:0]        next_freq;
-  logic [23:0]        freq_times_distance;
+  logic [23:0]        partial_phase;              // phase plus the proportional step
 
   function automatic logic signed [23:0] scaled_error(
     input logic signed [15:0] error,
@@ -36,47 +34,55 @@ module beq_loop_filter (
     end
   endfunction
 
-  assign integral_step = scaled_error(theta, cfg_loop_ki);
-  assign proportional_step = scaled_error(theta, cfg_loop_kp);
-  assign next_freq = freq + integral_step;
-
-  // ACCUMULATORS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase         <= 24'd0;
-      freq          <= 24'd0;
+      step_valid    <= 1'b0;
+      freq_valid    <= 1'b0;
       phase_changed <= 1'b0;
     end else if (job_start) begin
-      phase         <= 24'd0;
-      freq          <= 24'd0;
+      step_valid    <= 1'b0;
+      freq_valid    <= 1'b0;
       phase_changed <= 1'b0;
     end else begin
-      phase_changed <= theta_valid || reverse;
-      if (reverse) begin
-        phase <= phase - freq;
-        freq  <= -freq;
-      end else if (theta_valid) begin
-        freq  <= next_freq;
-        phase <= phase + next_freq + proportional_step;
-      end
+      step_valid    <= theta_valid;
+      freq_valid    <= step_valid;
+      phase_changed <= freq_valid || reverse;
     end
   end
 
-  // EXTRAPOLATION
-  always_comb begin
-    freq_times_distance = 24'd0;
-    for (int b = 0; b < 4; b++) begin
-      if (distance[b]) begin
-        freq_times_distance = freq_times_distance + (freq << b);
-      end
+  // STEPS
+  always_ff @(posedge clk) begin
+    if (theta_valid) begin
+      integral_step     <= scaled_error(theta, cfg_loop_ki);
+      proportional_step <= scaled_error(theta, cfg_loop_kp);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (extrapolate) begin
-      logic [23:0] ahead;
-      ahead = phase + freq_times_distance;
-      extrapolated_phase <= ahead[23:8];
+    if (step_valid) begin
+      partial_phase <= phase + proportional_step;
+    end
+  end
+
+  // ACCUMULATORS
+  // The integral term is written first, and the phase adds its new value a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 24'd0;
+      freq  <= 24'd0;
+    end else if (job_start) begin
+      phase <= 24'd0;
+      freq  <= 24'd0;
+    end else if (reverse) begin
+      phase <= phase - freq;
+      freq  <= -freq;
+    end else begin
+      if (step_valid) begin
+        freq <= freq + integral_step;
+      end
+      if (freq_valid) begin
+        phase <= partial_phase + freq;
+      end
     end
   end
 

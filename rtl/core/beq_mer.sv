@@ -4,16 +4,35 @@ module beq_mer (
   input  logic        rst_n,
   input  logic        job_start,
   input  logic        enable,         // last sweep
-  input  logic [23:0] signal_power,
-  input  logic        signal_valid,
-  input  logic [23:0] error_power,
-  input  logic        error_valid,
+  input  logic [23:0] power,          // from the shared multiplier's sum stage
+  input  logic        signal_valid,   // power is |d|^2
+  input  logic        error_valid,    // power is |z - d|^2
   output logic [31:0] mer_signal,
   output logic [31:0] mer_error
 );
 
+  logic        add_signal;
+  logic        add_error;
+  logic [23:0] held_power;
   logic [34:0] signal_sum;
   logic [34:0] error_sum;
+
+  // The power is registered before the accumulate, because it comes straight from an add.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_signal <= 1'b0;
+      add_error  <= 1'b0;
+    end else begin
+      add_signal <= enable && signal_valid;
+      add_error  <= enable && error_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (signal_valid || error_valid) begin
+      held_power <= power;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -23,11 +42,11 @@ module beq_mer (
       signal_sum <= 35'd0;
       error_sum  <= 35'd0;
     end else begin
-      if (enable && signal_valid) begin
-        signal_sum <= signal_sum + 35'(signal_power);
+      if (add_signal) begin
+        signal_sum <= signal_sum + 35'(held_power);
       end
-      if (enable && error_valid) begin
-        error_sum <= error_sum + 35'(error_power);
+      if (add_error) begin
+        error_sum <= error_sum + 35'(held_power);
       end
     end
   end

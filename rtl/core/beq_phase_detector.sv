@@ -31,12 +31,12 @@ module beq_phase_detector (
   logic [3:0]         current_valid;
   logic [3:0]         current_sector [4];
   logic signed [13:0] current_theta [4];
+  logic [13:0]        current_magnitude [4];
+  logic [3:0]         matched;
   logic [3:0]         previous_valid;
   logic [3:0]         previous_sector [4];
-  logic [3:0]         matched;
+  logic [3:0]         winner;
   logic signed [13:0] best_theta;
-  logic [13:0]        best_magnitude;
-  logic               best_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,17 +92,30 @@ module beq_phase_detector (
     end
   end
 
-  // PHASE ERRORS AND SECTORS
+  // PHASE ERRORS, SECTORS AND MATCHES
+  // The match against the previous symbol's sectors is made here, beside the subtractions, so
+  // that the next stage only chooses among the matches.
   always_ff @(posedge clk) begin
     if (angle_done) begin
       current_valid <= candidate_valid;
       for (int k = 0; k < 4; k++) begin
         logic [13:0] folded;
+        logic [13:0] negated;
         logic [13:0] centred;
+        logic        hit;
         folded = angle[13:0] - candidate_angle[k];
-        centred = folded + 14'd512;
-        current_theta[k]  <= signed'(folded);
-        current_sector[k] <= centred[13:10];
+        negated = candidate_angle[k] - angle[13:0];
+        centred = angle[13:0] - candidate_angle[k] + 14'd512;
+        hit = 1'b0;
+        for (int j = 0; j < 4; j++) begin
+          if (previous_valid[j] && previous_sector[j] == centred[13:10]) begin
+            hit = 1'b1;
+          end
+        end
+        current_theta[k]     <= signed'(folded);
+        current_magnitude[k] <= folded[13] ? negated : folded;
+        current_sector[k]    <= centred[13:10];
+        matched[k]           <= candidate_valid[k] && hit;
       end
     end
   end
@@ -115,30 +128,28 @@ module beq_phase_detector (
     end
   end
 
-  // MATCH
+  // CHOICE
+  // Of several matches the smallest |theta| wins, the first on a tie. Every pair is compared at
+  // once, and exactly one candidate wins when any matched.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      matched[k] = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        if (previous_valid[j] && previous_sector[j] == current_sector[k]) begin
-          matched[k] = current_valid[k];
+      winner[k] = matched[k];
+      for (int m = 0; m < 4; m++) begin
+        if (m < k && matched[m] && current_magnitude[m] <= current_magnitude[k]) begin
+          winner[k] = 1'b0;
+        end
+        if (m > k && matched[m] && current_magnitude[m] < current_magnitude[k]) begin
+          winner[k] = 1'b0;
         end
       end
     end
   end
 
-  // Of several matches the smallest |theta| wins, the first on a tie.
   always_comb begin
-    best_found = 1'b0;
     best_theta = 14'sd0;
-    best_magnitude = 14'd0;
     for (int k = 0; k < 4; k++) begin
-      logic [13:0] magnitude;
-      magnitude = current_theta[k] < 14'sd0 ? 14'(-current_theta[k]) : 14'(current_theta[k]);
-      if (matched[k] && (!best_found || magnitude < best_magnitude)) begin
-        best_found = 1'b1;
-        best_theta = current_theta[k];
-        best_magnitude = magnitude;
+      if (winner[k]) begin
+        best_theta = best_theta | current_theta[k];
       end
     end
   end
