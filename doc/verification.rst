@@ -1,0 +1,263 @@
+Verification
+============
+
+The top-level testbench (``louth_beq_tb``) drives ``louth_beq`` only at its ports and checks
+everything it can see there against the interface note and the vectors that the bit-accurate
+model writes into ``tests/cases/``. It was written from ``doc/interface.rst`` and the
+specification, not from the RTL. Verilator builds it with ``--binary --timing``, and each run
+is selected by ``+test=NAME``. A run ends with ``BENCH PASS`` or ``BENCH FAIL``, and every
+check that fails prints an ``ERROR:`` or ``MISMATCH`` line first.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/louth_beq_tb.sv``
+     - Clocks, resets, the design, a second AHB slave, the job sequence, result and snapshot
+       checks, the twelve runs
+   * - ``tb/ahb_master.sv``
+     - Pipelined AHB-Lite master with a request list and back-to-back polling, protocol
+       checks on every response
+   * - ``tb/samp_source.sv``
+     - Sample stream from ``samples.hex``, optional gaps, ``samp_ready`` checks
+   * - ``tb/soft_sink.sv``
+     - Soft-decision stream against ``soft.hex``, optional ``soft_ready`` stalls, hold checks
+
+``clk`` takes its period from ``+period_ns`` and ``hclk`` runs at 13.333 ns, starting 2.9 ns
+after ``clk`` so the two edges do not line up in a repeating pattern. Every bench input changes
+1 ns after a rising edge of its clock, and every output is sampled at the falling edge, where it
+already holds what the next rising edge takes. Verilator then never has to order the bench
+against the design within one time step. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
+0.
+
+Both resets are asserted at time 0. Outputs are judged from the fourth ``clk`` edge in reset
+on, so a netlist started from random or all-ones state is not judged before the reset has
+acted. Every bench variable is set before it is used, for the same reason.
+
+Vectors
+-------
+
+Each case folder holds the job registers, 2N samples, N soft words, the three result
+registers, 24 words for each of the floor(N/64) snapshots and the transmitted symbols. The
+bench reads them with ``$readmemh`` and fails the run when a file is missing or its length
+does not follow from ``JOB_LENGTH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - N
+     - Sweeps
+     - Purpose
+   * - ``workload``
+     - 1,024
+     - 1
+     - 256-QAM, sustained forward sweep
+   * - ``qam256``
+     - 512
+     - 2
+     - 256-QAM burst of the exit criterion, second sweep backward
+   * - ``echo16``, ``echo64``
+     - 256
+     - 4
+     - 16- and 64-QAM with a late echo
+   * - ``saturate``
+     - 512
+     - 2
+     - Low-level burst that drives a tap to saturation
+   * - ``freqoffset``
+     - 256
+     - 4
+     - Frequency offset across three reversals
+   * - ``ideal``
+     - 128
+     - 1
+     - Noiseless ideal channel
+   * - ``len1``, ``len101``, ``len2048``
+     - 1, 101, 2,048
+     - 2, 2, 1
+     - Shortest, odd and longest bursts
+
+Checks in every job
+-------------------
+
+- Every soft word and ``soft_last`` is compared with ``soft.hex``, and exactly N words leave.
+- ``MER_SIGNAL``, ``MER_ERROR`` and ``CARRIER`` equal ``results.hex`` after the job and read 0
+  right after ``START``.
+- Every valid snapshot is read through the window and compared with ``snapshots.hex``. A few
+  words of each older snapshot that an earlier job of the run left must still read back, and
+  words 24 to 31 read 0.
+- ``samp_ready`` is low outside a capture, stays high from its rise until sample 2N-1 is taken,
+  and never takes a word offered after the capture.
+- ``soft_valid`` is low outside the drain, and with ``soft_ready`` held high it moves one beat a
+  cycle. Data and ``soft_last`` hold while ``soft_valid`` is high and ``soft_ready`` low.
+- ``CTRL.START`` reads 1 in the read that follows the ``START`` write, ``STATUS`` reads
+  ``BUSY`` only until the job ends, ``DONE`` is set once the drain is complete and ``BUSY``
+  falls within a few reads after it.
+- ``irq`` rises only with ``DONE`` and ``IRQ_EN``, and falls when ``DONE`` is cleared.
+- The cycles from the last accepted sample to the first soft decision are at least N slots a
+  sweep and at most two slots and 100 cycles a sweep more, which covers fill, tail, reversal
+  and the start of the drain. The slot is 2 ceil(24/L) + 12 cycles for the L read from
+  ``CONFIG``.
+- Every AHB response follows the protocol: ERROR in two cycles, no wait state on IDLE or BUSY,
+  ready and OKAY while the bus is idle. The wait states follow the interface note (none for a
+  job-register or ``STATUS`` write, one for a ``CTRL`` write or a register read, at most 40 for
+  a window read).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Run
+     - Cases
+     - Adds to the checks above
+   * - ``workload``
+     - ``workload``
+     - Plain job with no stalls. Prints ``FIGURE cycles_per_symbol`` (cycles from the last
+       captured sample to the first soft decision, divided by N) and ``FIGURE lanes``. Its
+       activity gives the power figure.
+   * - ``qam256``
+     - ``qam256``
+     - Exit case, bit for bit, including MER and all eight snapshots.
+   * - ``echo16``, ``echo64``
+     - ``echo16``, ``echo64``
+     - Four sweeps on a late echo, bit for bit.
+   * - ``saturate``
+     - ``saturate``
+     - Saturating tap, bit for bit.
+   * - ``freqoffset``
+     - ``freqoffset``
+     - Carrier across reversals, bit for bit.
+   * - ``ideal``
+     - ``ideal``
+     - The ``z`` fields of soft decision s equal transmitted symbol s.
+   * - ``lengths``
+     - ``len2048``, ``len1``, ``len101``
+     - Three jobs back to back. The 32 snapshots of the first job must survive the second and
+       31 of them the third, and no result of one job appears in the next.
+   * - ``stalls``
+     - ``len101``
+     - Random gaps on ``samp_valid`` (new data on the bus in every gap) and random
+       ``soft_ready`` low periods from a fixed seed.
+   * - ``ahb``
+     - ``len1`` (9 jobs), ``len101``, ``echo16``
+     - ERROR for byte, halfword and doubleword sizes, unaligned and unmapped addresses, writes
+       to read-only registers and to the window. IDLE and BUSY transfers and transfers to the
+       other slave change nothing. Field masks, read right after write, ``STATUS`` write 1 to
+       clear. ``START`` and job-register writes at 0 to 3 idle cycles after ``START`` get
+       ERROR and change nothing. ``STATUS`` read back to back from ``START`` to ``DONE`` at two
+       phases never shows ``BUSY`` low before ``DONE``. ``irq`` against ``IRQ_EN`` and
+       ``DONE``. During a four-sweep job, window reads return the old or the new snapshot word
+       and never go back to the old one, results read 0 while busy, and writes in capture and
+       in the sweeps get ERROR.
+   * - ``core_reset``
+     - ``len101`` (three lost jobs, one complete)
+     - ``rst_n`` asserted between clock edges during capture (cutting a window read, which
+       must end with ERROR), during the sweeps, during the drain and while idle.
+       ``samp_ready`` and ``soft_valid`` are low 0.5 ns later and stay low. The job registers
+       and ``CTRL`` keep their values, ``CORE_RESET`` and ``LOST`` are set and ``DONE`` is not,
+       ``START`` and window reads get ERROR. An access in the first ``hclk`` cycle after the
+       release is served, and ``START`` written as soon as ``CORE_RESET`` reads 0 gives a job
+       that matches its vectors.
+   * - ``ahb_reset``
+     - ``len101`` (1 to 5 jobs)
+     - ``hresetn`` in mid-job: registers return to their reset values, a ``CTRL`` write and
+       read-back at the first edge after the release are taken, ``BUSY`` reads 1 and
+       job-register writes get ERROR, and the job still matches its vectors and reports
+       ``DONE``. ``hresetn`` while idle three times, with a ``STATUS`` read, a ``START`` and a
+       job-register write at the first edge after the release, starts no job (``samp_ready``
+       low for 250 cycles). ``hresetn`` 0 to 3 cycles after ``START`` either withdraws the
+       request (no sample taken, ``BUSY`` and ``DONE`` read 0) or lets the job complete and
+       match its vectors.
+
+Every run has a watchdog. Each wait for the design is bounded by the job's expected length, a
+transfer that waits more than 2,000 ``hclk`` cycles stops the run, and a run still going past
+its deadline fails. A run stops after ten errors.
+
+Results
+-------
+
+All twelve runs pass on the present RTL, built with ``LANES`` = 1, with the SRAM models built
+with ``-DFUNCTIONAL`` and the kit's cell model for the clock gate. ``CONFIG`` reads 1 lane and
+the workload gives 60 cycles a symbol, which is the planned slot (48/L + 12 = 60). Its 1,024
+symbols took 61,585 cycles from the last sample to the first soft decision, so the fixed cost
+of a forward sweep and the start of the drain is 145 cycles. An earlier build with two lanes
+passed the same runs at 36 cycles a symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Wall time (s)
+   * - ``workload``
+     - pass
+     - 1.3
+   * - ``qam256``
+     - pass
+     - 1.2
+   * - ``echo16``
+     - pass
+     - 1.1
+   * - ``echo64``
+     - pass
+     - 0.6
+   * - ``saturate``
+     - pass
+     - 0.7
+   * - ``freqoffset``
+     - pass
+     - 0.8
+   * - ``ideal``
+     - pass
+     - 0.1
+   * - ``lengths``
+     - pass
+     - 2.0
+   * - ``stalls``
+     - pass
+     - 0.3
+   * - ``ahb``
+     - pass
+     - 1.6
+   * - ``core_reset``
+     - pass
+     - 0.4
+   * - ``ahb_reset``
+     - pass
+     - 0.5
+
+The wall times are for a build at ``-O1`` on one thread of a shared machine, 10.5 s in all.
+In ``ahb_reset`` the request was withdrawn for a reset 0 to 2 cycles after ``START`` and taken
+by the core at 3 cycles, so both outcomes were exercised.
+
+Before the RTL existed the bench was run against a stand-in of the ports that is not kept in
+the repository. A soft word changed in the stand-in gave ``BENCH FAIL`` with its ``MISMATCH``
+line, and a sweep that never ended was stopped by the job timeout. We also ran eight single-bit
+changes of the job units' RTL (operators and constants, drawn at random). Seven made at least
+one run fail. The eighth, the reset value of the capture's done pulse, was seen by no run. This
+is not the sign-off's mutant check, which has not been run here.
+
+What the bench cannot see
+-------------------------
+
+- Metastability and synchronizer skew. The simulation has no delays, so every crossing
+  resolves in a fixed number of cycles. The one-cycle gap between two synchronizers that the
+  ``BUSY`` poll looks for can only appear if the logic allows it, and the crossings check of
+  the sign-off covers the structure.
+- ``STATUS`` is read once every two ``hclk`` cycles at best, because a read takes one wait
+  state. The poll is run at both phases, on two jobs.
+- Internal order. The read-after-write order of the taps and the slot plan are not visible at
+  the ports. Only their result (bit-exact output and the sweep time) is.
+- The exact cycle in which a ``STATUS`` write meets the end of a job, and a core reset within a
+  few cycles of the end of a job, are not aimed at. Both outcomes are in the interface note.
+- Unknown values. Verilator has two states, so the four-state run in Icarus covers outputs
+  left unknown after reset.
+- Scan. Shift is covered by the scan shift simulation, not by this bench.
