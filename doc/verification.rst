@@ -158,9 +158,10 @@ Runs
        and never go back to the old one, results read 0 while busy, and writes in capture and
        in the sweeps get ERROR.
    * - ``core_reset``
-     - ``len101`` (three lost jobs, one complete)
+     - ``len101`` (four lost jobs, one complete)
      - ``rst_n`` asserted between clock edges during capture (cutting a window read, which
-       must end with ERROR), during the sweeps, during the drain and while idle.
+       must end with ERROR), in the cycle after sample 2N-1 is taken, during the sweeps,
+       during the drain and while idle.
        ``samp_ready`` and ``soft_valid`` are low 0.5 ns later and stay low. The job registers
        and ``CTRL`` keep their values, ``CORE_RESET`` and ``LOST`` are set and ``DONE`` is not,
        ``START`` and window reads get ERROR. An access in the first ``hclk`` cycle after the
@@ -199,19 +200,19 @@ passed the same runs at 36 cycles a symbol.
      - Wall time (s)
    * - ``workload``
      - pass
-     - 1.3
+     - 0.8
    * - ``qam256``
      - pass
-     - 1.2
+     - 0.7
    * - ``echo16``
      - pass
-     - 1.1
+     - 0.8
    * - ``echo64``
      - pass
-     - 0.6
+     - 0.9
    * - ``saturate``
      - pass
-     - 0.7
+     - 1.0
    * - ``freqoffset``
      - pass
      - 0.8
@@ -220,21 +221,22 @@ passed the same runs at 36 cycles a symbol.
      - 0.1
    * - ``lengths``
      - pass
-     - 2.0
+     - 1.9
    * - ``stalls``
      - pass
      - 0.3
    * - ``ahb``
      - pass
-     - 1.6
+     - 1.8
    * - ``core_reset``
      - pass
-     - 0.4
+     - 0.5
    * - ``ahb_reset``
      - pass
-     - 0.5
+     - 0.4
 
-The wall times are for a build at ``-O1`` on one thread of a shared machine, 10.5 s in all.
+The wall times are from the sign-off's own bench build (``-O1``, one thread a run) on a shared
+machine, 10.0 s in all. Under heavier load on the same machine they came to about 15 s.
 In ``ahb_reset`` the request was withdrawn for a reset 0 to 2 cycles after ``START`` and taken
 by the core at 3 cycles, so both outcomes were exercised.
 
@@ -242,8 +244,58 @@ Before the RTL existed the bench was run against a stand-in of the ports that is
 the repository. A soft word changed in the stand-in gave ``BENCH FAIL`` with its ``MISMATCH``
 line, and a sweep that never ended was stopped by the job timeout. We also ran eight single-bit
 changes of the job units' RTL (operators and constants, drawn at random). Seven made at least
-one run fail. The eighth, the reset value of the capture's done pulse, was seen by no run. This
-is not the sign-off's mutant check, which has not been run here.
+one run fail. The eighth, the reset value of the capture's done pulse, changes no output (see
+below).
+
+Mutants
+-------
+
+The sign-off's mutant check (``signoff run signoff/louth_beq.toml --only
+lock,design,bench,mutants``) was run on the present RTL and bench. It caught 28 of the 30
+mutants drawn over all modules and 17 of the 20 in control logic, against bars of 26 and 14.
+Five mutants survived, and the proof of equivalence in the check gave up on each of them within
+its time limit. We traced each one from its place in the RTL to the ports. None of them changes
+an output under any input that the interface note allows, so none has a test of its own. The
+mutant numbers are those of the latest run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - Mutant
+     - Change
+     - Why no output changes
+   * - 22, ``beq_mer.sv``
+     - Error power added in every sweep, not only the last
+     - ``beq_scalar`` loads the error power into the derotator only while ``sweep_last`` is high,
+       and ``sweep_last`` cannot fall in the two cycles before the power reaches the
+       accumulator, because it holds from the start of the last sweep until the next job is
+       copied. The enable in ``beq_mer`` repeats that condition.
+   * - 25, ``beq_sincos.sv``
+     - Sign bit of the negated far table value stuck at 1 (quadrant 3 sine)
+     - The far value is T[256-o] with o from 0 to 255, which lies between 13 and 2,048, so its
+       negation always has bit 12 set.
+   * - 97, ``beq_capture.sv``
+     - Capture done pulse without reset
+     - ``done`` is part of the capture clock gate's enable, so the gated clock runs while it is
+       high and clears it at the first edge in reset, where ``samp_ready`` is already low. Job
+       control stays in reset for at least two more edges and reads ``done`` only while it
+       captures. The ``core_reset`` run asserts ``rst_n`` in the cycle where ``done`` is high,
+       and with this change made by hand in a scratch copy of the RTL that run still passed.
+   * - 98, ``beq_window_reader.sv``
+     - ``read_word`` also loaded outside IDLE whenever the request and ``link_ready`` are high
+     - The requester holds the address from its request until it sees the acknowledge, so the
+       extra loads repeat the same word in READ and WAIT. Only in HOLD, once the AHB side has
+       taken the data and registered the next address before the synchronized request falls,
+       does ``read_word`` change. It then reaches only the snapshot address pins with the
+       macros disabled and a selection register that is not taken, and IDLE loads it again
+       before the next read.
+   * - 107, ``beq_sweep_ctrl.sv`` (109 in an earlier run)
+     - ``soft_pending`` set by every stored read of a backward sweep
+     - The extra pending write repeats the slot's soft write, with the same word at the same
+       symbol index, because the soft word and the symbol counter hold from ``soft_valid`` to the
+       end of the slot. In the fill of a backward sweep it writes symbol N-1 with the word that
+       the forward sweep left there. The repeated write never meets a soft read.
 
 What the bench cannot see
 -------------------------

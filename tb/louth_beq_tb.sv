@@ -1189,6 +1189,13 @@ module louth_beq_tb;
     core_reset_pulse(1'b1, 1'b1);
     clear_lost();
 
+    // right after the last sample, as the capture hands over to the sweeps
+    prepare_job("len101", 1'b1);
+    start_job();
+    wait (u_source.done);
+    core_reset_pulse(1'b1, 1'b0);
+    clear_lost();
+
     // during the sweeps
     prepare_job("len101", 1'b1);
     start_job();
