@@ -7,23 +7,31 @@ Tap t (0 to 15 forward, 16 to 23 feedback) belongs to issue group g = t / LANES 
 handled by lane t mod LANES, so there are G = 24 / LANES groups and one group is issued a
 cycle. Tap t is written only by its own lane, which keeps the write-back free of lane muxes.
 
-A lane has four register stages, and an operation issued in cycle c of the slot moves as
-follows:
+A lane has four register stages and a write-back register, and an operation issued in cycle c
+of the slot moves as follows:
 
 - cycle c: operand select. The lane's G:1 tap mux picks its tap of group g and rounds it to
   12 bits, and the data mux picks the matching line sample or decision. For an update the
   error bus (``errw`` for a forward tap, ``err`` for a feedback tap) replaces the tap.
 - cycle c+1: the four 12 x 12 partial products.
-- cycle c+2: the product sum. An update is also rounded and shifted by its step here, giving
-  rnd(p, m), so the tap add is only a subtraction and a saturation.
-- cycle c+3: accumulate, or tap add with saturation. The tap register is loaded at the end
-  of this cycle (write-back at issue + 3).
+- cycle c+2: the product sum. An update is also rounded here and shifted right by the
+  multiple of four in its step m.
+- cycle c+3: accumulate, or, for an update, the remaining shift by m mod 4, which completes
+  rnd(p, m), and the tap add with saturation into the lane's write-back register.
+- cycle c+4: write-back. The G taps of the lane take the register, and the clock gate of group
+  g loads it at the end of this cycle (write-back at issue + 4).
 
 The tap itself travels beside the products through stages 1 to 3, so the tap add uses the
 value that the update read. Each complex tap has its own clock gate, which is open only in the
 cycle its group is written back. At one and two lanes the forward and feedback sums share one
 accumulator, which restarts at group 0 and at the first feedback group. At three lanes group 5
 holds taps 15, 16 and 17, so there are separate forward and feedback accumulators.
+
+The selects are decoded a cycle early to keep them off the long paths. The slot sequencer
+gives the group of the next cycle, and the tap bank and the lanes register it as one-hot
+selects, so the G:1 tap and data muxes are one AND-OR level behind flops. The update flag and
+the choice of error bus are registered the same way. The write-back enables are registered
+one-hot at the end of cycle c+3 and drive the clock gates directly.
 
 Cycle plan
 ^^^^^^^^^^
@@ -64,9 +72,9 @@ appear together in the next cycle.
      - 22-33
      - 19-26
    * - Tap write-back
-     - 37-60
-     - 25-36
-     - 22-29
+     - 38-61
+     - 26-37
+     - 23-30
    * - Soft read at s-9 (backward sweep)
      - 32
      - 20
@@ -88,12 +96,12 @@ appear together in the next cycle.
      - 1-12
      - 9-19 and 28
 
-Write-backs that fall at or beyond P land in cycle 0 or 1 of the next slot, while that slot's
-filter issue reads groups 0 and 1, whose updates were written back long before. At three lanes
-this overlap is what keeps the slot at 28 cycles. The feedback sum is complete in cycle 11 but
-is strobed in cycle 12, because the scalar path needs ``yb_valid`` at least three cycles after
-``yf_valid``. The update issue then starts in cycle 19, and its last two write-backs run into
-the next slot.
+Write-backs that fall at or beyond P land in cycles 0 and 1 of the next slot (0 to 2 at three
+lanes), while that slot's filter issue reads groups 0 to 2, whose updates were written back
+long before. At three lanes this overlap is what keeps the slot at 28 cycles. The feedback sum
+is complete in cycle 11 but is strobed in cycle 12, because the scalar path needs ``yb_valid``
+at least three cycles after ``yf_valid``. The update issue then starts in cycle 19, and its last three write-backs run
+into the next slot.
 
 The strobes meet the rules of the scalar path (see "Scalar path timing") at every LANES value.
 With B the cycle of ``yb_valid``, the update issue starts in cycle B+7, the first cycle in
@@ -108,11 +116,12 @@ Read-after-write order of the taps
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Symbol k+1 must be filtered with the taps updated by symbol k. The update issues the groups in
-the order the filter reads them, so group g is written back at the end of cycle U+g+3 (U is the
-first update issue cycle) and read again in cycle P+g, in the next slot. The margin P-U-3 is
-23 cycles at one lane, 11 at two and 6 at three. The slot sequencer (``beq_slot_seq``) holds an
-immediate assertion that no group is issued for filtering while an update of the same group
-is in any of stages 1 to 3, and the tap bank relies on it.
+the order the filter reads them, so group g is written back at the end of cycle U+g+4 (U is the
+first update issue cycle) and read again in cycle P+g, in the next slot. The margin P-U-4 is
+22 cycles at one lane, 10 at two and 5 at three. The slot sequencer (``beq_slot_seq``) holds
+immediate assertions that no group is issued for filtering while an update of the same group
+is in any of stages 1 to 3 or in the write-back register, and the tap bank relies on them. A
+further assertion checks the registered update flag against the issue.
 
 Memory reads and writes
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -196,5 +205,5 @@ All three LANES values are implemented. Each was simulated at core level, with
 ``tests/cases`` and on seven further bursts with the carrier loop frozen (1 to 2,048 symbols,
 one to four sweeps). Soft decisions after every sweep, snapshots, MER sums and the final carrier
 state matched the reference model bit for bit, no soft read met a soft write, the
-read-after-write assertion held, and the slot measured 60, 36 and 28 cycles. The chip-level
-testbench was not part of these runs.
+read-after-write assertions held, and the slot measured 60, 36 and 28 cycles. The chip-level
+testbench passed its twelve runs at one lane. It was not run at two or three lanes.

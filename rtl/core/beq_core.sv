@@ -109,7 +109,7 @@ module beq_core #(
   );
 
   // SLOT SEQUENCE
-  logic [GROUP_BITS-1:0] issue_group;
+  logic [GROUP_BITS-1:0] next_group;
   logic                  issue_update;
   logic                  product_update;
   logic [GROUP_BITS-1:0] product_group;
@@ -117,7 +117,7 @@ module beq_core #(
   logic                  add_filter;
   logic                  add_initial;
   logic [GROUP_BITS-1:0] add_group;
-  logic                  write_enable;
+  logic [24/LANES-1:0]   write_select;
   logic                  yf_valid;
   logic                  yb_valid;
 
@@ -132,7 +132,7 @@ module beq_core #(
     .fetch_next     (fetch_next),
     .soft_read_next (soft_read_next),
     .snapshot_next  (snapshot_next),
-    .issue_group    (issue_group),
+    .next_group     (next_group),
     .issue_update   (issue_update),
     .product_update (product_update),
     .product_group  (product_group),
@@ -140,7 +140,7 @@ module beq_core #(
     .add_filter     (add_filter),
     .add_initial    (add_initial),
     .add_group      (add_group),
-    .write_enable   (write_enable),
+    .write_select   (write_select),
     .forward_valid  (yf_valid),
     .feedback_valid (yb_valid)
   );
@@ -185,7 +185,7 @@ module beq_core #(
   );
 
   // TAPS AND LANES
-  logic [LANES-1:0][GROUP_BITS-1:0] read_group;
+  logic [LANES-1:0][GROUP_BITS-1:0] read_next_group;
   logic [LANES-1:0][47:0] read_tap;
   logic [LANES-1:0][47:0] held_tap;
   logic [LANES-1:0][47:0] write_tap;
@@ -206,13 +206,12 @@ module beq_core #(
   beq_tap_bank #(
     .LANES (LANES)
   ) u_taps (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .read_group   (read_group),
-    .read_tap     (read_tap),
-    .write_enable (write_enable),
-    .write_group  (add_group),
-    .write_tap    (write_tap)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .read_next_group (read_next_group),
+    .read_tap        (read_tap),
+    .write_select    (write_select),
+    .write_tap       (write_tap)
   );
 
   beq_lane_array #(
@@ -220,7 +219,7 @@ module beq_core #(
     .DEC_WIDTH (12)
   ) u_lanes (
     .clk            (clk),
-    .issue_group    (issue_group),
+    .next_group     (next_group),
     .issue_update   (issue_update),
     .product_update (product_update),
     .product_group  (product_group),
@@ -247,19 +246,19 @@ module beq_core #(
   beq_snapshot_writer #(
     .LANES (LANES)
   ) u_snapshot (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .arm          (snapshot_arm),
-    .index        (snapshot_index),
-    .start        (snapshot_next),
-    .issue_group  (issue_group),
-    .read_group   (read_group),
-    .held_tap     (held_tap),
-    .busy         (snapshot_busy),
-    .snap_wr_en   (snap_wr_en),
-    .snap_wr_addr (snap_wr_addr),
-    .snap_wr_even (snap_wr_even),
-    .snap_wr_odd  (snap_wr_odd)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .arm             (snapshot_arm),
+    .index           (snapshot_index),
+    .start           (snapshot_next),
+    .next_group      (next_group),
+    .read_next_group (read_next_group),
+    .held_tap        (held_tap),
+    .busy            (snapshot_busy),
+    .snap_wr_en      (snap_wr_en),
+    .snap_wr_addr    (snap_wr_addr),
+    .snap_wr_even    (snap_wr_even),
+    .snap_wr_odd     (snap_wr_odd)
   );
 
   // SCALAR PATH

@@ -8,7 +8,7 @@ module beq_lane (
   input  logic [23:0]        error,          // {I, Q} errw or err
 
   input  logic               conjugate,      // stage 3 forms error * conj(data)
-  input  logic [3:0]         round_shift,    // stage 3 step shift, 0 for the filter
+  input  logic [3:0]         step,           // stage 2 step shift of an update, 0 for the filter
 
   input  logic               load_initial,   // stage 4 writes the job-start value
   input  logic               initial_one,
@@ -16,7 +16,7 @@ module beq_lane (
   output logic [47:0]        held_tap,       // tap read in the previous cycle
   output logic signed [25:0] sum_i,
   output logic signed [25:0] sum_q,
-  output logic [47:0]        new_tap
+  output logic [47:0]        new_tap         // registered, written back in the next cycle
 );
 
   // 24-bit tap to the 12-bit multiplier input, rounded, saturating at positive full scale
@@ -61,6 +61,8 @@ module beq_lane (
   logic signed [23:0] product_iq;
   logic signed [23:0] product_qi;
   logic [47:0]        product_tap;
+  logic [3:0]         round_shift;
+  logic signed [25:0] half;
 
   always_ff @(posedge clk) begin
     product_ii  <= operand_a_i * operand_b_i;
@@ -68,17 +70,19 @@ module beq_lane (
     product_iq  <= operand_a_i * operand_b_q;
     product_qi  <= operand_a_q * operand_b_i;
     product_tap <= held_tap;
+    round_shift <= step;
+    half        <= (step == 4'd0) ? 26'sd0 : 26'sd1 <<< (step - 4'd1);
   end
 
   // PRODUCT SUM
-  // An update is rounded and shifted by its step here, which keeps the tap add short.
+  // An update is rounded here and shifted by the multiple of four in its step. The remaining
+  // shift of 0 to 3 is done ahead of the tap add, because two arithmetic shifts in a row give
+  // the floor of the whole shift exactly. The filter has a step of 0 and skips it.
   logic [47:0]        sum_tap;
+  logic [1:0]         sum_shift;
   logic               sum_freeze;
-  logic signed [25:0] half;
   logic signed [25:0] total_i;
   logic signed [25:0] total_q;
-
-  assign half = (round_shift == 4'd0) ? 26'sd0 : 26'sd1 <<< (round_shift - 4'd1);
 
   always_comb begin
     if (conjugate) begin
@@ -91,35 +95,43 @@ module beq_lane (
   end
 
   always_ff @(posedge clk) begin
-    sum_i      <= total_i >>> round_shift;
-    sum_q      <= total_q >>> round_shift;
+    sum_i      <= total_i >>> {round_shift[3:2], 2'b00};
+    sum_q      <= total_q >>> {round_shift[3:2], 2'b00};
+    sum_shift  <= round_shift[1:0];
     sum_freeze <= (round_shift == 4'd15);
     sum_tap    <= product_tap;
   end
 
   // TAP ADD
-  logic [23:0] updated_i;
-  logic [23:0] updated_q;
+  // The result is registered here, so the saturation and the fanout to the tap registers fall in
+  // separate cycles.
+  logic signed [25:0] step_i;
+  logic signed [25:0] step_q;
+  logic [23:0]        updated_i;
+  logic [23:0]        updated_q;
+
+  assign step_i = sum_i >>> sum_shift;
+  assign step_q = sum_q >>> sum_shift;
 
   beq_tap_add u_add_i (
     .tap    (sum_tap[47:24]),
-    .step   (sum_i),
+    .step   (step_i),
     .freeze (sum_freeze),
     .result (updated_i)
   );
 
   beq_tap_add u_add_q (
     .tap    (sum_tap[23:0]),
-    .step   (sum_q),
+    .step   (step_q),
     .freeze (sum_freeze),
     .result (updated_q)
   );
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (load_initial) begin
-      new_tap = initial_one ? {24'h40_0000, 24'h00_0000} : 48'd0;
+      new_tap <= initial_one ? {24'h40_0000, 24'h00_0000} : 48'd0;
     end else begin
-      new_tap = {updated_i, updated_q};
+      new_tap <= {updated_i, updated_q};
     end
   end
 

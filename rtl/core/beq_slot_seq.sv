@@ -12,15 +12,15 @@ module beq_slot_seq #(
   output logic                                soft_read_next,  // soft read in the next cycle
   output logic                                snapshot_next,   // group 0 held taps next cycle
 
-  output logic [$clog2(24/LANES)-1:0]         issue_group,
-  output logic                                issue_update,
+  output logic [$clog2(24/LANES)-1:0]         next_group,      // issue group of the next cycle
+  output logic                                issue_update,    // from a register
   output logic                                product_update,
   output logic [$clog2(24/LANES)-1:0]         product_group,
   output logic                                sum_update,
   output logic                                add_filter,
   output logic                                add_initial,
   output logic [$clog2(24/LANES)-1:0]         add_group,
-  output logic                                write_enable,
+  output logic [24/LANES-1:0]                 write_select,    // one-hot, write-back this cycle
 
   output logic                                forward_valid,   // y_f, this cycle only
   output logic                                feedback_valid   // y_b in the accumulator
@@ -48,7 +48,10 @@ module beq_slot_seq #(
   localparam logic [1:0] OP_INIT   = 2'd3;
 
   logic [5:0]            cycle;
+  logic [5:0]            cycle_next;
   logic [1:0]            issue_op;
+  logic [GROUP_BITS-1:0] issue_group;
+  logic                  next_update;
   logic [1:0]            op1;
   logic [1:0]            op2;
   logic [1:0]            op3;
@@ -56,14 +59,23 @@ module beq_slot_seq #(
   logic [GROUP_BITS-1:0] group2;
   logic [GROUP_BITS-1:0] group3;
 
+  // Group of a slot cycle, whatever the mode
+  function automatic logic [GROUP_BITS-1:0] group_of(input logic [5:0] count);
+    if (count >= 6'(UPDATE_START) && count < 6'(UPDATE_START + GROUPS)) begin
+      group_of = GROUP_BITS'(count - 6'(UPDATE_START));
+    end else begin
+      group_of = GROUP_BITS'(count);
+    end
+  endfunction
+
   // CYCLE COUNT
+  assign cycle_next = (mode == MODE_OFF || slot_last) ? 6'd0 : cycle + 6'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle <= '0;
-    end else if (mode == MODE_OFF || slot_last) begin
-      cycle <= '0;
     end else begin
-      cycle <= cycle + 6'd1;
+      cycle <= cycle_next;
     end
   end
 
@@ -77,8 +89,7 @@ module beq_slot_seq #(
 
   // ISSUE
   always_comb begin
-    issue_op    = OP_NONE;
-    issue_group = GROUP_BITS'(cycle);
+    issue_op = OP_NONE;
     if (cycle < 6'(GROUPS)) begin
       if (mode == MODE_SLOT) begin
         issue_op = OP_FILTER;
@@ -86,24 +97,38 @@ module beq_slot_seq #(
         issue_op = OP_INIT;
       end
     end else if (cycle >= 6'(UPDATE_START) && cycle < 6'(UPDATE_START + GROUPS)) begin
-      issue_group = GROUP_BITS'(cycle - 6'(UPDATE_START));
       if (mode == MODE_SLOT) begin
         issue_op = OP_UPDATE;
       end
     end
   end
 
-  assign issue_update = (issue_op == OP_UPDATE);
+  assign issue_group = group_of(cycle);
+  assign next_group  = group_of(cycle_next);
+
+  // The mode changes only into cycle 0, and no update is issued there, so the update flag of the
+  // next cycle can be decoded with the mode of this one. The lanes then take it from a register.
+  assign next_update = (mode == MODE_SLOT) && (cycle_next >= 6'(UPDATE_START))
+                       && (cycle_next < 6'(UPDATE_START + GROUPS));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_update <= 1'b0;
+    end else begin
+      issue_update <= next_update;
+    end
+  end
 
   // LANE PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op1    <= OP_NONE;
-      op2    <= OP_NONE;
-      op3    <= OP_NONE;
-      group1 <= '0;
-      group2 <= '0;
-      group3 <= '0;
+      op1          <= OP_NONE;
+      op2          <= OP_NONE;
+      op3          <= OP_NONE;
+      group1       <= '0;
+      group2       <= '0;
+      group3       <= '0;
+      write_select <= '0;
     end else begin
       op1    <= issue_op;
       op2    <= op1;
@@ -111,6 +136,9 @@ module beq_slot_seq #(
       group1 <= issue_group;
       group2 <= group1;
       group3 <= group2;
+      for (int group = 0; group < GROUPS; group++) begin
+        write_select[group] <= (op3 == OP_UPDATE || op3 == OP_INIT) && (int'(group3) == group);
+      end
     end
   end
 
@@ -120,17 +148,18 @@ module beq_slot_seq #(
   assign add_filter     = (op3 == OP_FILTER);
   assign add_initial    = (op3 == OP_INIT);
   assign add_group      = group3;
-  assign write_enable   = (op3 == OP_UPDATE) || (op3 == OP_INIT);
 
   // READ AFTER WRITE
-  // A tap group must never be read for filtering while its update is in a lane stage, because the
-  // filter would then see the tap of the symbol before last.
+  // A tap group must never be read for filtering while its update is in a lane stage or waits for
+  // its write-back, because the filter would then see the tap of the symbol before last.
   always_ff @(posedge clk) begin
     if (issue_op == OP_FILTER) begin
       assert (!(op1 == OP_UPDATE && group1 == issue_group));
       assert (!(op2 == OP_UPDATE && group2 == issue_group));
       assert (!(op3 == OP_UPDATE && group3 == issue_group));
+      assert (!write_select[issue_group]);
     end
+    assert (issue_update == (issue_op == OP_UPDATE));
   end
 
 endmodule

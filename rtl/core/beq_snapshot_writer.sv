@@ -7,8 +7,8 @@ module beq_snapshot_writer #(
   input  logic                   arm,            // snapshot due after the last update
   input  logic [4:0]             index,          // snapshot n, held until the next arm
   input  logic                   start,          // held taps of group 0 show next cycle
-  input  logic [$clog2(24/LANES)-1:0]            issue_group,
-  output logic [LANES-1:0][$clog2(24/LANES)-1:0] read_group,
+  input  logic [$clog2(24/LANES)-1:0]            next_group,       // issue group of the next cycle
+  output logic [LANES-1:0][$clog2(24/LANES)-1:0] read_next_group,  // tap read of the next cycle
   input  logic [LANES-1:0][47:0] held_tap,
   output logic                   busy,
   output logic                   snap_wr_en,
@@ -32,7 +32,7 @@ module beq_snapshot_writer #(
     logic [$clog2(GROUPS)-1:0] group;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-      assign read_group[lane] = issue_group;
+      assign read_next_group[lane] = next_group;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -73,36 +73,58 @@ module beq_snapshot_writer #(
     // cycles of the next slot instead, each lane selecting its own group. Pairs 0 to 10 go in
     // cycles 8 to 18. Pair 11 goes in cycle 27, before group 7 of the next update is written back.
     logic [4:0] cycle;                   // slot cycle, start comes in cycle 0
+    logic [4:0] cycle_next;
     logic       counting;
+    logic       counting_next;
     logic       select;
+    logic       select_next;
     logic [3:0] pair;
+    logic [3:0] pair_next;
     logic [1:0] even_lane;
     logic [1:0] select_lane;
-    logic [2:0] even_group;
-    logic [2:0] odd_group;
+    logic [1:0] select_lane_next;
+    logic [2:0] even_group_next;
+    logic [2:0] odd_group_next;
+
+    // The tap bank registers its read select, so the read group is formed from the counter's next
+    // state, a cycle before the read.
+    always_comb begin
+      if (start && arm) begin
+        counting_next = 1'b1;
+        cycle_next    = 5'd1;
+      end else if (counting) begin
+        counting_next = (cycle != 5'd27);
+        cycle_next    = cycle + 5'd1;
+      end else begin
+        counting_next = 1'b0;
+        cycle_next    = cycle;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counting <= 1'b0;
         cycle    <= '0;
-      end else if (start && arm) begin
-        counting <= 1'b1;
-        cycle    <= 5'd1;
-      end else if (counting) begin
-        counting <= (cycle != 5'd27);
-        cycle    <= cycle + 5'd1;
+      end else begin
+        counting <= counting_next;
+        cycle    <= cycle_next;
       end
     end
 
-    assign select     = counting && ((cycle >= 5'd8 && cycle <= 5'd18) || cycle == 5'd27);
-    assign pair       = (cycle == 5'd27) ? 4'd11 : 4'(cycle - 5'd8);
+    assign select      = counting && ((cycle >= 5'd8 && cycle <= 5'd18) || cycle == 5'd27);
+    assign pair        = (cycle == 5'd27) ? 4'd11 : 4'(cycle - 5'd8);
     assign select_lane = 2'((5'(pair) * 5'd2) % 5'd3);
-    assign even_group = 3'((5'(pair) * 5'd2) / 5'd3);
-    assign odd_group  = 3'((5'(pair) * 5'd2 + 5'd1) / 5'd3);
+
+    assign select_next      = counting_next
+                              && ((cycle_next >= 5'd8 && cycle_next <= 5'd18) || cycle_next == 5'd27);
+    assign pair_next        = (cycle_next == 5'd27) ? 4'd11 : 4'(cycle_next - 5'd8);
+    assign select_lane_next = 2'((5'(pair_next) * 5'd2) % 5'd3);
+    assign even_group_next  = 3'((5'(pair_next) * 5'd2) / 5'd3);
+    assign odd_group_next   = 3'((5'(pair_next) * 5'd2 + 5'd1) / 5'd3);
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-      assign read_group[lane] = !select ? issue_group :
-                                (select_lane == 2'(lane)) ? even_group : odd_group;
+      assign read_next_group[lane] = !select_next ? next_group :
+                                     (select_lane_next == 2'(lane)) ? even_group_next : odd_group_next;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

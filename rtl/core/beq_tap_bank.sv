@@ -4,10 +4,9 @@ module beq_tap_bank #(
 ) (
   input  logic                          clk,
   input  logic                          scan_en,
-  input  logic [LANES-1:0][$clog2(24/LANES)-1:0] read_group,       // taps read by each lane
+  input  logic [LANES-1:0][$clog2(24/LANES)-1:0] read_next_group,  // taps each lane reads next cycle
   output logic [LANES-1:0][47:0]        read_tap,                  // {I, Q}, 24 bits each
-  input  logic                          write_enable,
-  input  logic [$clog2(24/LANES)-1:0]   write_group,
+  input  logic [24/LANES-1:0]           write_select,              // one-hot group written back
   input  logic [LANES-1:0][47:0]        write_tap
 );
 
@@ -19,14 +18,11 @@ module beq_tap_bank #(
   // Tap t belongs to group t / LANES and is written only by lane t % LANES.
   for (genvar t = 0; t < 24; t++) begin : g_tap
     logic        gated_clk;
-    logic        enable;
     logic [47:0] value;
-
-    assign enable = write_enable && (int'(write_group) == t / LANES);
 
     beq_clock_gate u_gate (
       .clk       (clk),
-      .enable    (enable),
+      .enable    (write_select[t / LANES]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -39,14 +35,23 @@ module beq_tap_bank #(
   end
 
   // READ MUXES
+  // The group is decoded a cycle ahead into a one-hot select register, so the mux is a single
+  // AND-OR level behind a flop instead of a binary decode that fans out to every tap bit.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_read
-    logic [47:0] lane_taps [GROUPS];
+    logic [GROUPS-1:0] select;
 
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      assign lane_taps[group] = tap[group * LANES + lane];
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        select[group] <= (int'(read_next_group[lane]) == group);
+      end
     end
 
-    assign read_tap[lane] = lane_taps[read_group[lane]];
+    always_comb begin
+      read_tap[lane] = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        read_tap[lane] = read_tap[lane] | ({48{select[group]}} & tap[group * LANES + lane]);
+      end
+    end
   end
 
 endmodule
