@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/louth_beq
+NUM_CORES ?= 8
+LANES ?=
+RTL ?= $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
+SDC ?= flow/constraints/louth_beq.func.sdc
+
+BLOCK = flow/louth_beq
+CONFIG = $(BLOCK)/config.mk
+FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+STAMPS = $(BUILD)/stamps
+RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/base
+LOGS = $(BUILD)/logs/ihp-sg13g2/louth_beq/base
+REPORTS = $(BUILD)/reports/ihp-sg13g2/louth_beq/base
+PYTHON = python3
+STAMP = $(PYTHON) flow/scripts/stamp.py
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(CONFIG)) \
+  WORK_HOME=$(abspath $(BUILD)) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(RTL))" \
+  SDC_FILE=$(abspath $(SDC)) \
+  $(if $(LANES),LANES=$(LANES))
+
+# Settings that ORFS derives from the block's config.mk
+orfs_value = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+# Runs a stage and appends its wall time to the runtime record.
+define timed
+	@start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s$$( [ $$status = 0 ] || echo ' failed')" >> $(BUILD)/runtime.txt; \
+	exit $$status
+endef
+
+.PHONY: all synth floorplan place place-report ci lanes clean FORCE
+all: place-report
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+place-report: $(STAMPS)/place-report.done
+ci: place-report
+
+# Each stage reruns only when the content of its inputs changes. stamp.py
+# hashes them and rewrites the stamp only on a change, so a new date alone
+# reruns nothing.
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(RTL) $(SDC) $(CONFIG)#SETUP,SYNTHESIS -- LANES=$(LANES) $(FLOW_HOME)
+
+# The SDC is first read on the synthesized netlist and written back without
+# whatever matched nothing, so that log is the one to search.
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	@test -n "$(RTL)" || { echo "no RTL files"; exit 1; }
+	$(call timed,synth,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@! grep -hE "STA-[0-9]+\].*(not found|no valid objects)" $(LOGS)/1_synth.log \
+	  || { echo "constraints match nothing, see $(LOGS)/1_synth.log"; exit 1; }
+	$(PYTHON) flow/scripts/count_cells.py $(RESULTS)/1_2_yosys.v --liberty $(call orfs_value,LIB_FILES) \
+	  --output $(BUILD)/cells.json
+	$(PYTHON) flow/scripts/floorplan_size.py $(BUILD)/cells.json --output $(BUILD)/floorplan_area.mk
+	@touch $@
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS = $(BLOCK)/floorplan.tcl $(BLOCK)/scan.tcl $(BLOCK)/pdn.tcl \
+  $(BLOCK)/grid_finish.tcl $(BLOCK)/fastroute.tcl $(FLOW_LIB)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.done FORCE
+	@$(STAMP) $@ $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(BUILD)/floorplan_area.mk \
+	  $(CONFIG)#SETUP,FLOORPLAN $(FLOORPLAN_SCRIPTS) -- $(FLOW_HOME)
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
+	$(call timed,floorplan,$(ORFS) do-floorplan)
+	@touch $@
+
+# PLACEMENT
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
+	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
+	  $(CONFIG)#SETUP,PLACEMENT $(BLOCK)/place_setup.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha
+	$(call timed,place,$(ORFS) do-place)
+	@touch $@
+
+$(STAMPS)/place-report.sha: $(STAMPS)/place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BLOCK)/place_report.tcl \
+	  $(BLOCK)/layout_image.tcl $(FLOW_LIB)
+
+# The report runs ORFS's loader outside ORFS, with the corners that ORFS uses.
+REPORT_ENV = SCRIPTS_DIR=$(FLOW_HOME)/scripts PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=$(abspath $(REPORTS)) FLOW_LIB_DIR=$(abspath flow/lib) \
+  OPENROAD_HIERARCHICAL=0 CORNERS="slow fast" SLOW_LIB_FILES="$(call orfs_value,SLOW_LIB_FILES)" \
+  FAST_LIB_FILES="$(call orfs_value,FAST_LIB_FILES)"
+
+$(STAMPS)/place-report.done: $(STAMPS)/place-report.sha
+	$(call timed,place-report,$(REPORT_ENV) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	  $(BLOCK)/place_report.tcl 2>&1 | tee $(LOGS)/place_report.log)
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(RESULTS)/3_place.odb IMAGE_FILE=$(BUILD)/louth_beq_placed.png \
+	  FLOW_LIB_DIR=flow/lib openroad -gui -no_splash $(BLOCK)/layout_image.tcl > $(LOGS)/layout_image.log 2>&1
+	@test -s $(BUILD)/louth_beq_placed.png
+	@touch $@
+
+# LANES
+# One synthesis for each value, for the cell counts only
+lanes:
+	for lanes in 1 2 3; do \
+	  $(MAKE) synth BUILD=$(BUILD)/lanes$$lanes LANES=$$lanes || exit 1; \
+	done
+	@for lanes in 1 2 3; do \
+	  printf "LANES=%s " $$lanes; \
+	  $(PYTHON) -c "import json,sys; c=json.load(open(sys.argv[1])); print(c['logic_cells'], 'logic cells,', c['all_cells'], 'cells')" \
+	    $(BUILD)/lanes$$lanes/cells.json; \
+	done | tee $(BUILD)/lanes.txt
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
