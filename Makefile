@@ -37,7 +37,8 @@ define timed
 	exit $$status
 endef
 
-.PHONY: all synth floorplan place place-report ci lanes clean FORCE
+.PHONY: all synth floorplan place place-report ci lanes clean FORCE \
+  test model-test function fourstate ci-place place-checks early
 all: place-report
 
 synth: $(STAMPS)/synth.done
@@ -116,6 +117,41 @@ lanes:
 	  $(PYTHON) -c "import json,sys; c=json.load(open(sys.argv[1])); print(c['logic_cells'], 'logic cells,', c['all_cells'], 'cells')" \
 	    $(BUILD)/lanes$$lanes/cells.json; \
 	done | tee $(BUILD)/lanes.txt
+
+# TESTS
+# The test command of the README: model, RTL bench with mutants and coverage, four-state run.
+SIGNOFF_CONFIG = signoff/louth_beq.toml
+FAULTS = tests/faults
+
+test: model-test function fourstate
+
+model-test:
+	$(PYTHON) -m model.selftest
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff/function
+
+fourstate:
+	$(PYTHON) scripts/fourstate.py
+	$(PYTHON) scripts/fourstate.py --patch $(FAULTS)/fourstate_soft_last_reset.patch \
+	  --work $(BUILD)/faults/fourstate; test $$? -eq 1
+
+# CI: the flow through global placement, then the checks on the placed database
+ci-place: place-report place-checks early
+
+place-checks: $(STAMPS)/place.done
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb --cells $(BUILD)/cells.json
+	openroad -python -exit scripts/rule_check.py $(RESULTS)/3_place.odb --report $(BUILD)/rule_report_placed.txt
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/rotate_macro.tcl --database $(RESULTS)/3_place.odb \
+	  --says "FAIL  macro_orientation" -- openroad -python -exit scripts/check_floorplan.py {database} \
+	  --cells $(BUILD)/cells.json
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/strap_on_reserved_track.tcl \
+	  --database $(RESULTS)/3_place.odb --says "FAIL  reserved_tracks" -- openroad -python -exit \
+	  scripts/rule_check.py {database} --report $(BUILD)/faults/rule_report.txt
+
+early: $(STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)
