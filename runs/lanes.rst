@@ -6,7 +6,7 @@ synthesis: we count logic cells (buffers and ties aside) and take the value from
 comes nearest the requirement's estimate of 32,000 cells. The slot then follows
 2 x ceil(24/LANES) + 12 cycles.
 
-We synthesized the full RTL at each value with the flow's synthesis settings (``make lanes``,
+We synthesized the full RTL of commit cb3f7d2 at each value with the flow's synthesis settings (``make lanes``,
 Yosys with the ABC area script at the real clock, IHP slow-corner library) and counted the
 netlists with ``flow/scripts/count_cells.py``.
 

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner unless marked, in ns. Area
+is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lanes
+     - cb3f7d2
+     - synthesis at LANES 1 to 3
+     -
+     -
+     -
+     -
+     -
+     - 496,402 (L=1)
+     - lanes.rst
+   * - place-1
+     - ec6f8cb
+     - global and detailed placement
+     - -0.535
+     - -35.79
+     - -0.509
+     - not run
+     - not run
+     -
+     - placement.rst
+   * - place-2
+     - 1fa91a7
+     - global and detailed placement
+     - +0.051
+     - 0
+     - -0.421
+     - not run
+     - not run
+     - 649,214
+     - placement.rst
