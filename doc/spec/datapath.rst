@@ -152,7 +152,7 @@ Both r and 2 y\ :sub:`b` are at 2\ :sup:`11` per z unit. With w = (2048, 0) the 
 exact, so a unit centre tap with every other tap at zero gives z = x\ :sub:`2k`.
 
 The derotator's four 12 x 13 multipliers are shared. Besides the forward sum they form the
-error power and the signal power |d|\ :sup:`2` for the MER, the products of the constant-modulus error, the error rotated back
+error power and the signal power for the MER, the products of the constant-modulus error, the error rotated back
 into the sample domain and the re-rotation of stored decisions, each in its own cycle of the
 slot. The error rotation uses w\ :sub:`k` itself:
 
