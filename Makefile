@@ -106,6 +106,104 @@ $(STAMPS)/place-report.done: $(STAMPS)/place-report.sha
 	@test -s $(BUILD)/louth_beq_placed.png
 	@touch $@
 
+# SCAN AND CLOCK TREE
+# Scan stitching, the clk trunk and the tree builder run in the hook ahead of the tree
+# (cts_setup.tcl), the SRAM clock pins and timing repair in the hook after it.
+.PHONY: cts scan-shift
+cts: $(STAMPS)/cts.done
+
+CTS_SCRIPTS = $(BLOCK)/cts_setup.tcl $(BLOCK)/scan_stitch.tcl $(BLOCK)/clock.tcl \
+  $(BLOCK)/cts_repair.tcl flow/lib/padding.tcl flow/lib/units.tcl
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
+	@$(STAMP) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) "$(CONFIG)#SETUP,CLOCK TREE" \
+	  $(CTS_SCRIPTS) scripts/clock_report.tcl -- $(FLOW_HOME)
+
+# Skew and insertion are judged at both corners, one session each.
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha
+	$(call timed,cts,$(ORFS) do-cts)
+	CLOCK_REPORT_DB=$(RESULTS)/4_cts.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_report.txt
+	@touch $@
+
+# The chains are traced and shifted on the netlist written from the tree's database.
+scan-shift: $(STAMPS)/cts.done
+	openroad -exit -no_init -no_splash <(echo "read_db $(RESULTS)/4_cts.odb; \
+	  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} \
+	  $(RESULTS)/4_cts.v") > $(LOGS)/4_cts_verilog.log
+	$(PYTHON) scripts/scan_shift.py $(RESULTS)/4_cts.v --work $(BUILD)/scan_shift | tee $(REPORTS)/scan_shift.txt
+
+# ROUTING AND FINISH
+# Global routing runs route_global.tcl on ORFS's loader. Detailed routing, fill, the
+# final report and the GDS are ORFS's own steps.
+.PHONY: route finish routed-checks eco
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
+
+ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc "$(CONFIG)#SETUP,ROUTING" $(ROUTE_SCRIPTS) \
+	  -- $(FLOW_HOME)
+
+# Global routing stops on any overflow, so detailed routing starts only without it.
+$(STAMPS)/route.done: $(STAMPS)/route.sha
+	$(call timed,global-route,$(call ORFS_RUN,$(BLOCK)/route_global.tcl,5_1_grt))
+	@test -s $(RESULTS)/5_1_grt.odb
+	$(call timed,detail-route,$(ORFS) do-5_2_route)
+	@touch $@
+
+$(STAMPS)/finish.sha: $(STAMPS)/route.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_2_route.odb "$(CONFIG)#SETUP,FINISH" $(BLOCK)/layout_image.tcl -- $(FLOW_HOME)
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.sha
+	$(call timed,finish,$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report)
+	$(call timed,gds,$(ORFS) do-gds)
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(RESULTS)/6_final.odb IMAGE_FILE=$(BUILD)/louth_beq_routed.png \
+	  FLOW_LIB_DIR=flow/lib openroad -gui -no_splash $(BLOCK)/layout_image.tcl > $(LOGS)/layout_image_routed.log 2>&1
+	@test -s $(BUILD)/louth_beq_routed.png
+	@touch $@
+
+routed-checks: $(STAMPS)/finish.done
+	openroad -python -exit scripts/rule_check.py $(RESULTS)/6_final.odb --report $(BUILD)/rule_report.txt
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --cells $(BUILD)/cells.json
+
+# A metal-only ECO on the routed database, as its own ORFS variant, whose final report
+# and GDS are ORFS's.
+ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
+eco: $(STAMPS)/finish.done
+	$(call timed,eco,$(call ORFS_RUN,$(BLOCK)/eco.tcl,eco) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS)))
+	@test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session with only its own corner loaded, from the
+# functional SDC without its driving cell: write_timing_model would count that cell's
+# delay into every arc of the clock port.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+.PHONY: views
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/finish.done $(BLOCK)/views.tcl $(SDC) flow/constraints/louth_beq.shift.sdc
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/louth_beq.views.sdc
+	@! grep -q set_driving_cell $(VIEWS)/louth_beq.views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(call ORFS_RUN,$(BLOCK)/views.tcl,views_$$corner) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS)) \
+	    || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/louth_beq.gds
+	cp $(SDC) flow/constraints/louth_beq.shift.sdc $(VIEWS)/
+	@for view in louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v \
+	  $(foreach corner,$(VIEW_CORNERS),louth_beq_$(corner).lib louth_beq_$(corner).spef); do \
+	  test -s $(VIEWS)/$$view || { echo "view $$view is missing"; exit 1; }; \
+	done
+	cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(corner).txt)
+	@touch $@
+
 # LANES
 # One synthesis for each value, for the cell counts only
 lanes:

@@ -58,3 +58,41 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_setup.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_setup.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(BLOCK_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/cts_repair.tcl
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+# SDC_FILE is unset by the time the tree is built, so its path goes under a name of our own.
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_GATE_TAP_STAGES = 1
+export CLOCK_TRUNK_SPACING = 600
+export CLOCK_MIN_LAYER = Metal4
+export CLOCK_MAX_LAYER = Metal5
+export CLOCK_SRAM_BUFFER = sg13g2_buf_8
+# SRAM clock pins join a register tree net within this distance (um).
+export CLOCK_JOIN_REACH = 250
+# Leaf nets earlier than the latest by more than the window get a delay buffer (ns).
+export CLOCK_LEAF_WINDOW = 0.35
+export CLOCK_LEAF_PASSES = 4
+export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 300
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+# Repair after the tree. A hold margin of 0.03 ns left nothing at sign-off.
+export CLOCK_SETUP_MARGIN = 0.05
+export CLOCK_HOLD_MARGIN = 0.1
+
+# ROUTING
+# Global routing and antenna repair run in route_global.tcl, on ORFS's loader, in place
+# of the stock step, whose antenna pass takes no ratio margin.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
+
+# FINISH
+# Decap cells break M1.b on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,368 @@
+source $::env(FLOW_LIB_DIR)/units.tcl
+
+# ORFS sources this file inside a procedure.
+global block
+set block [ord::get_db_block]
+
+proc count_masters {pattern} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Buffers of the clock network, from the ports down through buffers and clock gates.
+proc clock_buffers {} {
+  set found {}
+  set pending [lmap port {clk hclk} {[$::block findBTerm $port] getNet}]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        lappend found $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_of {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Register clock pins below a net, through buffers.
+proc register_pins {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc distance {iterm x y} {
+  set box [[$iterm getInst] getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# MIXED NETS
+# The tree builder leaves a few nets that drive buffers and clock pins together. The
+# global router gives the clock layer range only to nets without clock pins, while every
+# net that feeds a buffer is part of the trunk and must stay on Metal4 and Metal5, so the
+# clock pins of such a net move behind a buffer of their own.
+set split 0
+set pending [lmap port {clk hclk} {[$block findBTerm $port] getNet}]
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set buffers {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    } else {
+      lappend pins $iterm
+    }
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {![llength $buffers] || ![llength $pins]} {
+    continue
+  }
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clk_split_buffer_$split]
+  set leaf [odb::dbNet_create $block clk_split_$split]
+  $leaf setSigType CLOCK
+  foreach iterm $pins {
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr split
+}
+utl::info FLW 980 "$split clock nets that fed buffers and clock pins together were split."
+
+# REGISTER TREE
+# Nets below clk_tap through buffers, by depth, with the arrival at each net's loads.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set tree {}
+set pending [list [list [$block findNet clk_tap] 0]]
+while {[llength $pending]} {
+  lassign [lindex $pending end] net depth
+  set pending [lrange $pending 0 end-1]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend pending [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
+    }
+  }
+  if {[llength $loads]} {
+    lappend tree [list $net $depth $loads]
+  }
+}
+set net_arrival [dict create]
+set net_depth [dict create]
+foreach item $tree {
+  lassign $item net depth loads
+  dict set net_arrival [$net getName] [mean [lmap iterm $loads {arrival $iterm}]]
+  dict set net_depth [$net getName] $depth
+}
+set arrivals [lsort -real [lmap iterm [register_pins [$block findNet clk_tap]] {arrival $iterm}]]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+utl::info FLW 981 "Register tree: [llength $tree] nets, [llength $arrivals] registers, arrivals\
+  [format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns, median [format %.3f $target] ns."
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own beside the pin. The delay through it is
+# measured with the buffer hung for a moment on the nearest tree net, and the buffer then
+# joins the tree net near it whose arrival brings the pin closest to the median register.
+# Only nets that feed buffers alone are taken, so that no net drives a buffer and clock
+# pins together.
+proc nearby_nets {tree x y} {
+  set ranked {}
+  foreach item $tree {
+    lassign $item net depth loads
+    set closest [tcl::mathfunc::min {*}[lmap iterm $loads {distance $iterm $x $y}]]
+    lappend ranked [list $closest $net]
+  }
+  return [lsort -integer -index 0 $ranked]
+}
+
+set joins {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm A_CLK]
+  set box [$inst getBBox]
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)] clk_sram_buffer_$index]
+  $buffer setLocation $x [expr {$below ? [$box yMin] - [um 8] : [$box yMax] + [um 5]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  set nearby [nearby_nets $tree $x $y]
+  [$buffer findITerm A] connect [lindex $nearby 0 1]
+  lappend joins [list [$buffer findITerm A] $pin $nearby]
+  incr index
+}
+estimate_parasitics -placement
+
+set load_count [dict create]
+set feeds_pins [dict create]
+foreach item $tree {
+  lassign $item net depth loads
+  dict set load_count [$net getName] [llength $loads]
+  dict set feeds_pins [$net getName] [expr {[llength [lmap iterm $loads {
+    if {[is_buffer [$iterm getInst]]} continue
+    set iterm
+  }]] > 0}]
+}
+set reach [um $::env(CLOCK_JOIN_REACH)]
+set plan {}
+foreach join $joins {
+  lassign $join input pin nearby
+  set delay [expr {[arrival $pin] - [arrival $input]}]
+  set best ""
+  foreach item $nearby {
+    lassign $item closest net
+    if {$closest > $reach} {
+      break
+    }
+    if {[dict get $load_count [$net getName]] >= $::env(CTS_CLUSTER_SIZE)
+        || [dict get $feeds_pins [$net getName]]} {
+      continue
+    }
+    set error [expr {abs([dict get $net_arrival [$net getName]] + $delay - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 982 "No register tree net with a free load within $::env(CLOCK_JOIN_REACH) um of\
+      [[$pin getInst] getName]."
+  }
+  lassign $best error net
+  dict incr load_count [$net getName]
+  $input connect $net
+  utl::info FLW 983 "[[$pin getInst] getName] on [$net getName] (depth [dict get $net_depth [$net getName]]),\
+    [format %.3f $error] ns from the median."
+}
+global_connect
+
+# LEAF BALANCE
+# The register tree, the gated branches and the SRAM pins end within about 0.7 ns of each
+# other at the slow corner, more than the tree's share of the skew. Every leaf net that
+# arrives more than CLOCK_LEAF_WINDOW ahead of the latest is delayed by a buffer in front
+# of its clock pins, one buffer a net in each pass. Buffers on a mixed net stay on it, so
+# a padded net never delays a branch below it.
+proc leaf_nets {} {
+  set nets [dict create]
+  set pins [all_registers -clock clk -edge_triggered -clock_pins]
+  foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    lappend pins [get_pins -of_objects $inst -filter "lib_pin_name == A_CLK"]
+  }
+  foreach pin [concat {*}$pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend nets [$net getName] $pin
+  }
+  return $nets
+}
+
+set window $::env(CLOCK_LEAF_WINDOW)
+set padded 0
+for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  set leaves [leaf_nets]
+  dict for {name pins} $leaves {
+    dict set arrivals $name [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set early 0
+  dict for {name arrival} $arrivals {
+    if {$arrival >= $latest - $window} {
+      continue
+    }
+    set net [$block findNet $name]
+    set loads [lmap pin [dict get $leaves $name] {sta::sta_to_db_pin $pin}]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $loads]}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $loads]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clk_leaf_delay_$padded]
+    set delayed [odb::dbNet_create $block clk_leaf_delayed_$padded]
+    $delayed setSigType CLOCK
+    foreach iterm $loads {
+      $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $delayed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr padded
+    incr early
+  }
+  utl::info FLW 985 "Leaf balance pass $pass: latest [format %.3f $latest] ns, $early leaf nets delayed."
+  if {!$early} {
+    break
+  }
+}
+global_connect
+# The new clock buffers are legalized before timing repair, which then sees the tree
+# where it stays.
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets follow the clock arrival at the registers, so the SDC is read again.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+# Flow only: scan_en is left free, so that repair sees the shift paths from flop to flop
+# beside the functional ones and meets their hold across the clock-gate branches. The
+# shift mode's own SDC is not read here, and sign-off times each mode with the port held.
+unset_case_analysis [get_ports scan_en]
+# Flow only: scan_en is static in the functional mode and sign-off times its setup in the
+# shift mode at 40 ns, so its setup is not repaired here at the functional period.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+set buffers_before [count_masters sg13g2_buf_*]
+set delays_before [count_masters sg13g2_dlygate*]
+repair_timing_helper -setup_margin $::env(CLOCK_SETUP_MARGIN) -hold_margin $::env(CLOCK_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUMMARY
+set summary [open $::env(REPORTS_DIR)/cts_timing.rpt w]
+foreach corner {slow fast} {
+  puts $summary [format "%-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+puts $summary [format "%-24s %6d" "clock buffers" [llength [clock_buffers]]]
+puts $summary [format "%-24s %6d" "delay cells from repair" [expr {[count_masters sg13g2_dlygate*] - $delays_before}]]
+puts $summary [format "%-24s %6d" "buffers from repair" [expr {[count_masters sg13g2_buf_*] - $buffers_before}]]
+close $summary
+set stream [open $::env(REPORTS_DIR)/cts_timing.rpt]
+puts [read $stream]
+close $stream
