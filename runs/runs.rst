@@ -47,3 +47,13 @@ is the standard-cell area in um2.
      - not run
      - 649,214
      - placement.rst
+   * - cts-1
+     - e5f3dd0
+     - scan stitching, clock trees, repair
+     - +0.058
+     - 0
+     - +0.097 (fast)
+     - not run
+     - not run
+     -
+     - cts.rst
