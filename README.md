@@ -12,11 +12,59 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ## Targets and measured results
 
-STATUS_TABLE
+Figures come from the clean CI-style run of commit 1fa91a7 (`.ci/run` in a fresh clone:
+`make test` and `make ci-place`), unless the row names another run. They are placement
+figures: the design is not routed or signed off yet.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | placed setup WNS +0.051 ns, TNS 0 (ideal clocks, 5% OCV) | place-2 |
+| Stage target at placement | WNS no worse than -0.42 ns | +0.051 ns | place-2 |
+| Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) | bench, workload |
+| Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis | place-2 |
+| LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass; soft decisions, MER, carrier and snapshots equal on 10 vector cases | bench |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | make test |
+| Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | make test |
+| Starting utilization | 52% | 52.0% at the floorplan, 55% after placement | place-2 |
+| Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
+| Pin sides, macros R0/MX, Metal5 tracks 0.42 um, reserved tracks blocked | plan | all pass in the floorplan check | place-2 |
+| Reserved-track keep-out, padding | zero shapes, all kept | 0 of 21,009 Metal5 shapes; 6,069 cells padded | place-2 (rule script) |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | not measured on a committed run | |
+| Static IR drop | 3% per rail | not run | |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+
 
 ## What is closed and what is open
 
-STATUS_LISTS
+Closed:
+
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`), review table of both review
+  rounds (`doc/design_review.rst`), bit-accurate model with its vectors and studies.
+- Full-size RTL at LANES = 1, 2 and 3, with LANES = 1 set from the first synthesis
+  (`runs/lanes.rst`).
+- Testbench of twelve runs, mutants and coverage in CI. The five surviving mutants were traced
+  to the ports and change no output; `doc/verification.rst` gives the reason for each.
+- Constraints for the modes `func` and `shift`; `signoff --early` passes sdc, constrained and
+  exceptions on the placed database. The crossings check passes on the placed database.
+- Flow through placement on the planned floorplan at 118 MHz, with the floorplan check, the
+  manufacturability rule script and their planted faults in CI.
+
+Open:
+
+- Scan stitching, the clock trees, routing, GDS and a full sign-off run in both modes. Global
+  routing has not yet reached zero overflow, because the SRAM strips leave no vertical
+  routing over them and the placer fills the capture channels with core logic.
+- The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
+  cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
+  locked goal accepts through the requirement's formula.
+- 256-QAM does not converge blind on the strong late echoes of the first review's case
+  (`runs/model_study.rst`). The backward-sweep benefit is shown on 16- and 64-QAM.
+- The locked limits plan 64,000 cells where the requirements estimate about 32,000. This
+  only loosens the size bar and fails nothing, so it is noted here and not in a pending row.
+
+RTL freeze has not been declared.
+
 
 ## Running it
 
