@@ -136,11 +136,11 @@ scan-shift: $(STAMPS)/cts.done
 # ROUTING AND FINISH
 # Global routing runs route_global.tcl on ORFS's loader. Detailed routing, fill, the
 # final report and the GDS are ORFS's own steps.
-.PHONY: route finish routed-checks eco
+.PHONY: route finish routed-checks routed-rules routed-floorplan eco
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 
-ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl
+ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
@@ -166,8 +166,13 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@test -s $(BUILD)/louth_beq_routed.png
 	@touch $@
 
-routed-checks: $(STAMPS)/finish.done
+# The checks on the routed database. make -k runs the second after a failure of the first.
+routed-checks: routed-rules routed-floorplan
+
+routed-rules: $(STAMPS)/finish.done
 	openroad -python -exit scripts/rule_check.py $(RESULTS)/6_final.odb --report $(BUILD)/rule_report.txt
+
+routed-floorplan: $(STAMPS)/finish.done
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --cells $(BUILD)/cells.json
 
 # A metal-only ECO on the routed database, as its own ORFS variant, whose final report

@@ -1,0 +1,93 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_LIB_DIR)/padding.tcl
+source $::env(FLOW_LIB_DIR)/units.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+
+# LAYERS
+# The clock stage leaves the trunk's layer range in the database. Without it the trunk
+# would be routed on any layer, so a missing or different range stops the stage.
+set clock_bottom [[$tech findLayer $::env(CLOCK_MIN_LAYER)] getRoutingLevel]
+set clock_top [[$tech findLayer $::env(CLOCK_MAX_LAYER)] getRoutingLevel]
+if {[$block getMinLayerForClock] != $clock_bottom || [$block getMaxLayerForClock] != $clock_top} {
+  utl::error FLW 961 "Clock layers in the database are levels [$block getMinLayerForClock] to\
+    [$block getMaxLayerForClock], expected $::env(CLOCK_MIN_LAYER) to $::env(CLOCK_MAX_LAYER)."
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+utl::info FLW 962 "Signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER),\
+  clock trunk on $::env(CLOCK_MIN_LAYER) to $::env(CLOCK_MAX_LAYER)."
+
+foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# PIN ACCESS
+apply_padding
+pin_access
+
+# GLOBAL ROUTE
+# The global router blocks every routing layer over a BLOCK master, so it saw no Metal5
+# over the SRAMs, which obstruct only Metal1 to Metal4. The SRAM masters are typed CORE
+# while the grid is built, so that their own obstructions set the capacity. A CORE
+# master's supply pins are no obstruction, and guides over the SRAMs' Metal4 supply pins
+# left shorts that the detailed router could not repair. Metal4 is therefore blocked over
+# each SRAM for that call, except for two gcells (14.4 um) along its pin edge, which the
+# pins' access needs.
+set pin_band [um 14.4]
+set macro_masters {}
+set macro_blockages {}
+set metal4 [$tech findLayer Metal4]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low [$box yMin]
+  set high [$box yMax]
+  if {[$inst getOrient] eq "MX"} {
+    set high [expr {$high - $pin_band}]
+  } else {
+    set low [expr {$low + $pin_band}]
+  }
+  lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] $low [$box xMax] $high]
+  if {$master ni $macro_masters} {
+    lappend macro_masters $master
+  }
+}
+foreach master $macro_masters {
+  $master setType CORE
+}
+set failed [catch {
+  global_route -congestion_report_file $reports/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+} message]
+foreach master $macro_masters {
+  $master setType BLOCK
+}
+foreach obstruction $macro_blockages {
+  odb::dbObstruction_destroy $obstruction
+}
+if {$failed} {
+  write_db $results/5_1_grt-failed.odb
+  utl::error FLW 963 "Global routing left overflow, see $reports/congestion.rpt: $message"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ANTENNAS
+# A margin of 30% on the ratio leaves room for the detailed router's own wire.
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose -report_file_name $reports/grt_check_placement.rpt
+check_antennas -report_file $reports/grt_antennas.rpt
+
+write_guides $results/route.guide
+orfs_write_db $results/5_1_grt.odb
+orfs_write_sdc $results/5_1_grt.sdc

@@ -1,0 +1,49 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# One corner a session. With several loaded, every timing model gets the slow corner's
+# clock-to-output, which hides hold at the chip level.
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 981 "Views are written one corner a session, CORNERS is '$corner'."
+}
+set views $::env(VIEWS_DIR)
+set design $::env(DESIGN_NAME)
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# The platform's rules hold one process corner, so each SPEF differs only in name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
+
+# The ports' budgets count from the mean clock arrival, so the SDC comes after the
+# parasitics.
+set ::clock_tree_built 1
+read_sdc $views/$design.views.sdc
+
+# TIMING
+set summary [open $views/timing_$corner.txt w]
+puts $summary [format "%-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min]]
+close $summary
+report_checks -path_delay max -group_path_count 5 -digits 3 > $views/paths_max_$corner.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $views/paths_min_$corner.rpt
+
+# TIMING MODEL
+# write_timing_model counts the source latency into every arc.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+# ABSTRACT AND NETLISTS
+# Corner-free, so written once, in the typical session.
+if {$corner eq "typ"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set physical [find_physical_only_masters]
+  write_verilog -remove_cells $physical $views/$design.v
+  write_verilog -include_pwr_gnd -remove_cells $physical $views/${design}_power.v
+}
