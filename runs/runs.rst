@@ -57,3 +57,13 @@ is the standard-cell area in um2.
      - not run
      -
      - cts.rst
+   * - route-scratch
+     - 1888feb (scratch placement)
+     - global route, detailed route in progress
+     - -1.89
+     -
+     - -1.93
+     - 0
+     - 37 to 54
+     -
+     - route.rst
