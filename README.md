@@ -30,9 +30,10 @@ figures: the design is not routed or signed off yet.
 | Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
 | Pin sides, macros R0/MX, Metal5 tracks 0.42 um, reserved tracks blocked | plan | all pass in the floorplan check | place-2 |
 | Reserved-track keep-out, padding | zero shapes, all kept | 0 of 21,009 Metal5 shapes; 6,069 cells padded | place-2 (rule script) |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | not measured on a committed run | |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.366 / 0.392 ns skew at slow / fast, 2.512 ns insertion at slow (estimate: placement parasitics) | cts-1 (e5f3dd0) |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+| Global routing | no overflow | 0 on a scratch placement with channel blockages, 15,885 on the committed placement | route-scratch |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run: no routed database yet | |
 
 
 ## What is closed and what is open
@@ -49,12 +50,18 @@ Closed:
   exceptions on the placed database. The crossings check passes on the placed database.
 - Flow through placement on the planned floorplan at 118 MHz, with the floorplan check, the
   manufacturability rule script and their planted faults in CI.
+- Scan stitching (eight chains, seven on clk and one on hclk) and the clock trees with
+  timing repair (`make cts`, `runs/cts.rst`); `make scan-shift` shifts a pattern through every
+  chain.
 
 Open:
 
-- Scan stitching, the clock trees, routing, GDS and a full sign-off run in both modes. Global
-  routing has not yet reached zero overflow, because the SRAM strips leave no vertical
-  routing over them and the placer fills the capture channels with core logic.
+- Routing, GDS, the hand-off views and a full sign-off run in both modes (`signoff/pending`
+  lists every check that cannot run yet). Global routing reaches zero overflow only on a
+  scratch placement whose capture and soft channels carry partial blockages during global
+  placement; the committed floorplan does not have them yet (`runs/route.rst`). The routing,
+  finish, ECO and view stages are written (`make route finish views`) but have not run
+  through on the committed flow.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
   locked goal accepts through the requirement's formula.
@@ -78,8 +85,10 @@ fault. CI (`.ci/run`) runs it and then `make ci-place`: the flow through placeme
 floorplan check, the manufacturability rule script, both planted faults and
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `floorplan`, `place`, `place-report`, `lanes` (synthesis at
-LANES 1 to 3 for the cell counts). Results go to `build/louth_beq/`.
+Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`, `cts`,
+`scan-shift`, `route`, `finish`, `routed-checks`, `eco`, `views`, and `lanes` (synthesis at
+LANES 1 to 3 for the cell counts). Each stage reruns when the content of its inputs changes.
+Results go to `build/louth_beq/`.
 
 The project needs these installed tools:
 
