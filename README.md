@@ -32,7 +32,7 @@ figures: the design is not routed or signed off yet.
 | Reserved-track keep-out, padding | zero shapes, all kept | 0 of 21,009 Metal5 shapes; 6,069 cells padded | place-2 (rule script) |
 | Skew, insertion delay | 0.6 ns, 2.7 ns | 0.366 / 0.392 ns skew at slow / fast, 2.512 ns insertion at slow (estimate: placement parasitics) | cts-1 (e5f3dd0) |
 | Static IR drop | 3% per rail | not run | |
-| Global routing | no overflow | 0 on a scratch placement with channel blockages, 15,885 on the committed placement | route-scratch |
+| Global routing | no overflow | 0 on a scratch placement with channel blockages; 3,056 on the committed placement (runs/route.rst) | route-scratch |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run: no routed database yet | |
 
 
