@@ -13,7 +13,8 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 ## Targets and measured results
 
 Figures come from the clean CI-style run of commit 1fa91a7 (`.ci/run` in a fresh clone:
-`make test` and `make ci-place`), unless the row names another run. They are placement
+`make test` and `make ci-place`), unless the row names another run. The same run of commit
+2eb47d9 gave the same placement figures. They are placement
 figures: the design is not routed or signed off yet.
 
 | Target | Requirement | Measured | Run |
