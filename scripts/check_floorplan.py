@@ -20,6 +20,7 @@ MACRO_ORIENTATIONS = ("R0", "MX")
 CHANNEL_UM = 60.0
 STRIP_UM = 30.0
 STRIP_DENSITY_TOLERANCE_PCT = 10.0
+STRIP_LIMIT_PCT = 25.0            # the floorplan's partial blockage, deleted by the clock stage
 CORNER_UM = 60.0
 METAL5_PITCH_UM = 0.42
 RESERVED_EVERY = 4
@@ -202,7 +203,7 @@ def check_channels(report, block):
 
 
 # PORT STRIP
-def check_strips(report, block):
+def check_strips(report, block, routed):
     dbu = block.getDbUnitsPerMicron()
     core = box_tuple(block.getCoreArea())
     strip = round(STRIP_UM * dbu)
@@ -220,12 +221,15 @@ def check_strips(report, block):
         free = (area[2] - area[0]) * (area[3] - area[1]) - sum(overlap_area(box, area) for box in macros)
         used = sum(overlap_area(box, area) for box in cells)
         density = 100 * used / free if free > 0 else 0.0
-        if not covering or free <= 0:
+        if free <= 0 or not covering and not routed:
             report.check(False, f"{side}_strip",
                          "no placement blockage over the strip" if not covering else "the strip is all macro")
             continue
         # A partial blockage carries its density limit, a hard one allows nothing.
-        limit = max(blockage.getMaxDensity() for blockage in covering)
+        if covering:
+            limit = max(blockage.getMaxDensity() for blockage in covering)
+        else:
+            limit = STRIP_LIMIT_PCT
         macro_area = sum(overlap_area(box, area) for box in macros)
         if side == "south" and macro_area > 0:
             report.check(False, f"{side}_strip", f"macros cover {macro_area / dbu ** 2:.0f} um2 of the strip")
@@ -435,7 +439,9 @@ class Tracer:
     def passes_through(self, master):
         """Input pin name for cells that carry a scan or clock signal unchanged or inverted."""
         name = master.getName()
-        if self.design.isBuffer(master) or self.design.isInverter(master) or name.startswith("sg13g2_dlygate"):
+        # No Liberty is loaded here, so the kit's buffer and inverter names count too.
+        if (self.design.isBuffer(master) or self.design.isInverter(master)
+                or re.match(r"sg13g2_(buf|inv|dlygate)", name)):
             inputs = [mterm.getName() for mterm in master.getMTerms()
                       if mterm.getIoType() == "INPUT" and mterm.getSigType() not in ("POWER", "GROUND")]
             return inputs[0] if len(inputs) == 1 else None
@@ -547,6 +553,8 @@ def main():
     parser.add_argument("database", help="placed .odb")
     parser.add_argument("--config", default="flow/louth_beq/config.mk")
     parser.add_argument("--cells", default="build/louth_beq/cells.json", help="the flow's synthesized area")
+    parser.add_argument("--routed", action="store_true",
+                        help="a database after the clock stage, which deletes the strip blockages")
     args = parser.parse_args()
 
     report = Report()
@@ -558,7 +566,7 @@ def main():
     check_aspect(report, block)
     check_macros(report, block, tech)
     check_channels(report, block)
-    check_strips(report, block)
+    check_strips(report, block, args.routed)
     check_tracks(report, block, tech)
     check_reserved_blockages(report, block, tech)
     check_pins(report, block)

@@ -1,6 +1,7 @@
 source $::env(FLOW_LIB_DIR)/units.tcl
 source $::env(FLOW_LIB_DIR)/reserved_tracks.tcl
 source $::env(FLOW_LIB_DIR)/checks.tcl
+source $::env(FLOW_LIB_DIR)/channels.tcl
 
 # ORFS sources this file inside a procedure.
 global block core die
@@ -192,6 +193,9 @@ lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
   core_x1 core_y1 core_x2 core_y2
 create_blockage -region [list $core_x1 $core_y1 $core_x2 [expr {$core_y1 + $strip_um}]] -max_density 25
 create_blockage -region [list $core_x1 [expr {$core_y1 + $strip_um}] [expr {$core_x1 + $strip_um}] $core_y2] -max_density 25
+
+# CHANNELS
+add_channel_blockages
 
 # CONSTRAINTS
 check_constraints $::env(REPORTS_DIR)/floorplan_check_setup.rpt
