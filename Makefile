@@ -82,7 +82,8 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 # PLACEMENT
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
 	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-	  $(CONFIG)#SETUP,PLACEMENT $(BLOCK)/place_setup.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+	  $(CONFIG)#SETUP,PLACEMENT $(BLOCK)/place_setup.tcl $(BLOCK)/detail_place_setup.tcl \
+	  flow/lib/padding.tcl flow/lib/channels.tcl flow/lib/units.tcl -- $(FLOW_HOME)
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(call timed,place,$(ORFS) do-place)
@@ -173,7 +174,7 @@ routed-rules: $(STAMPS)/finish.done
 	openroad -python -exit scripts/rule_check.py $(RESULTS)/6_final.odb --report $(BUILD)/rule_report.txt
 
 routed-floorplan: $(STAMPS)/finish.done
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --cells $(BUILD)/cells.json
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --routed --cells $(BUILD)/cells.json
 
 # A metal-only ECO on the routed database, as its own ORFS variant, whose final report
 # and GDS are ORFS's.
@@ -192,7 +193,8 @@ VIEW_CORNERS = slow typ fast
 .PHONY: views
 views: $(STAMPS)/views.done
 
-$(STAMPS)/views.done: $(STAMPS)/finish.done $(BLOCK)/views.tcl $(SDC) flow/constraints/louth_beq.shift.sdc
+$(STAMPS)/views.done: $(STAMPS)/finish.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tcl flow/lib/reserved_tracks.tcl \
+  $(SDC) flow/constraints/louth_beq.shift.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/louth_beq.views.sdc
 	@! grep -q set_driving_cell $(VIEWS)/louth_beq.views.sdc
@@ -200,14 +202,53 @@ $(STAMPS)/views.done: $(STAMPS)/finish.done $(BLOCK)/views.tcl $(SDC) flow/const
 	  $(call ORFS_RUN,$(BLOCK)/views.tcl,views_$$corner) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS)) \
 	    || exit 1; \
 	done
+	for mode in func shift; do \
+	  $(call ORFS_RUN,$(BLOCK)/view_sdc.tcl,views_sdc_$$mode) CORNERS=typ VIEWS_DIR=$(abspath $(VIEWS)) \
+	    VIEW_SDC_IN=$(abspath flow/constraints)/louth_beq.$$mode.sdc VIEW_SDC_OUT=$(abspath $(VIEWS))/louth_beq.$$mode.sdc \
+	    || exit 1; \
+	done
+	@! grep -q "^source" $(VIEWS)/louth_beq.func.sdc $(VIEWS)/louth_beq.shift.sdc
 	cp $(RESULTS)/6_final.gds $(VIEWS)/louth_beq.gds
-	cp $(SDC) flow/constraints/louth_beq.shift.sdc $(VIEWS)/
-	@for view in louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v \
+	@for view in louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v louth_beq.func.sdc louth_beq.shift.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),louth_beq_$(corner).lib louth_beq_$(corner).spef); do \
 	  test -s $(VIEWS)/$$view || { echo "view $$view is missing"; exit 1; }; \
 	done
 	cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(corner).txt)
 	@touch $@
+
+# SIGN-OFF
+# The whole flow from the RTL, the checks on the routed database, the hand-off views, the
+# sign-off run in both modes and our own scripts on its parasitics and grid currents. Run
+# it with make -k so that every check reports, whatever failed before it.
+SIGNOFF_OUT = $(BUILD)/signoff/full
+FINAL_NETLIST = $(RESULTS)/6_final.v
+.PHONY: signoff signoff-run own-checks clock-routed em scan-shift-final fourstate-final
+signoff: routed-checks views signoff-run own-checks
+
+signoff-run: $(STAMPS)/finish.done
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
+
+own-checks: clock-routed em scan-shift-final fourstate-final
+
+# Skew and insertion on the sign-off run's extracted parasitics, one corner a session.
+clock-routed: $(STAMPS)/finish.done
+	@test -s $(SIGNOFF_OUT)/parasitics/slow.spef -a -s $(SIGNOFF_OUT)/parasitics/fast.spef \
+	  || { echo "no extracted parasitics in $(SIGNOFF_OUT)/parasitics: run make signoff-run first"; exit 1; }
+	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
+	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow.spef fast=$(SIGNOFF_OUT)/parasitics/fast.spef" \
+	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report_routed.txt
+
+# Grid currents of the sign-off run's drop analysis against the technology LEF's limits.
+em: $(STAMPS)/finish.done
+	openroad -python -exit scripts/em_check.py $(SIGNOFF_OUT)/ir --database $(RESULTS)/6_final.odb 2>&1 | tee $(BUILD)/em_report.txt
+
+scan-shift-final: $(STAMPS)/finish.done
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work $(BUILD)/scan_shift_final 2>&1 \
+	  | tee $(BUILD)/scan_shift_final.txt
+
+fourstate-final: $(STAMPS)/finish.done
+	$(PYTHON) scripts/fourstate.py --netlist $(FINAL_NETLIST) --work $(BUILD)/fourstate_final 2>&1 \
+	  | tee $(BUILD)/fourstate_final.txt
 
 # LANES
 # One synthesis for each value, for the cell counts only

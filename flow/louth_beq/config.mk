@@ -57,7 +57,8 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_setup.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_setup.tcl
-export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_setup.tcl
+# The channel blockages steer global placement only (flow/lib/channels.tcl).
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place_setup.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts_setup.tcl
@@ -92,7 +93,13 @@ export CLOCK_HOLD_MARGIN = 0.1
 # of the stock step, whose antenna pass takes no ratio margin.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
+export ROUTE_SETUP_MARGIN = 0.05
+export ROUTE_HOLD_MARGIN = 0.1
 
 # FINISH
 # Decap cells break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# HAND-OFF VIEWS
+# The typical corner is loaded by the view sessions only.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)

@@ -301,12 +301,18 @@ for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
     }
     set net [$block findNet $name]
     set loads [lmap pin [dict get $leaves $name] {sta::sta_to_db_pin $pin}]
+    # The buffer goes to the mean of its load pins, not of their cells. An SRAM's centre
+    # lies far inside the macro, and the legalizer moved such a buffer to the far edge
+    # (200 um from the clock pin, 0.76 ns of slew at global route).
     set x 0
     set y 0
     foreach iterm $loads {
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $loads]}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $loads]}]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        utl::error FLW 986 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape."
+      }
+      incr x [expr {$pin_x / [llength $loads]}]
+      incr y [expr {$pin_y / [llength $loads]}]
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clk_leaf_delay_$padded]
     set delayed [odb::dbNet_create $block clk_leaf_delayed_$padded]

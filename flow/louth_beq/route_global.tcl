@@ -76,10 +76,39 @@ if {$failed} {
   utl::error FLW 963 "Global routing left overflow, see $reports/congestion.rpt: $message"
 }
 
+# REPAIR
+# Nets that must go round the SRAM strips come out far longer than placement estimated
+# (0.27 pF on an o21ai_1, 4 ns of slew), and the SRAM clock pins later than the registers'
+# by up to 0.46 ns at the fast corner. Slew, setup and hold are repaired again on the
+# global routes, with the margins of the clock stage.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+repair_design -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+set summary [open $reports/grt_timing.rpt w]
+foreach corner {slow fast} {
+  puts $summary [format "%-5s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+close $summary
+set stream [open $reports/grt_timing.rpt]
+puts [read $stream]
+close $stream
 
 # ANTENNAS
 # A margin of 30% on the ratio leaves room for the detailed router's own wire.

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # clock-to-output, which hides hold at the chip level.
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  utl::error FLW 981 "Views are written one corner a session, CORNERS is '$corner'."
+  utl::error FLW 992 "Views are written one corner a session, CORNERS is '$corner'."
 }
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
@@ -42,7 +42,34 @@ write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 # ABSTRACT AND NETLISTS
 # Corner-free, so written once, in the typical session.
 if {$corner eq "typ"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  source $::env(FLOW_LIB_DIR)/reserved_tracks.tcl
+
+  # The reserved Metal5 tracks carry the chip's wires over the block, so their blockages
+  # are left out of the abstract and every other shape is written as drawn. A bloated
+  # layer would cover the tracks, as the blockages themselves would.
+  set rule [reserved_track_rule]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set half [expr {[dict get $rule width] / 2}]
+  set tracks {}
+  foreach y [reserved_centres $rule [$die yMin] [$die yMax]] {
+    dict set tracks [expr {max($y - $half, [$die yMin])}] [expr {min($y + $half, [$die yMax])}]
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq [dict get $rule layer] && [$box xMin] == [$die xMin]
+        && [$box xMax] == [$die xMax] && [dict exists $tracks [$box yMin]]
+        && [dict get $tracks [$box yMin]] == [$box yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [dict size $tracks]} {
+    utl::error FLW 993 "Found $removed of [dict size $tracks] reserved track blockages to leave out."
+  }
+  write_abstract_lef -bloat_factor 0 $views/$design.lef
+
   set physical [find_physical_only_masters]
   write_verilog -remove_cells $physical $views/$design.v
   write_verilog -include_pwr_gnd -remove_cells $physical $views/${design}_power.v
