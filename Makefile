@@ -135,27 +135,47 @@ scan-shift: $(STAMPS)/cts.done
 	$(PYTHON) scripts/scan_shift.py $(RESULTS)/4_cts.v --work $(BUILD)/scan_shift | tee $(REPORTS)/scan_shift.txt
 
 # ROUTING AND FINISH
-# Global routing runs route_global.tcl on ORFS's loader. Detailed routing, fill, the
-# final report and the GDS are ORFS's own steps.
-.PHONY: route finish routed-checks routed-rules routed-floorplan eco
-route: $(STAMPS)/route.done
+# Global routing runs route_global.tcl on ORFS's loader. Detailed routing is ORFS's step,
+# and the nets in its markers are routed again by route_repair.tcl, which writes
+# 5_2_route.odb for fill, the final report and the GDS (ORFS's steps).
+.PHONY: route global-route detail-route route-repair finish routed-checks routed-rules routed-floorplan eco
+route: $(STAMPS)/route-repair.done
+global-route: $(STAMPS)/grt.done
+detail-route: $(STAMPS)/drt.done
+route-repair: $(STAMPS)/route-repair.done
 finish: $(STAMPS)/finish.done
 
 ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
-$(STAMPS)/route.sha: $(STAMPS)/cts.done FORCE
+$(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
 	@$(STAMP) $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc "$(CONFIG)#SETUP,ROUTING" $(ROUTE_SCRIPTS) \
 	  -- $(FLOW_HOME)
 
 # Global routing stops on any overflow, so detailed routing starts only without it.
-$(STAMPS)/route.done: $(STAMPS)/route.sha
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha
 	$(call timed,global-route,$(call ORFS_RUN,$(BLOCK)/route_global.tcl,5_1_grt))
 	@test -s $(RESULTS)/5_1_grt.odb
-	$(call timed,detail-route,$(ORFS) do-5_2_route)
 	@touch $@
 
-$(STAMPS)/finish.sha: $(STAMPS)/route.done FORCE
+$(STAMPS)/drt.sha: $(STAMPS)/grt.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,DETAILED ROUTE" -- $(FLOW_HOME)
+
+$(STAMPS)/drt.done: $(STAMPS)/drt.sha
+	$(call timed,detail-route,$(ORFS) do-5_2_route)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	cp $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_route_drc_drt.rpt
+	@touch $@
+
+$(STAMPS)/route-repair.sha: $(STAMPS)/drt.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_2_route_drt.odb $(REPORTS)/5_route_drc_drt.rpt "$(CONFIG)#SETUP,ROUTE REPAIR" \
+	  $(BLOCK)/route_repair.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+
+$(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
+	$(call timed,route-repair,$(call ORFS_RUN,$(BLOCK)/route_repair.tcl,5_2_1_route_repair))
+	@touch $@
+
+$(STAMPS)/finish.sha: $(STAMPS)/route-repair.done FORCE
 	@$(STAMP) $@ $(RESULTS)/5_2_route.odb "$(CONFIG)#SETUP,FINISH" $(BLOCK)/layout_image.tcl -- $(FLOW_HOME)
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha

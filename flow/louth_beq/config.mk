@@ -96,6 +96,15 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN = 0.1
 
+# DETAILED ROUTE
+# From about the twelfth pass the markers stay near 130, all Metal4 shorts at SRAM supply
+# pins, at four minutes a pass. They are left to the route repair.
+export DETAILED_ROUTE_END_ITERATION = 16
+
+# ROUTE REPAIR
+# Detailed-routing passes for the nets that are routed again after the first detailed route.
+export ROUTE_REPAIR_ITERATIONS = 10
+
 # FINISH
 # Decap cells break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
