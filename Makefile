@@ -246,16 +246,16 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 signoff: routed-checks views signoff-run own-checks
 
 signoff-run: $(STAMPS)/finish.done
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
 own-checks: clock-routed em scan-shift-final fourstate-final
 
 # Skew and insertion on the sign-off run's extracted parasitics, one corner a session.
 clock-routed: $(STAMPS)/finish.done
-	@test -s $(SIGNOFF_OUT)/parasitics/slow.spef -a -s $(SIGNOFF_OUT)/parasitics/fast.spef \
+	@test -s $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef -a -s $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  || { echo "no extracted parasitics in $(SIGNOFF_OUT)/parasitics: run make signoff-run first"; exit 1; }
 	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
-	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow.spef fast=$(SIGNOFF_OUT)/parasitics/fast.spef" \
+	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report_routed.txt
 
 # Grid currents of the sign-off run's drop analysis against the technology LEF's limits.

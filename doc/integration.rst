@@ -120,6 +120,38 @@ tracks and the fill it places elsewhere must bring Metal5 and TopMetal1 to the k
 Hand-off views
 --------------
 
-The hand-off consists of the GDS, a LEF abstract, Liberty models for the slow, typical and
-fast corners (each written with only its corner loaded), the netlist, SPEF and the SDC of both
-modes, together with the rule report.
+``make views`` writes the hand-off set from the routed database into ``build/louth_beq/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``louth_beq.gds``
+     - the finished GDS, SRAM layouts merged
+   * - Abstract
+     - ``louth_beq.lef``
+     - shapes as drawn (no bloating), so the reserved Metal5 tracks stay open; the block's
+       own blockages on those tracks are left out
+   * - Timing models
+     - ``louth_beq_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - functional mode, each written in a session with only its own corner loaded
+   * - Netlists
+     - ``louth_beq.v``, ``louth_beq_power.v``
+     - without and with supply connections, physical-only cells removed
+   * - Parasitics
+     - ``louth_beq_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted with the platform's rules, which hold one process corner
+   * - Constraints
+     - ``louth_beq.func.sdc``, ``louth_beq.shift.sdc``
+     - written out with the port budgets resolved to numbers and reference pins
+   * - Rule report
+     - ``build/louth_beq/rule_report.txt``
+     - the manufacturability rules on the routed database
+
+The timing models do not carry the driving cell of the block's SDC, since the model writer
+would count its delay into every arc of the clock port. The supply pins appear in the models
+as inputs without capacitance, as the model writer leaves them. The kit's fast SRAM views are
+characterized at -55 C and the standard cells at -40 C, and the fast model combines both.

@@ -1,73 +1,156 @@
-Global routing at the SRAM strips
-=================================
+Routing
+=======
 
-The first global routes overflowed badly, and detailed routing has not yet completed on a
-database of the committed flow. This records what was found and what the next run must carry.
+Routing of the committed flow (``make route``) runs in three stages: global routing with
+timing and antenna repair (``route_global.tcl``), ORFS's detailed routing, and a repair that
+routes again every net left in a marker (``route_repair.tcl``). The runs below are those of
+commits 39eaede and bbf1065 in ``build/louth_beq``.
 
-What the report showed
-----------------------
+Overflow at the SRAM strips
+---------------------------
 
-Most overflowing gcells had zero capacity, and almost all lay inside an SRAM, not in its halo
-or pin row::
+The first global routes overflowed badly. Most overflowing gcells had zero capacity and lay
+inside an SRAM, not in its halo or pin row::
 
     violation type: Horizontal congestion
         srcs: net:_23542_
         comment: capacity:0 usage:1 overflow:1
         bbox = (1504.8000, 648.0000) - (1512.0000, 655.2000) on Layer -
 
-That gcell lies 9 um inside ``soft_mem0``. Zero horizontal capacity means that Metal5 had no
-track there either, although the SRAMs obstruct only Metal1 to Metal4.
-
-Causes
-------
+We found two causes.
 
 - The global router blocks every routing layer over a BLOCK master, whatever its
   obstructions. Metal5 resources were 485,918 with the SRAMs in place, unchanged with every
   SRAM obstruction deleted, and 697,410 with the SRAM masters typed CORE. So the router saw no
-  Metal5 over 1.06 mm2 of SRAM, and nets that had to cross a strip had no route at all.
-- The placer fills the capture column's pin channels and gaps with core logic (31 to 45% of
-  their area: tap registers and their clock gates, lane cells, repair buffers). 523 nets then
-  cross an SRAM north to south, where no layer we may use runs north to south (Metal4 is
-  obstructed, Metal5 is horizontal, TopMetal1 carries the grid).
+  Metal5 over 1.06 mm2 of SRAM.
+- The placer filled the capture column's pin channels and gaps with core logic (31 to 45% of
+  their area), so 523 nets had to cross an SRAM north to south, where no allowed layer runs
+  that way.
 
-Fixes
------
-
-``flow/louth_beq/route_global.tcl`` (commit 1888feb) types the SRAM masters CORE only for the
-call that builds the routing grid, and BLOCK again right after, with Metal4 blocked over each
-SRAM except a 14.4 um band along its pin edge. The layer adjustments stay at 0.65 (Metal2),
-0.5 (Metal3) and 0.15 above. In scratch runs, partial placement blockages over the channels
-steered global placement only and were deleted before detailed placement: 20% over the
-capture channels and gaps, 40% over channel C, 25% south of ``soft_mem0`` and north of
-``soft_mem1``. They are not in the committed floorplan yet.
+``route_global.tcl`` types the SRAM masters CORE for the call that builds the grid, with
+Metal4 blocked over each SRAM except a 14.4 um band along its pin edge. The floorplan carries
+partial placement blockages over the channels (20% over the capture channels and gaps, 40%
+over channel C, 25% beside the soft pair), which steer global placement and are deleted
+ahead of detailed placement (``flow/lib/channels.tcl``).
 
 .. list-table:: Global-route overflow (Metal2 / Metal3 / Metal4 / Metal5 / total)
    :header-rows: 1
 
    * - Run
      - Overflow
-   * - earlier placement, stock settings
-     - 209 / 316 / 129 / 150 / 804
    * - placement of 1fa91a7, stock settings
      - 2,599 / 840 / 6,990 / 5,456 / 15,885
    * - SRAMs typed CORE for the grid
      - 2 / 20 / 1,567 / 1,467 / 3,056
-   * - and adjustments 0.3 / 0.3 / 0.15
-     - 0 / 5 / 1,065 / 1,890 / 2,960
-   * - and 20% blockages on the capture channels
-     - 0 / 0 / 75 / 76 / 151
-   * - and 40% on channel C, 25% beside the soft pair
+   * - and the channel blockages (scratch placement)
      - 0 / 0 / 0 / 0 / 0
+   * - committed flow, 39eaede
+     - 0 / 0 / 0 / 0 / 0, after 29 extra iterations
 
-The last run routed 3,567,204 um of global wire in under 2 minutes. It ran on a scratch
-placement with a stock clock tree without timing repair, so its slack at global route (setup
--1.89 ns, hold -1.93 ns) says nothing about the design. Antenna repair found 119 violations
-(49 with the 30% margin), inserted 100 diodes, and left none. Detailed routing went from
-10,078 markers after the first iteration to 37 to 54 from the twelfth on, all Metal4 shorts
-against the SRAMs' supply pins, from 28 Metal4 guides inside SRAMs. The Metal4 band that
-removes those guides was added after that run started and has not been through detailed
-routing.
+Timing at global route
+----------------------
 
-Not done: the blockages in the committed floorplan, a detailed route of the committed flow,
-the rule script and the floorplan check on routed wires, extraction, routed timing, the GDS
-and the views.
+The first global route of the committed flow read -2.236 ns of setup slack at the slow
+corner, against +0.058 ns after the clock tree. Two things caused it. Nets that go round the
+SRAM strips came out far longer than placement estimated (an ``o21ai_1`` driving 0.27 pF with
+4 ns of slew). And the clock pins of ``capture_mem2`` and ``capture_mem3`` arrived 0.9 ns
+after their read registers::
+
+    u_memory_ports.u_capture_mem2.u_macro  pin (396 811)  driver clk_leaf_delay_433 sg13g2_buf_4 at (402 609)
+    2.506 ns  clock network delay at A_CLK, 0.760 ns slew
+    1.611 ns  clock network delay at rdata_q[6]
+
+The clock stage's leaf balance had placed its delay buffer at the centre of the load cells,
+which for an SRAM lies deep inside the macro, and the legalizer moved it to the far edge,
+200 um from the pin. The buffer now goes to the mean of its load pins (``cts_repair.tcl``),
+and global routing repairs slew, setup and hold on the global routes before antenna repair.
+
+.. list-table:: Slack at global route (ns)
+   :header-rows: 1
+
+   * - Run
+     - Slow setup WNS
+     - Slow setup TNS
+     - Hold WNS slow / fast
+   * - 39eaede, no repair at global route
+     - -1.559
+     - -46.07
+     - -0.609 / -0.399
+   * - and repair at global route
+     - -0.654
+     - -4.54
+     - +0.191 / +0.071
+   * - bbf1065, leaf buffers at their load pins, before repair
+     - -2.236
+     -
+     -
+   * - bbf1065, after repair
+     - +0.031
+     - 0
+     - +0.204 / +0.086
+
+Antenna repair then found 106 violations (41 with the 30% margin), inserted 85 diodes in
+three rounds and left none.
+
+Detailed routing
+----------------
+
+Detailed routing fell from about 4,300 markers after the first pass to 1,564 after the second
+and about 130 from the twelfth on, at four minutes a pass. Every one left was a Metal4 short
+between a signal and an SRAM's VDD or VSS pin inside the pin band::
+
+    violation type: Short
+        srcs: net:net18244 net:VDD
+        bbox = (619.5800, 229.1750) - (619.7800, 232.6800) on Layer Metal4
+
+The guide of ``net18244`` drops to Metal4 inside ``capture_mem0``'s pin band and climbs to
+Metal5 to cross the SRAM. The SRAM's Metal4 supply pins cover the first 38.8 um of the macro
+from its pin edge, and a CORE master's pins are free track to the global router. Two changes
+to the band were tried at global route only, on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal4 over the SRAMs at global route
+     - Overflow
+   * - blocked except the 14.4 um band (committed)
+     - 0
+   * - blocked up to the gcell that holds the pin edge (1.1 to 6.5 um left open)
+     - 21 (Metal4 19, Metal5 2)
+   * - band kept, obstructions added over the supply pins in it
+     - 0, with the Metal4 resources unchanged (463,980), so the router did not count them
+
+Detailed routing now stops after 16 passes (``DETAILED_ROUTE_END_ITERATION``). ORFS's antenna
+loop after it inserted 51 and then 8 diodes, each followed by another 16 passes, and ended at
+348 markers. The route repair (``make route-repair``) routes every signal net of those markers
+again on a grid where the SRAMs block every layer, then runs detailed routing for 10 passes
+and checks antennas.
+
+.. list-table:: Detailed-routing markers (commit de1adc7)
+   :header-rows: 1
+
+   * - Step
+     - Markers
+     - Time
+   * - detailed routing, pass 0 / 2 / 12 / 16
+     - 4,296 / 1,564 / 130 / 127
+     - 35 min
+   * - after the two antenna rounds
+     - 348
+     - 75 min
+   * - route repair, 58 nets routed again
+     - 122, all Metal4 shorts at SRAM supply pins
+     - 13 min
+   * - antenna violations after the repair
+     - 0
+     -
+
+The repair removes two thirds of the shorts, but the detailed router puts new ones in the band
+while it reroutes the neighbours. The 122 left are the routing and DRC misses of the first
+full sign-off run. What the next run needs is a global route that counts the SRAMs' Metal4
+supply pins in the band as taken, so that no guide drops to Metal4 over them: the
+obstructions tried above were not counted by the router, and a full Metal4 blockage left 21
+overflow.
+
+Not done: a route with zero markers, timing on the routed database before sign-off (the
+sign-off run's extraction is the first).
