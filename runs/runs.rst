@@ -67,3 +67,43 @@ is the standard-cell area in um2.
      - 37 to 54
      -
      - route.rst
+   * - place-3
+     - 39eaede
+     - placement with the channel blockages
+     - -0.780
+     - -2.32
+     - -0.397
+     - not run
+     - not run
+     - 652,553
+     - route.rst
+   * - cts-2
+     - bbf1065
+     - clock trees, leaf buffers at their load pins
+     - +0.058
+     - 0
+     - +0.081 (fast)
+     - not run
+     - not run
+     -
+     - route.rst
+   * - route-1
+     - de1adc7
+     - global route with repair, detailed route, route repair
+     - +0.031 (global route)
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 122
+     -
+     - route.rst
+   * - signoff-1
+     - de1adc7
+     - fill, GDS, views, full sign-off run
+     - -0.208
+     - -0.738
+     - -0.065 (fast)
+     - 0
+     - 122
+     -
+     - signoff.rst

@@ -8,34 +8,36 @@ spaced forward taps, 8 feedback taps, constant-modulus then decision-directed up
 results and tap snapshots sit on AHB-Lite. The block is one flat level, `louth_beq`, in IHP
 SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
-![Placed layout](doc/images/louth_beq_placed.png)
+![Routed layout](doc/images/louth_beq_routed.png)
 
 ## Targets and measured results
 
-Figures come from the clean CI-style run of commit 1fa91a7 (`.ci/run` in a fresh clone:
-`make test` and `make ci-place`), unless the row names another run. The same run of commit
-2eb47d9 gave the same placement figures. They are placement
-figures: the design is not routed or signed off yet.
+Figures come from the first full flow and sign-off run, on commit de1adc7 with the flow's
+results in `build/louth_beq` (run `signoff-1` in `runs/runs.rst`; sign-off figures in
+`runs/signoff.csv`), unless the row names another run. This run is not signed off: every
+miss stands in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | placed setup WNS +0.051 ns, TNS 0 (ideal clocks, 5% OCV) | place-2 |
-| Stage target at placement | WNS no worse than -0.42 ns | +0.051 ns | place-2 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | func setup WNS -0.208 ns at slow (6 endpoints, TNS -0.738 ns, capture_mem2 read path), extracted parasitics; shift +3.887 ns | signoff-1 |
+| Hold | met at the fast corner | -0.065 ns at fast, -0.024 ns at typical (2 endpoints at snapshot_mem1 A_DIN[12]), +0.026 ns at slow | signoff-1 |
 | Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) | bench, workload |
 | Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis | place-2 |
 | LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass; soft decisions, MER, carrier and snapshots equal on 10 vector cases | bench |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: see `runs/signoff.rst` | signoff-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | make test |
 | Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | make test |
-| Starting utilization | 52% | 52.0% at the floorplan, 55% after placement | place-2 |
+| Starting utilization | 52% | 52.0% at the floorplan, 59.2% routed | signoff-1 |
 | Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
-| Pin sides, macros R0/MX, Metal5 tracks 0.42 um, reserved tracks blocked | plan | all pass in the floorplan check | place-2 |
-| Reserved-track keep-out, padding | zero shapes, all kept | 0 of 21,009 Metal5 shapes; 6,069 cells padded | place-2 (rule script) |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.366 / 0.392 ns skew at slow / fast, 2.512 ns insertion at slow (estimate: placement parasitics) | cts-1 (e5f3dd0) |
-| Static IR drop | 3% per rail | not run | |
-| Global routing | no overflow | 0 on a scratch placement with channel blockages; 3,056 on the committed placement (runs/route.rst) | route-scratch |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run: no routed database yet | |
-
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.609 / 0.335 ns skew at slow / fast (miss by 9 ps at slow), 2.333 ns insertion at slow, on extracted parasitics | signoff-1 (clock report) |
+| Static IR drop | 3% per rail | 1.53% (VDD) and 1.97% (VSS) worst static drop at 37.1 mW | signoff-1 |
+| EM | DC current limits of the tech LEF | 0 segments or vias over the limit, worst ratio 0.73 (Metal1), but 26,772 VDD and 26,508 VSS Metal1 segments inside cell pins not judged, so the script fails | signoff-1 (em) |
+| Global routing | no overflow | 0 | signoff-1 |
+| Detailed routing | no marker | 122 Metal4 shorts at SRAM supply pins | signoff-1 |
+| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean; 4,313 um of clock wire below Metal4 on 612 tree nets; 5 antenna diodes abut padded cells | signoff-1 (rule report) |
+| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-1 (scan shift) |
+| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-1 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: routing 126 shorts, slack, electrical; DRC and LVS in `runs/signoff.rst` | signoff-1 |
 
 ## What is closed and what is open
 
@@ -47,22 +49,29 @@ Closed:
   (`runs/lanes.rst`).
 - Testbench of twelve runs, mutants and coverage in CI. The five surviving mutants were traced
   to the ports and change no output; `doc/verification.rst` gives the reason for each.
-- Constraints for the modes `func` and `shift`; `signoff --early` passes sdc, constrained and
-  exceptions on the placed database. The crossings check passes on the placed database.
-- Flow through placement on the planned floorplan at 118 MHz, with the floorplan check, the
-  manufacturability rule script and their planted faults in CI.
-- Scan stitching (eight chains, seven on clk and one on hclk) and the clock trees with
-  timing repair (`make cts`, `runs/cts.rst`); `make scan-shift` shifts a pattern through every
-  chain.
+- Constraints for the modes `func` and `shift`.
+- The flow from RTL to GDS on the planned floorplan (`make signoff`): scan stitching, the
+  designed clock trunk and trees (`runs/cts.rst`), global routing without overflow and with
+  timing repair, detailed routing with a repair stage (`runs/route.rst`), fill, GDS and the
+  hand-off views (`make views`; `doc/integration.rst`).
+- The first full sign-off run in both modes at both corners (`runs/signoff.rst`), with every
+  miss in `signoff/pending`, and the own scripts on the routed database: rule report, floorplan
+  check, clock report on extracted parasitics, EM, scan shift and four-state on the final
+  netlist.
 
 Open:
 
-- Routing, GDS, the hand-off views and a full sign-off run in both modes (`signoff/pending`
-  lists every check that cannot run yet). Global routing reaches zero overflow only on a
-  scratch placement whose capture and soft channels carry partial blockages during global
-  placement; the committed floorplan does not have them yet (`runs/route.rst`). The routing,
-  finish, ECO and view stages are written (`make route finish views`) but have not run
-  through on the committed flow.
+- The misses of the first full run (`signoff/pending`, `runs/signoff.rst`). The largest is
+  routing: 122 Metal4 shorts where signal wires cross the SRAMs' Metal4 supply pins in the pin
+  band, which also fail DRC and LVS. The global router does not count those pins, and the
+  next run needs a grid that does (`runs/route.rst`).
+- The rule report fails on clock-tree wire below Metal4 outside pin access (the leaf and gate
+  nets of the tree, not the trunk alone) and on five antenna diodes placed against padded
+  cells.
+- The clk skew at the slow corner is 0.609 ns on extracted parasitics, 9 ps over the limit.
+- The EM script finds no segment over the limit but cannot place 53,280 Metal1 segments that
+  lie inside cell pins, so it fails as written.
+- The port registers are not in the 30 um strip (the strip holds 1 to 2% cells).
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
   locked goal accepts through the requirement's formula.
@@ -71,8 +80,9 @@ Open:
 - The locked limits plan 64,000 cells where the requirements estimate about 32,000. This
   only loosens the size bar and fails nothing, so it is noted here and not in a pending row.
 
-RTL freeze has not been declared.
-
+RTL freeze is declared at commit 74de823, the last change to `rtl/`. The first full run
+called for no RTL change. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Running it
 
@@ -86,10 +96,16 @@ fault. CI (`.ci/run`) runs it and then `make ci-place`: the flow through placeme
 floorplan check, the manufacturability rule script, both planted faults and
 `signoff run --early` on the placed database.
 
+`make -k signoff` rebuilds every level from a clean checkout to GDS, then runs the checks on
+the routed database, writes the hand-off views, runs `signoff run` in full (both modes, both
+corners, with `--record`) and the own scripts on its output. It takes about four hours on 8
+cores, most of it in detailed routing and in the sign-off run's DRC.
+
 Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`, `cts`,
-`scan-shift`, `route`, `finish`, `routed-checks`, `eco`, `views`, and `lanes` (synthesis at
-LANES 1 to 3 for the cell counts). Each stage reruns when the content of its inputs changes.
-Results go to `build/louth_beq/`.
+`scan-shift`, `global-route`, `detail-route`, `route-repair` (`route` runs all three),
+`finish`, `routed-checks`, `eco`, `views`, `signoff-run`, `own-checks`, and `lanes`
+(synthesis at LANES 1 to 3 for the cell counts). Each stage reruns when the content of its
+inputs changes. Results go to `build/louth_beq/`.
 
 The project needs these installed tools:
 
