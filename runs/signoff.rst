@@ -33,8 +33,9 @@ their items, and the rows were removed or rewritten.
      - pass (full run: stale row only)
      - confirmed by probe and probe2
    * - gatesim, power, ir
-     - failed on the stale row only; gate-level items not yet read
-     - static drop 1.53% (VDD) and 1.97% (VSS) at 37.1 mW, from the run's IR logs
+     - pass (full run: stale row only), confirmed by probe3
+     - gatesim 24 of 24 items on the final netlist; power 37.1 mW (clock 19.4 mW) over the
+       workload; static drop 1.97% (VSS), 1.53% (VDD)
    * - slack
      - fail
      - func setup at slow -0.208 ns (6 of 10,379 endpoints, TNS -0.738 ns); hold at fast

@@ -24,13 +24,13 @@ miss stands in `signoff/pending`.
 | Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) | bench, workload |
 | Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis | place-2 |
 | LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: see `runs/signoff.rst` | signoff-1 |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | make test |
 | Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | make test |
 | Starting utilization | 52% | 52.0% at the floorplan, 59.2% routed | signoff-1 |
 | Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
 | Skew, insertion delay | 0.6 ns, 2.7 ns | 0.609 / 0.335 ns skew at slow / fast (miss by 9 ps at slow), 2.333 ns insertion at slow, on extracted parasitics | signoff-1 (clock report) |
-| Static IR drop | 3% per rail | 1.53% (VDD) and 1.97% (VSS) worst static drop at 37.1 mW | signoff-1 |
+| Static IR drop | 3% per rail | 1.53% (VDD) and 1.97% (VSS) worst static drop at 37.1 mW over the workload | signoff-1 |
 | EM | DC current limits of the tech LEF | 0 segments or vias over the limit, worst ratio 0.73 (Metal1), but 26,772 VDD and 26,508 VSS Metal1 segments inside cell pins not judged, so the script fails | signoff-1 (em) |
 | Global routing | no overflow | 0 | signoff-1 |
 | Detailed routing | no marker | 122 Metal4 shorts at SRAM supply pins | signoff-1 |
