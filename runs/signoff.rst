@@ -47,13 +47,19 @@ their items, and the rows were removed or rewritten.
      - fail
      - 126 Metal4 shorts at SRAM supply pins
    * - drc, lvs
-     - running
-     - 
+     - DRC: fail on the main deck; extra rules and LVS not finished
+     - main deck 202 M1.b and 2 NW.b1 markers, all where the two snapshot SRAMs abut;
+       extra-rule tiles 1, 2, 3 and 5 clean, tiles 0 and 4 still running after two hours
 
 Misses and their causes
 -----------------------
 
-- Routing, DRC and LVS: the Metal4 shorts at the SRAMs' supply pins (``runs/route.rst``).
+- DRC: the floorplan places ``snapshot_mem0`` and ``snapshot_mem1`` flush side by side, and
+  their Metal1 and n-well shapes at the shared edge (x = 426 um, y = 1241 to 1387 um) break
+  M1.b and NW.b1. The next floorplan needs a gap between them. These counts were read from
+  the main deck's marker database while the run went on. The Metal4 shorts merge on one
+  layer and do not show there.
+- Routing and LVS: the Metal4 shorts at the SRAMs' supply pins (``runs/route.rst``).
   Excerpt of the routing check::
 
       Short/Metal4: VDD and _22546_ at 1511.040 654.780 um

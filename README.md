@@ -37,7 +37,7 @@ miss stands in `signoff/pending`.
 | Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean; 4,313 um of clock wire below Metal4 on 612 tree nets; 5 antenna diodes abut padded cells | signoff-1 (rule report) |
 | Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-1 (scan shift) |
 | Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-1 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: routing 126 shorts, slack, electrical; DRC and LVS in `runs/signoff.rst` | signoff-1 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: routing 126 shorts, slack, electrical, DRC 204 markers where the snapshot SRAMs abut; the run's extra DRC rules and LVS did not finish in the session | signoff-1 |
 
 ## What is closed and what is open
 
@@ -65,6 +65,10 @@ Open:
   routing: 122 Metal4 shorts where signal wires cross the SRAMs' Metal4 supply pins in the pin
   band, which also fail DRC and LVS. The global router does not count those pins, and the
   next run needs a grid that does (`runs/route.rst`).
+- DRC: the two snapshot SRAMs abut, and their shared edge breaks M1.b and NW.b1 (204
+  markers). The floorplan needs a gap between them.
+- The first full run did not finish in its session: the extra DRC rules ran past two hours on
+  two tiles, so LVS, the verdict and `runs/signoff.csv` are still to come.
 - The rule report fails on clock-tree wire below Metal4 outside pin access (the leaf and gate
   nets of the tree, not the trunk alone) and on five antenna diodes placed against padded
   cells.
