@@ -101,7 +101,7 @@ floorplan check, the manufacturability rule script, both planted faults and
 `signoff run --early` on the placed database.
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, then runs the checks on
-the routed database, writes the hand-off views, runs `signoff run` in full (both modes, both
+the routed database, writes the hand-off views, runs `signoff run` in full (both modes, three
 corners, with `--record`) and the own scripts on its output. It takes five hours or more on 8
 cores, most of it in detailed routing and in the sign-off run's DRC.
 
