@@ -107,3 +107,13 @@ is the standard-cell area in um2.
      - 122
      -
      - signoff.rst
+   * - signoff-2
+     - de1adc7
+     - full sign-off run without the extra DRC rules, completed
+     - -0.208
+     - -0.738
+     - -0.065 (fast)
+     - 0
+     - 0 (main deck)
+     - 735,371
+     - signoff.rst

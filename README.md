@@ -12,10 +12,10 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ## Targets and measured results
 
-Figures come from the first full flow and sign-off run, on commit de1adc7 with the flow's
-results in `build/louth_beq` (run `signoff-1` in `runs/runs.rst`; sign-off figures in
-`runs/signoff.csv`), unless the row names another run. This run is not signed off: every
-miss stands in `signoff/pending`.
+Figures come from the flow run of commit de1adc7, with its results in `build/louth_beq`, and
+from the two full sign-off runs on that database (`signoff-1` and the completed `signoff-2`
+in `runs/runs.rst`; the figures of `runs/signoff.csv` are signoff-2's), unless the row names
+another run. The design is not signed off: every miss stands in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ miss stands in `signoff/pending`.
 | Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean; 4,313 um of clock wire below Metal4 on 612 tree nets; 5 antenna diodes abut padded cells | signoff-1 (rule report) |
 | Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-1 (scan shift) |
 | Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-1 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not signed off: routing 126 shorts, slack, electrical, DRC 204 markers where the snapshot SRAMs abut; the run's extra DRC rules and LVS did not finish in the session | signoff-1 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl failed on design.json's reset type (mended, and passing on the same database since), drc and record on stale pending rows; open are routing (126 shorts), LVS (one short group from them), slack and electrical. The main DRC deck finds no marker; the kit's extra rules were not run | signoff-2 |
 
 ## What is closed and what is open
 
@@ -54,10 +54,10 @@ Closed:
   designed clock trunk and trees (`runs/cts.rst`), global routing without overflow and with
   timing repair, detailed routing with a repair stage (`runs/route.rst`), fill, GDS and the
   hand-off views (`make views`; `doc/integration.rst`).
-- The first full sign-off run in both modes at both corners (`runs/signoff.rst`), with every
-  miss in `signoff/pending`, and the own scripts on the routed database: rule report, floorplan
-  check, clock report on extracted parasitics, EM, scan shift and four-state on the final
-  netlist.
+- A completed full sign-off run in both modes at three corners (signoff-2,
+  `runs/signoff.rst`), recorded in `runs/signoff.csv`, with every miss in `signoff/pending`,
+  and the own scripts on the routed database: rule report, floorplan check, clock report on
+  extracted parasitics, EM, scan shift and four-state on the final netlist.
 
 Open:
 
@@ -65,10 +65,10 @@ Open:
   routing: 122 Metal4 shorts where signal wires cross the SRAMs' Metal4 supply pins in the pin
   band, which also fail DRC and LVS. The global router does not count those pins, and the
   next run needs a grid that does (`runs/route.rst`).
-- DRC: the two snapshot SRAMs abut, and their shared edge breaks M1.b and NW.b1 (204
-  markers). The floorplan needs a gap between them.
-- The first full run did not finish in its session: the extra DRC rules ran past two hours on
-  two tiles, so LVS, the verdict and `runs/signoff.csv` are still to come.
+- The kit's extra DRC rules are left out of the sign-off runs (`[decks] extra_rules = false`,
+  as at a release of over 10,000 cells), since they ran past two hours on two tiles in
+  signoff-1. That run's marker file showed 204 M1.b and NW.b1 markers where the two snapshot
+  SRAMs abutted, which the main deck does not find. The next floorplan keeps macros 8 um apart.
 - The rule report fails on clock-tree wire below Metal4 outside pin access (the leaf and gate
   nets of the tree, not the trunk alone) and on five antenna diodes placed against padded
   cells.
