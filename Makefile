@@ -138,11 +138,12 @@ scan-shift: $(STAMPS)/cts.done
 # Global routing runs route_global.tcl on ORFS's loader. Detailed routing is ORFS's step,
 # and the nets in its markers are routed again by route_repair.tcl, which writes
 # 5_2_route.odb for fill, the final report and the GDS (ORFS's steps).
-.PHONY: route global-route detail-route route-repair finish routed-checks routed-rules routed-floorplan eco
-route: $(STAMPS)/route-repair.done
+.PHONY: route global-route detail-route route-repair route-eco finish routed-checks routed-rules routed-floorplan eco
+route: $(STAMPS)/route-eco.done
 global-route: $(STAMPS)/grt.done
 detail-route: $(STAMPS)/drt.done
 route-repair: $(STAMPS)/route-repair.done
+route-eco: $(STAMPS)/route-eco.done
 finish: $(STAMPS)/finish.done
 
 ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl
@@ -175,7 +176,17 @@ $(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
 	$(call timed,route-repair,$(call ORFS_RUN,$(BLOCK)/route_repair.tcl,5_2_1_route_repair))
 	@touch $@
 
-$(STAMPS)/finish.sha: $(STAMPS)/route-repair.done FORCE
+$(STAMPS)/route-eco.sha: $(STAMPS)/route-repair.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,ROUTING,ROUTE ECO" \
+	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+
+$(STAMPS)/route-eco.done: $(STAMPS)/route-eco.sha
+	$(call timed,route-extract,$(call ORFS_RUN,$(BLOCK)/route_extract.tcl,5_2_2_route_extract))
+	$(call timed,route-eco,$(call ORFS_RUN,$(BLOCK)/route_eco.tcl,5_2_3_route_eco))
+	@test -s $(RESULTS)/5_2_route.odb
+	@touch $@
+
+$(STAMPS)/finish.sha: $(STAMPS)/route-eco.done FORCE
 	@$(STAMP) $@ $(RESULTS)/5_2_route.odb "$(CONFIG)#SETUP,FINISH" $(BLOCK)/layout_image.tcl -- $(FLOW_HOME)
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.sha
@@ -246,7 +257,7 @@ FINAL_NETLIST = $(RESULTS)/6_final.v
 signoff: routed-checks views signoff-run own-checks
 
 signoff-run: $(STAMPS)/finish.done
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
 own-checks: clock-routed em scan-shift-final fourstate-final
 
@@ -293,7 +304,7 @@ model-test:
 	$(PYTHON) -m model.selftest
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,mutants,coverage -j $(NUM_CORES) \
 	  --out $(BUILD)/signoff/function
 
 fourstate:
@@ -315,7 +326,7 @@ place-checks: $(STAMPS)/place.done
 	  scripts/rule_check.py {database} --report $(BUILD)/faults/rule_report.txt
 
 early: $(STAMPS)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)

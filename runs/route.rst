@@ -154,3 +154,47 @@ overflow.
 
 Not done: a route with zero markers, timing on the routed database before sign-off (the
 sign-off run's extraction is the first).
+
+Second pass: SRAM Metal4 and the pin rows
+-----------------------------------------
+
+The SRAM LEF explains the shorts. Its Metal4 obstructions cover 44% of the macro, and the
+VDD and VSS pins (2.81 um stripes, each every 11.24 um) another 49%, so about 54 um of the
+784 um width is free Metal4. Metal3 is obstructed over the whole macro and Metal2 everywhere
+but the 0.52 um along the pin edge, where the Metal2 signal pins sit. The pin band that the
+first pass left open on Metal4 was therefore almost all supply pin, and no route needs it: a
+pin is reached on Metal2 from outside the macro.
+
+The second pass blocks Metal4 over the whole of every SRAM for the grid build, and the
+floorplan places each pin edge 1 um inside a gcell edge (gcells of 7.2 um from the origin),
+so the gcell that holds a macro's pins lies almost wholly in its channel. Two other ways of
+cutting the band's capacity failed:
+
+- ``set_global_routing_region_adjustment`` over the band (0.6 on Metal4) made the router's
+  Metal4 resources 63,178,669 instead of about 460,000. The cut is taken from the original
+  capacity, and where the macro's obstructions had already lowered it the capacity wrapped
+  round. Restricted to whole gcells of the band it wrapped again.
+- Obstructions over the supply pins in the band were not counted (first pass).
+
+With Metal4 blocked, global routing overflows where a net runs on Metal5 over an SRAM and
+must climb inside it, which happens only where the channel beside it is full:
+
+.. list-table:: Global-route overflow, Metal4 blocked over the SRAMs (build/next)
+   :header-rows: 1
+
+   * - Channels (capture pairs / soft pair)
+     - Overflow (Metal3 / Metal4 / Metal5)
+     - Where
+   * - 70 / 70 um
+     - 1 / 57 / 8
+     - top rows of capture_mem0, bottom rows of capture_mem1, channel C
+   * - 84 / 84 um
+     - 2 / 85 / 6
+     - mostly the soft pair's rows and the west mouth of channel C
+   * - 98 / 120 um
+     - see below
+     -
+
+Channel C carries every net of both soft SRAMs, and all of them enter it from its west end,
+since the pair is flush with the east edge.
+

@@ -18,6 +18,7 @@ ASPECT_TOLERANCE = 0.02           # die margins of 9.6 and 10.08 um move it by u
 MACRO_COUNT = 8
 MACRO_ORIENTATIONS = ("R0", "MX")
 CHANNEL_UM = 60.0
+MACRO_GAP_UM = 8.0                # two halos of 4 um; flush SRAMs break M1.b and NW.b1
 STRIP_UM = 30.0
 STRIP_DENSITY_TOLERANCE_PCT = 10.0
 STRIP_LIMIT_PCT = 25.0            # the floorplan's partial blockage, deleted by the clock stage
@@ -151,6 +152,25 @@ def check_macros(report, block, tech):
     report.check(not problems, "macro_placement",
                  "; ".join(problems) if problems
                  else f"every macro fixed, inside the core and on the {microns(block, grid):.3f} um grid")
+
+
+def check_macro_gaps(report, block):
+    """Every two macros stand at least MACRO_GAP_UM apart, edge to edge."""
+    macros = macros_of(block)
+    close = []
+    for index, inst in enumerate(macros):
+        a = box_tuple(inst.getBBox())
+        for other in macros[index + 1:]:
+            b = box_tuple(other.getBBox())
+            dx = max(b[0] - a[2], a[0] - b[2], 0)
+            dy = max(b[1] - a[3], a[1] - b[3], 0)
+            gap = microns(block, max(dx, dy))
+            if gap < MACRO_GAP_UM:
+                close.append((gap, f"{short_name(inst)} and {short_name(other)} {gap:.2f} um"))
+    close.sort()
+    report.check(not close and bool(macros), "macro_gaps",
+                 f"under {MACRO_GAP_UM:.0f} um apart: " + first([text for _, text in close]) if close else
+                 (f"every two macros at least {MACRO_GAP_UM:.0f} um apart" if macros else "no macros"))
 
 
 def pin_face(inst):
@@ -566,6 +586,7 @@ def main():
     check_aspect(report, block)
     check_macros(report, block, tech)
     check_channels(report, block)
+    check_macro_gaps(report, block)
     check_strips(report, block, args.routed)
     check_tracks(report, block, tech)
     check_reserved_blockages(report, block, tech)

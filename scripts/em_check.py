@@ -80,8 +80,13 @@ def inside(box, x, y):
             and box[1] - TOLERANCE_UM <= y <= box[3] + TOLERANCE_UM)
 
 
+def touch(a, b):
+    return (a[0] <= b[2] + TOLERANCE_UM and b[0] <= a[2] + TOLERANCE_UM
+            and a[1] <= b[3] + TOLERANCE_UM and b[1] <= a[3] + TOLERANCE_UM)
+
+
 def net_shapes(block, net):
-    """Wires, vias (with their cut counts) and macro pins of a supply net, in microns."""
+    """Wires, vias (with their cut counts) and the pins of a supply net, in microns."""
     units = block.getDbUnitsPerMicron()
     shapes = Shapes()
 
@@ -99,10 +104,10 @@ def net_shapes(block, net):
             if not cuts:
                 raise CannotRun(f"via {via.getName()} of {net.getName()} has no cut")
             shapes.add(cuts[0].getTechLayer().getName(), scaled(box), len(cuts))
+    # The pins of macros and of standard cells: the solver's Metal1 nodes inside a cell lie
+    # on the cell's own supply pin, which has no wire in the database.
     for iterm in net.getITerms():
         instance = iterm.getInst()
-        if not instance.getMaster().isBlock():
-            continue
         transform = instance.getTransform()
         for pin in iterm.getMTerm().getMPins():
             for box in pin.getGeometry():
@@ -154,8 +159,16 @@ def judge(rows, shapes, order, types, limits):
                 continue
             boxes = [box for box, _ in shapes.at(layer, x0, y0) if inside(box, x1, y1)]
             if not boxes:
-                unjudged.append(f"no {layer} shape holds ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
-                continue
+                # A segment across two shapes that touch, such as a cell pin's rail and its
+                # finger, is held to the narrowest side of any such pair.
+                starts = [box for box, _ in shapes.at(layer, x0, y0)]
+                ends = [box for box, _ in shapes.at(layer, x1, y1)]
+                pairs = [(a, b) for a in starts for b in ends if touch(a, b)]
+                if not pairs:
+                    unjudged.append(f"no {layer} shape holds ({x0:g}, {y0:g}) to ({x1:g}, {y1:g})")
+                    continue
+                narrow = min(min(box[2] - box[0], box[3] - box[1]) for pair in pairs for box in pair)
+                boxes = [(0.0, 0.0, narrow, narrow)]
             if y0 == y1 and x0 != x1:
                 width = max(box[3] - box[1] for box in boxes)
             elif x0 == x1 and y0 != y1:

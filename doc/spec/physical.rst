@@ -29,10 +29,10 @@ utilization by less than half a point, so the floorplan check allows 52 +- 1%. T
 core margins move the aspect ratio by less than 0.01, and the check allows 1.6 +- 0.02.
 
 The core height must hold the capture column. From south to north it needs the 30 um port
-strip, four macros (765.36 um), two pin channels (the flow uses 70 um each), the snapshot
+strip, four macros (765.36 um), two pin channels (the flow uses 98 um each), the snapshot
 row (191.34 um) and two gaps of at least 60 um, one between the pairs for the sample pins and
-one under the snapshot pins. That is 1,247 um, so the core may not shrink below about
-2.49 mm\ :sup:`2`, which 52% utilization reaches only with less than 0.24 mm\ :sup:`2` of
+one under the snapshot pins. That is 1,303 um, so the core may not shrink below about
+2.72 mm\ :sup:`2`, which 52% utilization reaches only with less than 0.35 mm\ :sup:`2` of
 cells.
 
 Macros and pin channels
@@ -40,6 +40,15 @@ Macros and pin channels
 
 Every macro has its signal pins on Metal2 along the lower edge. It is placed R0 (pins down)
 or MX (pins up), never turned, so the pins of a pair face each other across one channel.
+Macros stand at least 8 um apart, two halos, since the snapshot pair placed flush was marked
+for M1.b and NW.b1 along its shared edge.
+
+An SRAM leaves almost no Metal4 free (supply pins and obstructions cover all but about 54 um
+of its 784 um width) and no Metal3, so global routing blocks Metal4 over every SRAM. Each pin
+edge is then placed 1 um inside an edge of the 7.2 um gcell grid, so that the gcell holding
+the pins lies in the channel. A net that runs on Metal5 over an SRAM cannot climb inside it,
+so the channels must carry their own traffic: the capture channels are 98 um wide and
+channel C, whose nets all enter from its west end, 120 um.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +292,8 @@ item and exit non-zero on any failure.
      - eight macros, R0 or MX, fixed, inside the core, on the 0.005 um grid
    * - ``pin_channels``
      - at least 60 um in front of every macro's pin edge
+   * - ``macro_gaps``
+     - at least 8 um between every two macros
    * - ``south_strip``, ``west_strip``
      - a placement blockage over each, cell density within its limit plus 10 points, no
        macro in the south strip

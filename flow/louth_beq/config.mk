@@ -78,6 +78,8 @@ export CLOCK_JOIN_REACH = 250
 export CLOCK_LEAF_WINDOW = 0.35
 export CLOCK_LEAF_PASSES = 4
 export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+# Drives each group of a clock net split for the fanout limit (cts_repair.tcl).
+export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 # The kit's fanout limit of 8 holds on clock nets too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
@@ -100,10 +102,21 @@ export ROUTE_HOLD_MARGIN = 0.1
 # From about the twelfth pass the markers stay near 130, all Metal4 shorts at SRAM supply
 # pins, at four minutes a pass. They are left to the route repair.
 export DETAILED_ROUTE_END_ITERATION = 16
+# ORFS's antenna loop after it reruns all passes for each round (75 minutes for two rounds,
+# with no padding in force). The route repair checks and repairs antennas instead.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ROUTE REPAIR
 # Detailed-routing passes for the nets that are routed again after the first detailed route.
 export ROUTE_REPAIR_ITERATIONS = 10
+export ROUTE_ANTENNA_ROUNDS = 3
+
+# ROUTE ECO
+# Repair of slew, load, setup and hold on the extracted routed wires (route_eco.tcl). The
+# sign-off extraction read setup 0.085 ns and hold 0.014 ns worse than OpenRCX's.
+export ROUTE_ECO_SETUP_MARGIN = 0.1
+export ROUTE_ECO_HOLD_MARGIN = 0.05
+export ROUTE_ECO_ITERATIONS = 10
 
 # FINISH
 # Decap cells break M1.b on this kit.

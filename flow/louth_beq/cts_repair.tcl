@@ -265,6 +265,87 @@ foreach join $joins {
 }
 global_connect
 
+# CLOCK FANOUT
+# The tree builder left the hclk root driving 32 loads and the capture clock gate's root
+# 16, against the kit's fanout limit of 8. Every clock net with more loads than that is
+# split: its loads are halved along the longer side of their spread until each group holds
+# at most CTS_CLUSTER_SIZE, and each group gets a buffer at the mean of its pins. This runs
+# ahead of the leaf balance, which then sees the new stage.
+proc split_by_place {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap item $loads {lindex $item 1}]
+  set ys [lmap item $loads {lindex $item 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set limit $::env(CTS_CLUSTER_SIZE)
+set fanout_buffers 0
+set pending [lmap port {clk hclk} {[$block findBTerm $port] getNet}]
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 987 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] has no shape."
+    }
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set groups [split_by_place $loads $limit]
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_FANOUT_BUFFER)] \
+      clk_fanout_buffer_$fanout_buffers]
+    set branch [odb::dbNet_create $block clk_fanout_$fanout_buffers]
+    $branch setSigType CLOCK
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item iterm pin_x pin_y
+      $iterm connect $branch
+      incr x [expr {$pin_x / [llength $group]}]
+      incr y [expr {$pin_y / [llength $group]}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr fanout_buffers
+  }
+  utl::info FLW 988 "[$net getName]: [llength $loads] loads split into [llength $groups] buffered groups."
+  # The net is looked at again, since it may now drive more groups than the limit.
+  dict unset seen [$net getName]
+  lappend pending $net
+}
+utl::info FLW 989 "$fanout_buffers buffers added for the clock fanout limit of $limit."
+global_connect
+
 # LEAF BALANCE
 # The register tree, the gated branches and the SRAM pins end within about 0.7 ns of each
 # other at the slow corner, more than the tree's share of the skew. Every leaf net that
@@ -332,6 +413,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
     break
   }
 }
+
 global_connect
 # The new clock buffers are legalized before timing repair, which then sees the tree
 # where it stays.

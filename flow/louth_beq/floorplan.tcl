@@ -48,6 +48,7 @@ proc find_macro {pattern} {
 }
 
 proc place_macro_at {inst x y orient} {
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -55,7 +56,8 @@ proc place_macro_at {inst x y orient} {
 
 set row_height [um 3.78]
 set strip [um 30]         ;# south and west strip for port registers and trunk
-set channel [um 70]       ;# pin channel between a back-to-back pair
+set channel [um 98]       ;# pin channel between a back-to-back capture pair
+set soft_channel [um 120] ;# channel C, which every soft SRAM net enters from its west end
 set halo [um 4]
 
 set cap0 [find_macro *capture_mem0*]
@@ -91,18 +93,44 @@ place_macro_at $cap2 $x $y MX
 set y [snap_up [expr {$y + $wide_height + $channel}] [$core yMin] $row_height]
 place_macro_at $cap3 $x $y R0
 
-# Snapshots flush with the north edge, over the capture column
+# Snapshots flush with the north edge, over the capture column. The two stand two halos
+# apart: placed flush, the kit's main deck marked M1.b and NW.b1 all along their shared
+# edge, and the halos leave no row between them.
 set y [expr {[$core yMax] - $snap_height}]
 place_macro_at $snap0 [$core xMin] $y R0
-place_macro_at $snap1 [expr {[$core xMin] + $snap_width}] $y R0
+place_macro_at $snap1 [expr {[$core xMin] + $snap_width + 2 * $halo}] $y R0
 
 # Soft pair flush with the east edge, channel C at mid-height
 set x [expr {[$core xMax] - $wide_width}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set y [snap_down [expr {$middle - $channel / 2 - $wide_height}] [$core yMin] $row_height]
+set y [snap_down [expr {$middle - $soft_channel / 2 - $wide_height}] [$core yMin] $row_height]
 place_macro_at $soft0 $x $y MX
-set y [snap_up [expr {$y + $wide_height + $channel}] [$core yMin] $row_height]
+set y [snap_up [expr {$y + $wide_height + $soft_channel}] [$core yMin] $row_height]
 place_macro_at $soft1 $x $y R0
+
+# PIN EDGES ON THE GCELL GRID
+# The SRAMs leave no free Metal4 (supply pins and obstructions cover all but about 7% of
+# it) and no Metal3, so the global router gets Metal4 blocked over each of them. Each pin
+# edge is moved up (down at the core's top) to lie 1 um inside a gcell edge (7.2 um
+# from the origin), so that the gcell that holds the pins lies almost wholly outside the
+# macro and keeps its capacity.
+set gcell [um 7.2]
+set pin_inset [um 1]
+foreach inst [list $cap0 $cap1 $cap2 $cap3 $snap0 $snap1 $soft0 $soft1] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set edge [$box yMax]
+    set target $pin_inset
+  } else {
+    set edge [$box yMin]
+    set target [expr {$gcell - $pin_inset}]
+  }
+  set shift [expr {(($target - $edge % $gcell) % $gcell + $gcell) % $gcell}]
+  if {[$box yMax] + $shift > [$core yMax]} {
+    set shift [expr {$shift - $gcell}]
+  }
+  place_macro_at $inst [$box xMin] [expr {[$box yMin] + $shift}] [$inst getOrient]
+}
 
 # Rows narrower than 80 um are dropped, since such a row could fall between
 # two straps of one supply, which are 75.6 um apart.

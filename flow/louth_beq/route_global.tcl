@@ -34,10 +34,9 @@ pin_access
 # over the SRAMs, which obstruct only Metal1 to Metal4. The SRAM masters are typed CORE
 # while the grid is built, so that their own obstructions set the capacity. A CORE
 # master's supply pins are no obstruction, and guides over the SRAMs' Metal4 supply pins
-# left shorts that the detailed router could not repair. Metal4 is therefore blocked over
-# each SRAM for that call, except for two gcells (14.4 um) along its pin edge, which the
-# pins' access needs.
-set pin_band [um 14.4]
+# left shorts that the detailed router could not repair. With the pins and obstructions
+# together, Metal4 over an SRAM is all but full, so it is blocked over each SRAM for that
+# call. The floorplan keeps the gcells of the pin rows outside the macros.
 set macro_masters {}
 set macro_blockages {}
 set metal4 [$tech findLayer Metal4]
@@ -47,14 +46,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set low [$box yMin]
-  set high [$box yMax]
-  if {[$inst getOrient] eq "MX"} {
-    set high [expr {$high - $pin_band}]
-  } else {
-    set low [expr {$low + $pin_band}]
-  }
-  lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] $low [$box xMax] $high]
+  lappend macro_blockages [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {$master ni $macro_masters} {
     lappend macro_masters $master
   }
@@ -113,6 +105,11 @@ close $stream
 # ANTENNAS
 # A margin of 30% on the ratio leaves room for the detailed router's own wire.
 repair_antennas -iterations 5 -ratio_margin 30
+# The diodes were placed against padded cells (five on the last routed database), so they
+# are legalized again with the padding in force.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_antennas.rpt
 global_connect
 check_placement -verbose -report_file_name $reports/grt_check_placement.rpt
 check_antennas -report_file $reports/grt_antennas.rpt

@@ -65,12 +65,16 @@ if {[llength $nets]} {
 }
 
 # ANTENNAS
-if {[check_antennas -report_file $reports/route_repair_antennas.rpt]} {
+# ORFS's antenna loop after detailed routing is skipped, so its rounds run here, on the
+# nets that the repair leaves dirty.
+set round 0
+while {[check_antennas -report_file $reports/route_repair_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas
   detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
-  check_antennas -report_file $reports/route_repair_antennas.rpt
+  incr round
 }
+utl::info FLW 975 "$round antenna repair rounds after detailed routing."
 global_connect
 
-orfs_write_db $results/5_2_route.odb
+orfs_write_db $results/5_2_route_repair.odb
