@@ -117,3 +117,23 @@ is the standard-cell area in um2.
      - 0 (main deck)
      - 735,371
      - signoff.rst
+   * - route-2
+     - 2ed94a8
+     - floorplan to GDS, Metal4 blocked over the SRAMs, route ECO (build/next)
+     - +0.034 (global route), +0.530 (after the route ECO, OpenRCX)
+     - 0
+     - +0.050 (fast, after the route ECO)
+     - 0
+     - 0
+     -
+     - route.rst
+   * - signoff-3
+     - 2ed94a8
+     - full sign-off run without the extra DRC rules
+     - +0.267
+     - 0
+     - +0.032
+     - 0
+     - 0 (main deck)
+     - 737,095
+     - signoff.rst

@@ -1,14 +1,115 @@
 Full sign-off runs
 ==================
 
-Two full runs of ``signoff run signoff/louth_beq.toml --record`` have been made on the routed
-database of commit de1adc7 (route repair, fill and GDS in ``build/louth_beq``), with both
-modes (``func`` and ``shift``) at the slow, typical and fast corners.
+Three full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, each with
+both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 
-- signoff-1 ran with the kit's extra DRC rules. It was stopped after more than two hours, with
-  two extra-rule tiles still running, so it gave no verdict, no LVS and no ``signoff.csv``.
-- signoff-2 ran with ``[decks] extra_rules = false``, as a release of over 10,000 cells
-  runs, on 7 cores. It completed in 28 minutes and wrote ``runs/signoff.csv``.
+- signoff-1 and signoff-2 ran on the routed database of commit de1adc7 (``build/louth_beq``).
+  signoff-1 included the kit's extra DRC rules and was stopped after more than two hours,
+  with two extra-rule tiles still running, so it gave no verdict. signoff-2 ran with
+  ``[decks] extra_rules = false``, as a release of over 10,000 cells runs, and completed in
+  28 minutes on 7 cores.
+- signoff-3 ran on the second routing pass, commit 2ed94a8 (``build/next``, ``runs/route.rst``),
+  in 23 minutes on 8 cores, also without the extra rules. ``runs/signoff.csv`` holds its
+  figures.
+
+signoff-3
+---------
+
+Routing, LVS, DRC (main deck) and slack now pass. The verdict was FAIL only because three
+of those passes met rows that ``signoff/pending`` still held for them, and because of one
+antenna net::
+
+    SIGNOFF FAIL louth_beq (not signed off): 24 passed; failed: routing, antenna, lvs, slack;
+    open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-3
+     - signoff-2
+   * - routing
+     - pass: no open, no short (stale row only)
+     - 126 Metal4 shorts
+   * - lvs
+     - pass (stale row only)
+     - one short group
+   * - drc
+     - pass, main deck
+     - pass, main deck
+   * - slack
+     - pass in both modes at three corners (stale row only): setup +0.267 ns, hold +0.032 ns
+     - setup -0.208 ns, hold -0.065 ns
+   * - electrical
+     - open: slew on 19 pins and load on 42 at slow; fanout within 8
+     - slew on 49, load on 40, fanout on 2 clock buffers
+   * - antenna
+     - fail: 1 net
+     - pass
+   * - power, ir, gatesim, every other check
+     - pass: 37.3 mW, 24 of 24 gate-level items
+     - pass: 37.1 mW
+
+The antenna miss is a net that the route ECO routed again after its one antenna round::
+
+    net17749 on Metal4 at u_drain.u_clock_gate.u_cell/SCE (ratio 355.15, at most 200.00)
+
+The electrical misses are nets whose routed wire is far longer or heavier than the global
+route that repair passed::
+
+    slew  u_memory_ports.u_capture_mem0.u_macro/A_DIN[26] 2.084 ns (at most 0.5952)
+    load  _63958_/Y 429.1 fF (at most 300), place14378/X 369.7 fF (at most 300)
+
+``A_DIN[26]`` of ``capture_mem0`` is driven by a repair buffer (``sg13g2_buf_1``) that
+legalization left north of ``capture_mem1``, so its 1,343 um of wire go round that macro.
+``_63958_`` is an ``sg13g2_inv_1`` with seven loads on both sides of the soft pair (2,048 um).
+
+Own scripts on the signoff-3 database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+     - Figures
+   * - Rule report
+     - FAIL
+     - reserved tracks clean; 5,974 um of clock wire below Metal4 outside pin access on 862
+       of 1,233 trunk nets; 3 antenna diodes abut padded cells
+   * - Floorplan check, routed
+     - PASS
+     - macros at least 8 um apart, narrowest pin channel 89.5 um, strips 1.1% (south) and
+       1.0% (west) filled, 8 chains
+   * - Clock report on the run's SPEF
+     - PASS
+     - clk skew 0.549 ns slow, 0.333 ns fast (limit 0.6); insertion 2.386 ns slow (limit
+       2.7); hclk skew 0.022 ns
+   * - EM on the run's grid currents
+     - FAIL
+     - every segment placed; 5 Metal1 segments over the limit, up to 1.030 of it, all inside
+       the supply pins of cells (a ``sg13g2_buf_16`` clock buffer and its neighbours near
+       x = 1,355 um, y = 1,195 um), judged on the narrowest side of the pin shapes they cross
+   * - Scan shift, final netlist
+     - PASS
+     - every chain shifts
+   * - Four-state, final netlist
+     - PASS
+     - no unknown control output after reset
+
+The clock trunk wire below Metal4 lies mostly on the short nets that the leaf balance makes:
+each early leaf net gets a series buffer, so the old leaf net becomes a trunk net a few
+microns long, which the detailed router wires on Metal2 and Metal3 inside the pins' own
+gcells. On the de1adc7 database those nets carried 2,896 of the 4,313 um. Sizing the leaf
+driver instead of adding a buffer would remove them.
+
+The hand-off views of this database (``make views``) time the block with one corner a
+session::
+
+    slow  setup WNS    0.530 ns  TNS      0.000 ns  hold WNS    0.195 ns
+    typ   setup WNS    1.936 ns  TNS      0.000 ns  hold WNS    0.118 ns
+    fast  setup WNS    2.602 ns  TNS      0.000 ns  hold WNS    0.058 ns
 
 signoff-2
 ---------
@@ -53,7 +154,7 @@ that ``signoff/pending`` lists::
    * - rtl, record
      - fail, mended as above
 
-The figures of ``runs/signoff.csv`` are those of signoff-2::
+signoff-2 wrote these figures to ``runs/signoff.csv``, which signoff-3 has since replaced::
 
     setup_slack_ns=-0.20795 hold_slack_ns=-0.065452 power_mw=37.113 cell_area_um2=7.3537e+05
     wire_length_um=2.8865e+06 synth_cells=45205 timed_endpoints=22455 bench_cycles_per_symbol=60

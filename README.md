@@ -12,32 +12,34 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ## Targets and measured results
 
-Figures come from the flow run of commit de1adc7, with its results in `build/louth_beq`, and
-from the two full sign-off runs on that database (`signoff-1` and the completed `signoff-2`
-in `runs/runs.rst`; the figures of `runs/signoff.csv` are signoff-2's), unless the row names
-another run. The design is not signed off: every miss stands in `signoff/pending`.
+Figures come from the flow run of commit 2ed94a8, with its results in `build/next` (run
+`route-2` in `runs/runs.rst`), and from the full sign-off run on that database (`signoff-3`;
+its figures are in `runs/signoff.csv`), unless the row names another run. The design is not
+signed off: every miss stands in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | func setup WNS -0.208 ns at slow (6 endpoints, TNS -0.738 ns, capture_mem2 read path), extracted parasitics; shift +3.887 ns | signoff-1 |
-| Hold | met at the fast corner | -0.065 ns at fast, -0.024 ns at typical (2 endpoints at snapshot_mem1 A_DIN[12]), +0.026 ns at slow | signoff-1 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.267 ns over both modes and three corners, extracted parasitics | signoff-3 |
+| Hold | met at every corner | +0.032 ns worst | signoff-3 |
 | Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) | bench, workload |
 | Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis | place-2 |
 | LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-1 |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-3 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | make test |
 | Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | make test |
-| Starting utilization | 52% | 52.0% at the floorplan, 59.2% routed | signoff-1 |
+| Starting utilization | 52% | 52.0% at the floorplan, 59.3% routed | route-2 (clock report) |
 | Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.609 / 0.335 ns skew at slow / fast (miss by 9 ps at slow), 2.333 ns insertion at slow, on extracted parasitics | signoff-1 (clock report) |
-| Static IR drop | 3% per rail | 1.53% (VDD) and 1.97% (VSS) worst static drop at 37.1 mW over the workload | signoff-1 |
-| EM | DC current limits of the tech LEF | 0 segments or vias over the limit, worst ratio 0.73 (Metal1), but 26,772 VDD and 26,508 VSS Metal1 segments inside cell pins not judged, so the script fails | signoff-1 (em) |
-| Global routing | no overflow | 0 | signoff-1 |
-| Detailed routing | no marker | 122 Metal4 shorts at SRAM supply pins | signoff-1 |
-| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean; 4,313 um of clock wire below Metal4 on 612 tree nets; 5 antenna diodes abut padded cells | signoff-1 (rule report) |
-| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-1 (scan shift) |
-| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-1 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl failed on design.json's reset type (mended, and passing on the same database since), drc and record on stale pending rows; open are routing (126 shorts), LVS (one short group from them), slack and electrical. The main DRC deck finds no marker; the kit's extra rules were not run | signoff-2 |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.549 / 0.333 ns skew at slow / fast, 2.386 ns insertion at slow, on extracted parasitics | signoff-3 (clock report) |
+| Static IR drop | 3% per rail | passes the sign-off check at 37.3 mW over the workload | signoff-3 |
+| EM | DC current limits of the tech LEF | 5 Metal1 segments inside cell supply pins at up to 1.03 of the limit; every grid segment and via within it | signoff-3 (em) |
+| Global routing | no overflow | 0 | route-2 |
+| Detailed routing | no marker | 0; the routing check finds no open or short | route-2, signoff-3 |
+| Antennas | no violation | 1 net (ratio 355 for 200 on a clock gate's SCE) | signoff-3 |
+| Slew, load, fanout | the kit's limits | slew over on 19 pins and load on 42 at slow; fanout within 8 | signoff-3 |
+| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean; 5,974 um of clock wire below Metal4 on 862 tree nets; 3 antenna diodes abut padded cells | signoff-3 (rule report) |
+| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-3 (scan shift) |
+| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-3 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, and routing, LVS, DRC (main deck) and slack pass too; routing, LVS and slack failed only on rows that the pending list still held for them, which are gone. Open are antenna (1 net) and electrical. The kit's extra DRC rules were not run | signoff-3 |
 
 ## What is closed and what is open
 
@@ -50,31 +52,33 @@ Closed:
 - Testbench of twelve runs, mutants and coverage in CI. The five surviving mutants were traced
   to the ports and change no output; `doc/verification.rst` gives the reason for each.
 - Constraints for the modes `func` and `shift`.
-- The flow from RTL to GDS on the planned floorplan (`make signoff`): scan stitching, the
-  designed clock trunk and trees (`runs/cts.rst`), global routing without overflow and with
-  timing repair, detailed routing with a repair stage (`runs/route.rst`), fill, GDS and the
+- The flow from RTL to GDS on the planned floorplan (`make signoff`), in about an hour on 8
+  cores: scan stitching, the designed clock trunk and trees (`runs/cts.rst`), global routing
+  without overflow with Metal4 blocked over the SRAMs, detailed routing without markers, a
+  route repair, a route ECO on extracted parasitics (`runs/route.rst`), fill, GDS and the
   hand-off views (`make views`; `doc/integration.rst`).
-- A completed full sign-off run in both modes at three corners (signoff-2,
-  `runs/signoff.rst`), recorded in `runs/signoff.csv`, with every miss in `signoff/pending`,
-  and the own scripts on the routed database: rule report, floorplan check, clock report on
-  extracted parasitics, EM, scan shift and four-state on the final netlist.
+- Full sign-off runs in both modes at three corners (`runs/signoff.rst`), the last recorded in
+  `runs/signoff.csv`, with every miss in `signoff/pending`, and the own scripts on the routed
+  database: rule report, floorplan check, clock report on extracted parasitics, EM, scan shift
+  and four-state on the final netlist.
 
 Open:
 
-- The misses of the first full run (`signoff/pending`, `runs/signoff.rst`). The largest is
-  routing: 122 Metal4 shorts where signal wires cross the SRAMs' Metal4 supply pins in the pin
-  band, which also fail DRC and LVS. The global router does not count those pins, and the
-  next run needs a grid that does (`runs/route.rst`).
+- Electrical (`signoff/pending`): slew on 19 pins and load on 42 at slow, on nets whose routed
+  wire goes round an SRAM or the soft pair. Repair on the global routes had passed them, and
+  the route ECO's resizer has no wire estimate for the nets that it makes.
+- Antenna: one net that the route ECO routed again after its single antenna round.
+- The rule report fails on clock-tree wire below Metal4 outside pin access, most of it on the
+  short nets that the leaf balance makes in front of its delay buffers (`runs/signoff.rst`),
+  and on three antenna diodes placed against padded cells.
+- EM: five Metal1 segments inside the supply pins of cells beside a `sg13g2_buf_16` clock
+  buffer read up to 1.03 of the limit.
 - The kit's extra DRC rules are left out of the sign-off runs (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells), since they ran past two hours on two tiles in
   signoff-1. That run's marker file showed 204 M1.b and NW.b1 markers where the two snapshot
-  SRAMs abutted, which the main deck does not find. The next floorplan keeps macros 8 um apart.
-- The rule report fails on clock-tree wire below Metal4 outside pin access (the leaf and gate
-  nets of the tree, not the trunk alone) and on five antenna diodes placed against padded
-  cells.
-- The clk skew at the slow corner is 0.609 ns on extracted parasitics, 9 ps over the limit.
-- The EM script finds no segment over the limit but cannot place 53,280 Metal1 segments that
-  lie inside cell pins, so it fails as written.
+  SRAMs abutted, which the main deck does not find. The floorplan now keeps macros 8 um apart.
+- Clock insertion reads 2.656 ns at slow after the clock stage (2.386 ns on extracted
+  parasitics), close to the 2.7 ns limit.
 - The port registers are not in the 30 um strip (the strip holds 1 to 2% cells).
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
@@ -102,14 +106,14 @@ floorplan check, the manufacturability rule script, both planted faults and
 
 `make -k signoff` rebuilds every level from a clean checkout to GDS, then runs the checks on
 the routed database, writes the hand-off views, runs `signoff run` in full (both modes, three
-corners, with `--record`) and the own scripts on its output. It takes five hours or more on 8
-cores, most of it in detailed routing and in the sign-off run's DRC.
+corners, with `--record`) and the own scripts on its output. It takes about two hours on 8
+cores: one for the flow and half of one for the sign-off run.
 
 Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`, `cts`,
-`scan-shift`, `global-route`, `detail-route`, `route-repair` (`route` runs all three),
+`scan-shift`, `global-route`, `detail-route`, `route-repair`, `route-eco` (`route` runs all four),
 `finish`, `routed-checks`, `eco`, `views`, `signoff-run`, `own-checks`, and `lanes`
 (synthesis at LANES 1 to 3 for the cell counts). Each stage reruns when the content of its
-inputs changes. Results go to `build/louth_beq/`.
+inputs changes. Results go to `build/louth_beq/`, or to the folder that `BUILD=` names.
 
 The project needs these installed tools:
 
