@@ -191,10 +191,54 @@ must climb inside it, which happens only where the channel beside it is full:
    * - 84 / 84 um
      - 2 / 85 / 6
      - mostly the soft pair's rows and the west mouth of channel C
-   * - 98 / 120 um
-     - see below
+   * - 98 / 120 um (committed)
+     - 0 / 0 / 0, after 11 extra iterations
      -
 
 Channel C carries every net of both soft SRAMs, and all of them enter it from its west end,
 since the pair is flush with the east edge.
+
+The run of commit 2ed94a8 in ``build/next`` then went from floorplan to GDS in 59 minutes on
+8 threads, against about three hours before:
+
+.. list-table:: Stages of the second pass
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - clock tree and repair
+     - slow setup +0.113 ns, fast hold +0.098 ns; 10 buffers for the fanout limit
+       (``clknet_0_hclk`` 32 loads, two clock-gate roots 16 and 32)
+     - 3.6 min
+   * - global route and repair
+     - 0 overflow; slow setup +0.034 ns, hold +0.241 / +0.098 ns (slow / fast); 102 diodes
+     - 6.8 min
+   * - detailed route
+     - 10,154 / 1,911 / 1,365 / 36 / 1 / 0 markers after passes 0 to 5
+     - 18 min
+   * - route repair
+     - 0 markers to reroute; 32 antenna violations, 45 diodes, 0 markers and 0 violations
+       after one round
+     - 7 min
+   * - route ECO on OpenRCX parasitics
+     - before: slow setup -0.001 ns, fast hold -0.019 ns, 27 slew and 21 load misses;
+       after: slow setup +0.530 ns, fast hold +0.050 ns, 7 slew and 18 load misses; 30 cells
+       new or resized, 71 nets routed again, 0 markers, 1 antenna violation left
+     - 15 min
+   * - fill, final report, GDS
+     -
+     - 3.5 min
+
+The route ECO's repair of slew and load works on parasitics read from a SPEF, and the
+resizer then reports that it has no estimate of its own (EST-0027), so the new nets that it
+makes are judged without wire. Most load misses stand after it. Its placement check finds
+one flop of the sample line whose padding a diode breaks, and its last antenna check one
+net. Both remain for the next pass.
+
+The ECO stage was first tried on the database of de1adc7 in a scratch folder. There the
+detailed router stopped at once with DRT-1010 (a non-orthogonal wire) on 26 nets that the ECO
+had not touched, after ``extract_parasitics`` had run in the same session. OpenRCX orders the
+wires that it extracts, so the extraction now runs in a session of its own
+(``route_extract.tcl``), and the ECO reads its SPEF.
 
