@@ -96,3 +96,45 @@ Not checked: the clock layers on a detailed-routed database, the figures with ex
 parasitics, and the separate trunk branches to each SRAM column that the plan draws (the
 centre tap and the tree builder's top levels feed them instead). Fast-corner hold ends at
 +0.097 ns, just under the 0.1 ns margin that repair aims at.
+
+Leaf balance and the clock trunk rule
+-------------------------------------
+
+The routed databases of de1adc7 and 2ed94a8 fail the rule report's clock trunk item (4,313
+and 5,974 um below Metal4 outside pin access). On de1adc7, 2,896 um of it lay on the short
+nets that the leaf balance makes: an early leaf net's clock pins move behind a new series
+``sg13g2_buf_4``, so the old leaf net becomes a trunk net a few microns long, and the
+detailed router wires it on Metal2 and Metal3 inside the pins' own gcells. The global router
+had given every trunk net the Metal4 to Metal5 range, and its guides hold Metal2 and Metal3
+only in the pins' gcells.
+
+A scratch run on the placement of 2ed94a8 (clock stage and global route only, 4 threads)
+tried the other way: each early leaf net's own driver takes the first slower master, from
+``sg13g2_buf_2`` through ``sg13g2_dlygate4sd3_1``, that brings it into the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Series buffers (committed)
+     - Sized drivers (scratch)
+   * - series leaf buffers / drivers sized
+     - 940 / 0
+     - 28 / 677
+   * - trunk nets
+     - 1,233
+     - 321
+   * - skew slow / fast, insertion slow (ns)
+     - 0.363 / 0.382, 2.656
+     - 0.367 / 0.392, 2.656
+   * - worst clock sink slew at slow (ns)
+     - 0.175
+     - 0.521
+   * - global route, slow setup / fast hold (ns)
+     - +0.034 / +0.098
+     - +0.049 / +0.100
+
+``replace_cell`` drops the estimated parasitics of the swapped cell's nets, so each swap is
+followed by a new estimate of both nets. Not checked: detailed routing, hold and slew on
+extracted parasitics, and why 72 sinks end above the 0.5 ns slew that the balance allowed.
+The change is not in the flow.
