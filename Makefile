@@ -177,7 +177,7 @@ $(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
 	@touch $@
 
 $(STAMPS)/route-eco.sha: $(STAMPS)/route-repair.done FORCE
-	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,ROUTING,ROUTE ECO" \
+	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO" \
 	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
 
 $(STAMPS)/route-eco.done: $(STAMPS)/route-eco.sha

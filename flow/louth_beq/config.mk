@@ -97,6 +97,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 export ROUTE_SETUP_MARGIN = 0.05
 export ROUTE_HOLD_MARGIN = 0.1
+# Percent margins on the slew and load limits for repair on global routes and in the route
+# ECO: sign-off read 42 load and 19 slew misses at slow on the first routes that met them.
+export ROUTE_SLEW_MARGIN = 30
+export ROUTE_CAP_MARGIN = 30
 
 # DETAILED ROUTE
 # From about the twelfth pass the markers stay near 130, all Metal4 shorts at SRAM supply

@@ -60,7 +60,7 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 apply_padding
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 repair_timing -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move: every other placed cell is locked while they are
@@ -122,11 +122,14 @@ global_route -end_incremental -congestion_report_file $reports/congestion_route_
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1
-if {[check_antennas -report_file $reports/route_eco_antennas.rpt]} {
+set round 0
+while {[check_antennas -report_file $reports/route_eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  set kept [placed_cells]
   repair_antennas
+  legalize_new_cells $kept
   detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) \
     -verbose 1
-  check_antennas -report_file $reports/route_eco_antennas.rpt
+  incr round
 }
 global_connect
 

@@ -77,7 +77,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -verbose
+# The routed wires read loads and slews well over those of the global routes (0.429 pF on
+# an inv_1 whose global route had passed repair), so slew and load are repaired with margins.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -69,7 +69,10 @@ if {[llength $nets]} {
 # nets that the repair leaves dirty.
 set round 0
 while {[check_antennas -report_file $reports/route_repair_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  # The repair places its diodes against padded cells (three on the last routed database).
+  set kept [placed_cells]
   repair_antennas
+  legalize_new_cells $kept
   detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
   incr round
