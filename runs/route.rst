@@ -242,3 +242,40 @@ had not touched, after ``extract_parasitics`` had run in the same session. OpenR
 wires that it extracts, so the extraction now runs in a session of its own
 (``route_extract.tcl``), and the ECO reads its SPEF.
 
+Third pass: repair margins
+--------------------------
+
+signoff-3 found 19 slew and 42 load misses at slow on routed nets that repair on the global
+routes had passed (an ``sg13g2_inv_1`` with 429 fF over 2,048 um, its loads on both sides of
+the soft pair). Commit e4adb13 gives ``repair_design`` 30% margins on slew and load at global
+route and in the route ECO, and legalizes the diodes of every later antenna round with the
+other cells locked and the padding in force. Run ``route-3`` in ``build/next2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2 (2ed94a8)
+     - route-3 (e4adb13)
+   * - global route, slow setup / fast hold (ns)
+     - +0.034 / +0.098
+     - -0.040 / +0.100
+   * - markers after detailed routing
+     - 0
+     - 6, rerouted to 0 by the route repair
+   * - OpenRCX before the route ECO: slew / load misses
+     - 27 / 21
+     - 0 / 9
+   * - after the route ECO: slew / load misses, slow setup, fast hold
+     - 7 / 18, +0.530 ns, +0.050 ns
+     - 13 / 0, +0.455 ns, +0.049 ns
+   * - sign-off at slow: slew / load misses
+     - 19 / 42
+     - 13 / 2
+   * - antenna violations, padding misses
+     - 1, 3
+     - 0, 0
+
+The route ECO adds slew misses (0 to 13 on OpenRCX) while it clears the load misses. The
+resizer works there without a wire estimate of its own for the nets it makes (EST-0027).
+

@@ -137,3 +137,23 @@ is the standard-cell area in um2.
      - 0 (main deck)
      - 737,095
      - signoff.rst
+   * - route-3
+     - e4adb13
+     - floorplan to GDS with repair margins on global routes (build/next2)
+     - -0.040 (global route), +0.455 (after the route ECO, OpenRCX)
+     - 0
+     - +0.049 (fast, after the route ECO)
+     - 0
+     - 0
+     -
+     - route.rst
+   * - signoff-4
+     - e4adb13
+     - full sign-off run without the extra DRC rules
+     - +0.171
+     - 0
+     - +0.023
+     - 0
+     - 0 (main deck)
+     - 739,540
+     - signoff.rst

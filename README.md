@@ -12,34 +12,34 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ## Targets and measured results
 
-Figures come from the flow run of commit 2ed94a8, with its results in `build/next` (run
-`route-2` in `runs/runs.rst`), and from the full sign-off run on that database (`signoff-3`;
+Figures come from the flow run of commit e4adb13, with its results in `build/next2` (run
+`route-3` in `runs/runs.rst`), and from the full sign-off run on that database (`signoff-4`;
 its figures are in `runs/signoff.csv`), unless the row names another run. The design is not
 signed off: every miss stands in `signoff/pending`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.267 ns over both modes and three corners, extracted parasitics | signoff-3 |
-| Hold | met at every corner | +0.032 ns worst | signoff-3 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.171 ns over both modes and three corners, extracted parasitics | signoff-4 |
+| Hold | met at every corner | +0.023 ns worst | signoff-4 |
 | Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) | bench, workload |
 | Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis | place-2 |
 | LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-3 |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-4 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | make test |
 | Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | make test |
-| Starting utilization | 52% | 52.0% at the floorplan, 59.3% routed | route-2 (clock report) |
+| Starting utilization | 52% | 52.0% at the floorplan, 59.4% routed | route-3 (clock report) |
 | Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.549 / 0.333 ns skew at slow / fast, 2.386 ns insertion at slow, on extracted parasitics | signoff-3 (clock report) |
-| Static IR drop | 3% per rail | passes the sign-off check at 37.3 mW over the workload | signoff-3 |
-| EM | DC current limits of the tech LEF | 5 Metal1 segments inside cell supply pins at up to 1.03 of the limit; every grid segment and via within it | signoff-3 (em) |
-| Global routing | no overflow | 0 | route-2 |
-| Detailed routing | no marker | 0; the routing check finds no open or short | route-2, signoff-3 |
-| Antennas | no violation | 1 net (ratio 355 for 200 on a clock gate's SCE) | signoff-3 |
-| Slew, load, fanout | the kit's limits | slew over on 19 pins and load on 42 at slow; fanout within 8 | signoff-3 |
-| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean; 5,974 um of clock wire below Metal4 on 862 tree nets; 3 antenna diodes abut padded cells | signoff-3 (rule report) |
-| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-3 (scan shift) |
-| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-3 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, and routing, LVS, DRC (main deck) and slack pass too; routing, LVS and slack failed only on rows that the pending list still held for them, which are gone. Open are antenna (1 net) and electrical. The kit's extra DRC rules were not run | signoff-3 |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.557 / 0.335 ns skew at slow / fast, 2.397 ns insertion at slow, on extracted parasitics | signoff-4 (clock report) |
+| Static IR drop | 3% per rail | passes the sign-off check at 37.4 mW over the workload | signoff-4 |
+| EM | DC current limits of the tech LEF | 2 Metal1 segments inside cell supply pins on VSS at up to 1.027 of the limit; every grid segment and via within it | signoff-4 (em) |
+| Global routing | no overflow | 0 | route-3 |
+| Detailed routing | no marker | 0; the routing check finds no open or short | route-3, signoff-4 |
+| Antennas | no violation | none | signoff-4 |
+| Slew, load, fanout | the kit's limits | slew over on 13 pins (7 SRAM input nets) and load on 2 at slow; fanout within 8 | signoff-4 |
+| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 6,011 um of clock wire below Metal4 on 870 tree nets | signoff-4 (rule report) |
+| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-4 (scan shift) |
+| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-4 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, DRC (main deck) and LVS among them; antenna passes too and failed only on its stale pending row, which is gone. Open is electrical alone. The kit's extra DRC rules were not run | signoff-4 |
 
 ## What is closed and what is open
 
@@ -64,15 +64,14 @@ Closed:
 
 Open:
 
-- Electrical (`signoff/pending`): slew on 19 pins and load on 42 at slow, on nets whose routed
-  wire goes round an SRAM or the soft pair. Repair on the global routes had passed them, and
-  the route ECO's resizer has no wire estimate for the nets that it makes.
-- Antenna: one net that the route ECO routed again after its single antenna round.
+- Electrical (`signoff/pending`): slew on 13 pins of seven SRAM input nets and load on two
+  pins at slow. Each slew miss is a repair buffer that legalization left on the far side of an
+  SRAM from its loads, so its wire goes round the macro (`runs/signoff.rst`).
 - The rule report fails on clock-tree wire below Metal4 outside pin access, most of it on the
-  short nets that the leaf balance makes in front of its delay buffers (`runs/signoff.rst`),
-  and on three antenna diodes placed against padded cells.
-- EM: five Metal1 segments inside the supply pins of cells beside a `sg13g2_buf_16` clock
-  buffer read up to 1.03 of the limit.
+  short nets that the leaf balance makes in front of its delay buffers (`runs/cts.rst` has a
+  scratch run that sizes the leaf drivers instead).
+- EM: two Metal1 segments inside the VSS pins of cells (x = 1,379 and 1,477 um, y = 1,206 um)
+  read up to 1.027 of the limit, judged on the narrowest side of the pin shapes they cross.
 - The kit's extra DRC rules are left out of the sign-off runs (`[decks] extra_rules = false`,
   as at a release of over 10,000 cells), since they ran past two hours on two tiles in
   signoff-1. That run's marker file showed 204 M1.b and NW.b1 markers where the two snapshot
