@@ -201,19 +201,26 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 # The checks on the routed database. make -k runs the second after a failure of the first.
 routed-checks: routed-rules routed-floorplan
 
-routed-rules: $(STAMPS)/finish.done
-	openroad -python -exit scripts/rule_check.py $(RESULTS)/6_final.odb --report $(BUILD)/rule_report.txt
+routed-rules: $(STAMPS)/eco.done
+	openroad -python -exit scripts/rule_check.py $(ECO_RESULTS)/6_final.odb --report $(BUILD)/rule_report.txt
 
-routed-floorplan: $(STAMPS)/finish.done
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/6_final.odb --routed --cells $(BUILD)/cells.json
+routed-floorplan: $(STAMPS)/eco.done
+	openroad -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb --routed --cells $(BUILD)/cells.json
 
-# A metal-only ECO on the routed database, as its own ORFS variant, whose final report
-# and GDS are ORFS's.
+# An ECO on the routed database, as its own ORFS variant, whose final report and GDS are
+# ORFS's. Its database is the one that is signed off and handed over.
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
-eco: $(STAMPS)/finish.done
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.sha: $(STAMPS)/finish.done FORCE
+	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH" \
+	  $(BLOCK)/eco.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(call timed,eco,$(call ORFS_RUN,$(BLOCK)/eco.tcl,eco) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS)))
 	@test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session with only its own corner loaded, from the
@@ -224,22 +231,22 @@ VIEW_CORNERS = slow typ fast
 .PHONY: views
 views: $(STAMPS)/views.done
 
-$(STAMPS)/views.done: $(STAMPS)/finish.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tcl flow/lib/reserved_tracks.tcl \
+$(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tcl flow/lib/reserved_tracks.tcl \
   $(SDC) flow/constraints/louth_beq.shift.sdc
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/louth_beq.views.sdc
 	@! grep -q set_driving_cell $(VIEWS)/louth_beq.views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  $(call ORFS_RUN,$(BLOCK)/views.tcl,views_$$corner) CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS)) \
+	  $(call ORFS_RUN,$(BLOCK)/views.tcl,views_$$corner) FLOW_VARIANT=eco CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS)) \
 	    || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(call ORFS_RUN,$(BLOCK)/view_sdc.tcl,views_sdc_$$mode) CORNERS=typ VIEWS_DIR=$(abspath $(VIEWS)) \
+	  $(call ORFS_RUN,$(BLOCK)/view_sdc.tcl,views_sdc_$$mode) FLOW_VARIANT=eco CORNERS=typ VIEWS_DIR=$(abspath $(VIEWS)) \
 	    VIEW_SDC_IN=$(abspath flow/constraints)/louth_beq.$$mode.sdc VIEW_SDC_OUT=$(abspath $(VIEWS))/louth_beq.$$mode.sdc \
 	    || exit 1; \
 	done
 	@! grep -q "^source" $(VIEWS)/louth_beq.func.sdc $(VIEWS)/louth_beq.shift.sdc
-	cp $(RESULTS)/6_final.gds $(VIEWS)/louth_beq.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/louth_beq.gds
 	@for view in louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v louth_beq.func.sdc louth_beq.shift.sdc \
 	  $(foreach corner,$(VIEW_CORNERS),louth_beq_$(corner).lib louth_beq_$(corner).spef); do \
 	  test -s $(VIEWS)/$$view || { echo "view $$view is missing"; exit 1; }; \
@@ -252,32 +259,32 @@ $(STAMPS)/views.done: $(STAMPS)/finish.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc
 # sign-off run in both modes and our own scripts on its parasitics and grid currents. Run
 # it with make -k so that every check reports, whatever failed before it.
 SIGNOFF_OUT = $(BUILD)/signoff/full
-FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 .PHONY: signoff signoff-run own-checks clock-routed em scan-shift-final fourstate-final
 signoff: routed-checks views signoff-run own-checks
 
-signoff-run: $(STAMPS)/finish.done
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
+signoff-run: $(STAMPS)/eco.done
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
 own-checks: clock-routed em scan-shift-final fourstate-final
 
 # Skew and insertion on the sign-off run's extracted parasitics, one corner a session.
-clock-routed: $(STAMPS)/finish.done
+clock-routed: $(STAMPS)/eco.done
 	@test -s $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef -a -s $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  || { echo "no extracted parasitics in $(SIGNOFF_OUT)/parasitics: run make signoff-run first"; exit 1; }
-	CLOCK_REPORT_DB=$(RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_REPORT_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
 	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report_routed.txt
 
 # Grid currents of the sign-off run's drop analysis against the technology LEF's limits.
-em: $(STAMPS)/finish.done
-	openroad -python -exit scripts/em_check.py $(SIGNOFF_OUT)/ir --database $(RESULTS)/6_final.odb 2>&1 | tee $(BUILD)/em_report.txt
+em: $(STAMPS)/eco.done
+	openroad -python -exit scripts/em_check.py $(SIGNOFF_OUT)/ir --database $(ECO_RESULTS)/6_final.odb 2>&1 | tee $(BUILD)/em_report.txt
 
-scan-shift-final: $(STAMPS)/finish.done
+scan-shift-final: $(STAMPS)/eco.done
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work $(BUILD)/scan_shift_final 2>&1 \
 	  | tee $(BUILD)/scan_shift_final.txt
 
-fourstate-final: $(STAMPS)/finish.done
+fourstate-final: $(STAMPS)/eco.done
 	$(PYTHON) scripts/fourstate.py --netlist $(FINAL_NETLIST) --work $(BUILD)/fourstate_final 2>&1 \
 	  | tee $(BUILD)/fourstate_final.txt
 

@@ -2,14 +2,16 @@ include = "signoff/louth_beq.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow's build folder; make passes its BUILD with -D build=...
+# The flow's build folder and ORFS variant; make passes its BUILD with -D build=..., and an
+# ECO's database is judged with -D variant=eco.
 [vars]
 build = "build/louth_beq"
+variant = "base"
 
 [files]
 synth = "$build/results/ihp-sg13g2/louth_beq/base/1_2_yosys.v"
-odb = "$build/results/ihp-sg13g2/louth_beq/base/6_final.odb"
-gds = "$build/results/ihp-sg13g2/louth_beq/base/6_final.gds"
+odb = "$build/results/ihp-sg13g2/louth_beq/$variant/6_final.odb"
+gds = "$build/results/ihp-sg13g2/louth_beq/$variant/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -16,38 +16,114 @@ set block [ord::get_db_block]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
 
 # EDITS
-# Each edit adds the nets whose pins it changes to changed_nets, and every cell that it
-# places or resizes to placed_cells. Spare gates are reconnected here, with no change
-# to the placement.
-set changed_nets {}
-set placed_cells {}
-
-if {[llength $placed_cells]} {
-  remove_fillers
-  apply_padding
-  detailed_placement
+# The drivers of the nets over the slew or load limit at slow are upsized: on the routed
+# database these are repair buffers left on the far side of an SRAM from their loads
+# (sg13g2_buf_1 into 1,064 um of wire round capture_mem2). Hold is repaired again after,
+# since the faster edges reach the SRAM inputs sooner.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-foreach net_name [lsort -unique $changed_nets] {
-  set wire [[$block findNet $net_name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+set_propagated_clock [all_clocks]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set violations [sta::redirect_string_end]
+set drivers [dict create]
+foreach line [split $violations "\n"] {
+  if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line whole name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+    }
+  }
+}
+set upsized 0
+dict for {name inst} $drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_buf_(\d+)$} $master whole strength] || $strength >= 16} {
+    utl::warn FLW 996 "ECO: $name ($master) drives a net over its limit and is left as it is."
+    continue
+  }
+  set target [expr {$strength < 8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  replace_cell $name $target
+  utl::info FLW 997 "ECO: $name $master to $target."
+  incr upsized
+}
+repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
+
+# Only the edited cells move.
+set kept [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+    dict set kept $name 1
+  }
+}
+remove_fillers
+apply_padding
+legalize_new_cells $kept
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins [net_pins $net]
+  set changed [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
+  foreach pin $pins {
+    if {![dict exists $kept [lindex $pin 0]]} {
+      set changed 1
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 global_route -end_incremental
-utl::info FLW 991 "ECO: [llength $changed_nets] nets rerouted, [llength $placed_cells] cells placed."
+utl::info FLW 991 "ECO: $upsized drivers upsized, $rerouted nets routed again."
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt
-
-if {[llength $placed_cells]} {
-  filler_placement $::env(FILL_CELLS)
+set round 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  set kept [placed_cells]
+  repair_antennas
+  legalize_new_cells $kept
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  incr round
 }
+
+filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+if {[catch {check_placement -verbose -report_file_name $::env(REPORTS_DIR)/eco_check_placement.rpt} message]} {
+  utl::warn FLW 998 "Placement check after the ECO: $message (see eco_check_placement.rpt)"
+}
 
 # ORFS's final report and GDS of this variant start from these.
 write_db $results/6_1_fill.odb
