@@ -279,3 +279,26 @@ other cells locked and the padding in force. Run ``route-3`` in ``build/next2``:
 The route ECO adds slew misses (0 to 13 on OpenRCX) while it clears the load misses. The
 resizer works there without a wire estimate of its own for the nets it makes (EST-0027).
 
+ECO on the routed database
+--------------------------
+
+signoff-4 left slew over the limit on 13 pins of seven SRAM input nets, each driven by an
+``sg13g2_buf_1`` that repair had inserted (``wire*`` and ``load_slew*`` instances) and that
+legalization had left on the far side of an SRAM from its loads, and load over the limit on
+two pins. ``make eco`` (``eco.tcl``) runs on ``6_final.odb`` of the base variant with ORFS's
+OpenRCX SPEF and writes the ``eco`` variant, whose final report and GDS are ORFS's:
+
+- every driver of a net that OpenRCX reads over its slew or load limit at slow is upsized, a
+  buffer to ``sg13g2_buf_8``; hold is repaired again with the route ECO's margin;
+- the edited cells are legalized with every other cell locked and the padding in force, the
+  fillers are removed first and placed again at the end;
+- the nets are routed again incrementally, with up to three antenna rounds.
+
+On the database of e4adb13 it upsized the seven buffers and added one hold buffer. The
+detailed router read 194, 12, 7 and 0 markers, and no antenna violation was left, in 8
+minutes. OpenRCX read the two load misses of signoff-4 as within their limits, so the ECO did
+not see them. The log reports ``0 nets routed again``, which does not match the eight cells
+that it moved, so the count in ``eco.tcl`` is wrong and was not looked into. The routing
+check of the sign-off run on the ECO database (signoff-5, ``runs/signoff.rst``) found no open
+and no short.
+

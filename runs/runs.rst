@@ -157,3 +157,23 @@ is the standard-cell area in um2.
      - 0 (main deck)
      - 739,540
      - signoff.rst
+   * - eco-1
+     - 9603039
+     - ECO on the routed database of e4adb13: 7 drivers upsized, 1 hold buffer
+     - +0.455 (OpenRCX, before)
+     - 0
+     - +0.049 (fast, before)
+     - 0
+     - 0
+     -
+     - route.rst
+   * - signoff-5
+     - 9603039
+     - full sign-off run on the ECO database, SIGNOFF OPEN
+     - +0.171
+     - 0
+     - +0.033
+     - 0
+     - 0 (main deck)
+     - 739,670
+     - signoff.rst

@@ -1,7 +1,7 @@
 Full sign-off runs
 ==================
 
-Four full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, each with
+Five full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, each with
 both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 
 - signoff-1 and signoff-2 ran on the routed database of commit de1adc7 (``build/louth_beq``).
@@ -12,7 +12,50 @@ both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 - signoff-3 ran on the second routing pass, commit 2ed94a8 (``build/next``, ``runs/route.rst``),
   in 23 minutes on 8 cores, also without the extra rules.
 - signoff-4 ran on the third pass, commit e4adb13 (``build/next2``), with repair margins on
-  the global routes. ``runs/signoff.csv`` holds its figures.
+  the global routes.
+- signoff-5 ran on the ``eco`` variant of that database (``make eco`` of commit 9603039,
+  ``runs/route.rst``), with ``-D variant=eco``, in 22 minutes on 8 cores. ``runs/signoff.csv`` holds its figures.
+
+signoff-5
+---------
+
+The ECO on the routed database leaves one open check and no failed one::
+
+    SIGNOFF OPEN louth_beq (not signed off): 28 passed; open: electrical
+
+Electrical is open on two loads at the slow corner only. Slew and fanout are within their
+limits at every corner, and so are the loads at typical and fast::
+
+    capacitance/func/slow_1p08V_125C: 2 pins over; worst place14856/X 620.2 fF (at most 600),
+    place14389/X 307.8 fF (at most 300)
+
+Slack stands at +0.171 ns for setup and +0.033 ns for hold, routing, LVS and the main DRC
+deck pass, and power is 37.4 mW.
+
+.. list-table:: Own scripts on the ECO database
+   :header-rows: 1
+
+   * - Script
+     - Result
+     - Figures
+   * - Rule report
+     - FAIL
+     - 6,011 um of clock wire below Metal4 outside pin access on 870 of 1,233 trunk nets;
+       reserved tracks clean and padding kept
+   * - Floorplan check, routed
+     - PASS
+     -
+   * - Clock report on the run's SPEF
+     - PASS
+     - clk skew 0.557 ns slow, 0.335 ns fast; insertion 2.397 ns slow
+   * - EM on the run's grid currents
+     - FAIL
+     - two Metal1 segments inside cell VSS pins at 1.027 and 1.011 of the limit, as on
+       signoff-4; VDD within it
+   * - Scan shift and four-state, final netlist
+     - PASS
+     -
+
 
 signoff-4
 ---------

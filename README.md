@@ -13,33 +13,35 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 ## Targets and measured results
 
 Figures come from the flow run of commit e4adb13, with its results in `build/next2` (run
-`route-3` in `runs/runs.rst`), and from the full sign-off run on that database (`signoff-4`;
-its figures are in `runs/signoff.csv`), unless the row names another run. The design is not
-signed off: every miss stands in `signoff/pending`.
+`route-3` in `runs/runs.rst`), the ECO of commit 9603039 on that database (`eco-1`), and the
+full sign-off run on the ECO database (`signoff-5`; its figures are in `runs/signoff.csv`),
+unless the row names another run. The design is not signed off: the sign-off run is OPEN,
+and its one miss stands in `signoff/pending`. The layout picture is of the route-3 database,
+before the ECO's eight cell changes.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.171 ns over both modes and three corners, extracted parasitics | signoff-4 |
-| Hold | met at every corner | +0.023 ns worst | signoff-4 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.171 ns over both modes and three corners, extracted parasitics | signoff-5 |
+| Hold | met at every corner | +0.033 ns worst | signoff-5 |
 | Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) | bench, workload |
 | Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis | place-2 |
 | LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-4 |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-5 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | make test |
 | Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | make test |
 | Starting utilization | 52% | 52.0% at the floorplan, 59.4% routed | route-3 (clock report) |
 | Outline | 1.6:1 | 2220.96 x 1398.60 um (1.59:1) | place-2 |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.557 / 0.335 ns skew at slow / fast, 2.397 ns insertion at slow, on extracted parasitics | signoff-4 (clock report) |
-| Static IR drop | 3% per rail | passes the sign-off check at 37.4 mW over the workload | signoff-4 |
-| EM | DC current limits of the tech LEF | 2 Metal1 segments inside cell supply pins on VSS at up to 1.027 of the limit; every grid segment and via within it | signoff-4 (em) |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.557 / 0.335 ns skew at slow / fast, 2.397 ns insertion at slow, on extracted parasitics | signoff-5 (clock report) |
+| Static IR drop | 3% per rail | passes the sign-off check at 37.4 mW over the workload | signoff-5 |
+| EM | DC current limits of the tech LEF | 2 Metal1 segments inside cell supply pins on VSS at up to 1.027 of the limit; every grid segment and via within it | signoff-5 (em) |
 | Global routing | no overflow | 0 | route-3 |
-| Detailed routing | no marker | 0; the routing check finds no open or short | route-3, signoff-4 |
-| Antennas | no violation | none | signoff-4 |
-| Slew, load, fanout | the kit's limits | slew over on 13 pins (7 SRAM input nets) and load on 2 at slow; fanout within 8 | signoff-4 |
-| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 6,011 um of clock wire below Metal4 on 870 tree nets | signoff-4 (rule report) |
-| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-4 (scan shift) |
-| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-4 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, DRC (main deck) and LVS among them; antenna passes too and failed only on its stale pending row, which is gone. Open is electrical alone. The kit's extra DRC rules were not run | signoff-4 |
+| Detailed routing | no marker | 0; the routing check finds no open or short | route-3, eco-1, signoff-5 |
+| Antennas | no violation | none | signoff-5 |
+| Slew, load, fanout | the kit's limits | load over the limit on 2 pins at slow (620.2 fF for 600, 307.8 fF for 300); slew and fanout within their limits | signoff-5 |
+| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 6,011 um of clock wire below Metal4 on 870 tree nets | signoff-5 (rule report) |
+| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-5 (scan shift) |
+| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-5 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC (main deck) and LVS among them; electrical is open on two loads. The kit's extra DRC rules were not run | signoff-5 |
 
 ## What is closed and what is open
 
@@ -53,7 +55,7 @@ Closed:
   to the ports and change no output; `doc/verification.rst` gives the reason for each.
 - Constraints for the modes `func` and `shift`.
 - The flow from RTL to GDS on the planned floorplan (`make signoff`), in about an hour on 8
-  cores: scan stitching, the designed clock trunk and trees (`runs/cts.rst`), global routing
+  cores, and an ECO on the routed database (`make eco`): scan stitching, the designed clock trunk and trees (`runs/cts.rst`), global routing
   without overflow with Metal4 blocked over the SRAMs, detailed routing without markers, a
   route repair, a route ECO on extracted parasitics (`runs/route.rst`), fill, GDS and the
   hand-off views (`make views`; `doc/integration.rst`).
@@ -64,9 +66,14 @@ Closed:
 
 Open:
 
-- Electrical (`signoff/pending`): slew on 13 pins of seven SRAM input nets and load on two
-  pins at slow. Each slew miss is a repair buffer that legalization left on the far side of an
-  SRAM from its loads, so its wire goes round the macro (`runs/signoff.rst`).
+- Electrical (`signoff/pending`): load over the limit on two pins at slow, which the ECO did
+  not see because OpenRCX reads them within their limits. The slew misses of the flow's own
+  result, repair buffers that legalization left on the far side of an SRAM from their loads,
+  are mended only by the ECO (`runs/route.rst`); the flow itself still makes them.
+- The hand-off views in `build/next2/views` were written from the route-3 database, before
+  the ECO. `make views` now takes the ECO database, and was not run on it.
+- The ECO's log counts 0 nets routed again for eight moved cells, a miscount in `eco.tcl`
+  that was not looked into; the routing check on its database passes.
 - The rule report fails on clock-tree wire below Metal4 outside pin access, most of it on the
   short nets that the leaf balance makes in front of its delay buffers (`runs/cts.rst` has a
   scratch run that sizes the leaf drivers instead).
@@ -110,7 +117,7 @@ cores: one for the flow and half of one for the sign-off run.
 
 Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`, `cts`,
 `scan-shift`, `global-route`, `detail-route`, `route-repair`, `route-eco` (`route` runs all four),
-`finish`, `routed-checks`, `eco`, `views`, `signoff-run`, `own-checks`, and `lanes`
+`finish`, `eco`, `routed-checks`, `views`, `signoff-run`, `own-checks`, and `lanes`
 (synthesis at LANES 1 to 3 for the cell counts). Each stage reruns when the content of its
 inputs changes. Results go to `build/louth_beq/`, or to the folder that `BUILD=` names.
 
