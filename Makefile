@@ -266,7 +266,12 @@ signoff: routed-checks views signoff-run own-checks
 signoff-run: $(STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
-own-checks: clock-routed em scan-shift-final fourstate-final
+own-checks: clock-routed em scan-shift-final fourstate-final timing-paths
+
+# Worst setup and hold paths of the sign-off run, by mode, corner and path group.
+.PHONY: timing-paths
+timing-paths:
+	$(PYTHON) scripts/timing_paths.py $(SIGNOFF_OUT)/timing | tee $(BUILD)/timing_paths.txt
 
 # Skew and insertion on the sign-off run's extracted parasitics, one corner a session.
 clock-routed: $(STAMPS)/eco.done
