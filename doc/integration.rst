@@ -2,40 +2,113 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``louth_beq``. The block is one flat hard macro
-in IHP SG13G2 with eight SRAM macros inside. Its ports and registers are given in the
-interface note. Figures marked as estimates rest on the placed database or on typical views
-only, and are replaced by routed figures as they become available.
+in IHP SG13G2 with eight SRAM macros inside, a core clock ``clk`` of 118 MHz and an AHB clock
+``hclk`` of 75 MHz. Its ports and registers are given in the interface note, and its floorplan,
+grid and clock structure in the physical part of the specification. The block is not signed
+off: the last full sign-off run is OPEN on two loads at the slow corner (see Open items).
+
+Runs behind the figures
+-----------------------
+
+Every figure below names the run that made it, as listed in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it is
+     - Results
+   * - route-3
+     - e4adb13
+     - the flow from RTL to GDS
+     - ``build/next2``, variant ``base``
+   * - eco-1
+     - 9603039
+     - the ECO on the route-3 database (7 drivers upsized, 1 hold buffer)
+     - ``build/next2``, variant ``eco``, the database that these notes describe
+   * - signoff-4
+     - e4adb13
+     - full sign-off run on the route-3 database
+     - ``build/next2/signoff/full``
+   * - signoff-5
+     - 9603039
+     - full sign-off run on the eco-1 database, and the own scripts on it (rule report,
+       floorplan check, clock report, EM)
+     - ``build/next2/signoff/eco``
 
 Outline and pins
 ----------------
 
-The die is 2220.96 x 1398.60 um (aspect 1.59), with the core inset by 9.6 um on the west and
-11.34 um on the south. Pins are on Metal3 on the west and east edges and on Metal2 on the
-north and south edges, grouped by interface.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Die
+     - 2,220.96 x 1,398.60 um, origin at (0, 0), 3.106 mm\ :sup:`2`
+     - signoff-5
+   * - Core
+     - (9.6, 11.34) to (2,211.36, 1,387.26) um, 364 rows of 3.78 um
+     - signoff-5
+   * - Aspect ratio
+     - die 1.588:1, core 1.600:1
+     - signoff-5 (floorplan check)
+   * - Utilization
+     - 52.0% at the floorplan, 59.4% placed and routed
+     - signoff-5 (floorplan check)
+   * - Layers of the block
+     - signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopVia2 or TopMetal2
+     - signoff-5 (routing, floorplan check)
+
+Pins sit on the die edge. Those on Metal3 are 0.72 x 0.2 um and those on Metal2 0.2 x 0.72 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Stretch (um)
+     - Run
    * - West
-     - ``samp_valid``, ``samp_ready``, ``samp_data[31:0]``, between the two capture memory pairs
+     - Metal3
+     - ``samp_valid``, ``samp_ready``, ``samp_data[31:0]`` (34)
+     - y = 533.7 to 617.7, between the two capture memory pairs
+     - eco-1
    * - East
-     - ``soft_valid``, ``soft_ready``, ``soft_data[31:0]``, ``soft_last``, at the soft memory
-       channel
+     - Metal3
+     - ``soft_valid``, ``soft_ready``, ``soft_data[31:0]``, ``soft_last`` (35)
+     - y = 643.3 to 760.1, at the soft memory channel
+     - eco-1
    * - North
-     - ``ahb_*``, ``irq``, ``hclk``, ``hresetn``
-   * - South, near the west corner
+     - Metal2
+     - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (90)
+     - x = 873.5 to 1,403.4
+     - eco-1
+   * - South, at the west corner
+     - Metal2
      - ``clk``, ``rst_n``
+     - x = 24.4 and 34.5
+     - eco-1
    * - South
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Metal2
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
+     - x = 69.6 to 409.3
+     - eco-1
+   * - Whole die
+     - TopMetal1
+     - ``VDD``, ``VSS`` (see Supplies and grid)
+     - full height
+     - eco-1
 
 The clock enters at the south-west corner, where the chip's clock spine ends. The sample
 interface faces the decimator, which abuts on the west. The soft-decision stream drives the
 statistics block across the die, so its outputs are registered and given a 4.2 ns budget.
 
-Clocks and budgets
-------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -54,68 +127,345 @@ Clocks and budgets
      - 0.25 / 0.05 ns
 
 The two clocks are asynchronous in both modes. Every port budget counts from the mean clock
-arrival at the block's registers, so the chip should balance its neighbours against the
-block's insertion delay rather than against the clock pin.
+arrival at the block's registers, so the chip should balance its neighbours against the mean
+arrival below rather than against the clock pin. The limits are 0.6 ns of skew over every
+``clk`` sink, SRAM clock pins included, 2.7 ns of insertion to the latest sink at slow, and
+port registers within 0.5 ns of the mean in the functional mode.
+
+.. list-table:: Clock arrival on extracted parasitics (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - ``clk`` mean arrival at the registers
+     - 1.878
+     - 1.224
+     - 0.856
+     - signoff-5
+   * - ``clk`` earliest / latest sink
+     - 1.841 / 2.397
+     -
+     - 0.855 / 1.190
+     - signoff-5 (clock report)
+   * - ``clk`` skew, every sink
+     - 0.557
+     -
+     - 0.335
+     - signoff-5 (clock report)
+   * - ``clk`` port registers, largest distance from the mean
+     - 0.374
+     - 0.308
+     - 0.253
+     - signoff-5
+   * - ``hclk`` mean arrival at the registers
+     - 0.570
+     - 0.363
+     - 0.241
+     - signoff-5
+   * - ``hclk`` earliest / latest sink
+     - 0.598 / 0.621
+     -
+     - 0.250 / 0.266
+     - signoff-5 (clock report)
+   * - ``hclk`` port registers, largest distance from the mean
+     - 0.012
+     - 0.008
+     - 0.008
+     - signoff-5
+
+The worst clock-pin slew is 113.8 ps at typical against 150 ps (signoff-5). The clock gates'
+own pins are left out of the skew, since they are clocked early by design.
+
+Port budgets and loads
+----------------------
+
+These are the budgets and loads of ``flow/constraints/louth_beq.func.sdc`` and
+``louth_beq.shift.sdc`` at commit 9603039, as signoff-5 read them.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - External delay, in and out
+     - Clock
+     - External delay, in and out (func)
+     - Shift
      - Load assumed
    * - ``samp_*``
+     - ``clk``
      - 3.4 ns
-     - 10 fF
+     - 16 ns
+     - 10 fF (20 fF in shift)
    * - ``soft_*``
+     - ``clk``
      - 4.2 ns
+     - 16 ns
      - 40 fF
    * - ``ahb_*``, ``irq``
+     - ``hclk``
      - 6.0 ns
+     - 16 ns
      - 20 fF
-   * - test ports
-     - 50% of the period (func), 40% (shift)
+   * - ``hresetn``
+     - ``hclk``
+     - 6.667 ns (50%), recovery and removal timed
+     - 16 ns
+     -
+   * - ``scan_*``, ``test_mode``
+     - ``clk`` (chain 7: ``hclk``)
+     - 50% of the period
+     - 16 ns (40%)
      - 20 fF
 
-Every input is assumed to be driven by an ``sg13g2_buf_4``. ``rst_n`` is asynchronous and
-released inside the block through a synchronizer. ``hresetn`` is timed as an ``hclk`` input,
-because the fabric releases it on an ``hclk`` edge. The mode is set by ``scan_en`` and
-``test_mode``: both 0 in function, both 1 in scan shift.
+Every input is assumed to be driven by an ``sg13g2_buf_4``, and every minimum delay is 0 ns.
+``rst_n`` is asynchronous and released inside the block through a synchronizer, with its
+spread bounded to one ``clk`` period. ``hresetn`` is timed as an ``hclk`` input, because the
+fabric releases it on an ``hclk`` edge. The mode is set by ``scan_en`` and ``test_mode``: both
+0 in function, both 1 in scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack, worst over both modes and three corners
+     - +0.171 ns (func, slow, register to register)
+     - signoff-5
+   * - Hold slack, worst
+     - +0.033 ns (fast, into ``soft_mem0`` ``A_BM[32]``)
+     - signoff-5
+   * - Output setup slack, worst
+     - +2.073 ns (func, slow, ``scan_out[1]``)
+     - signoff-5
+   * - Output hold slack, worst
+     - +0.169 ns (fast, ``soft_data[11]``)
+     - signoff-5
 
 Supplies and grid
 -----------------
 
-The block's supply pins are the TopMetal1 straps, VDD and VSS, 2.2 um wide, each net every
-75.6 um, the two nets 37.8 um apart, running the full height of the die. The chip connects to
-them from TopMetal2, which belongs to the chip and carries nothing of the block's. Inside,
-Metal5 straps 0.9 um wide cross every SRAM and feed its Metal4 supply pins, and every Metal1
-rail is fed at every TopMetal1 strap through its own via stack.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Supply pins
+     - TopMetal1 straps 2.2 um wide over the full die height, 22 on VDD and 21 on VSS
+     - eco-1
+   * - Strap centres
+     - VSS at x = 47.4 + 75.6 k um, VDD at x = 85.2 + 75.6 k um (k = 0, 1, ...)
+     - eco-1
+   * - Inside the block
+     - 184 Metal5 straps 0.9 um wide across the SRAMs, feeding their Metal4 supply pins, and
+       4,052 rail stacks that join every Metal1 rail to every TopMetal1 strap of its net
+     - eco-1
+   * - Power over the workload
+     - 37.4 mW at typical (19.6 mW of it in the clock network)
+     - signoff-5
+
+The chip connects to the straps from TopMetal2, which belongs to the chip and carries nothing of
+the block's.
+
+IR drop and electromigration
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Static IR drop over the workload, every strap at the supply
+     - 1.99% (23.9 mV)
+     - 1.99% (23.8 mV)
+     - 3% (36 mV)
+     - signoff-5
+   * - Worst DC current, Metal1
+     - 0.930 of the limit
+     - 1.027 of the limit
+     - 1
+     - signoff-5 (EM)
+   * - Worst DC current, Via1 to Via4
+     - 0.232
+     - 0.253
+     - 1
+     - signoff-5 (EM)
+   * - Worst DC current, TopVia1
+     - 0.133
+     - 0.145
+     - 1
+     - signoff-5 (EM)
+   * - Worst DC current, Metal4, Metal5, TopMetal1
+     - under 0.002
+     - under 0.001
+     - 1
+     - signoff-5 (EM)
+
+The drop is the block's own, with every TopMetal1 pin shape held at the supply. The chip's
+drop from its supply to the straps adds to it, so the chip must feed every strap and keep its
+own drop within its share of the total. The current limits are the tech LEF's
+DCCURRENTDENSITY values.
 
 Reserved Metal5 tracks
 ----------------------
 
 Every fourth Metal5 track across the whole die is the chip's. Metal5 is horizontal with a
-pitch of 0.42 um and offset 0 from the die origin, so the reserved tracks lie at
+pitch of 0.42 um and offset 0 from the die origin, so the 833 reserved tracks lie at
 y = 0, 1.68, 3.36 um and so on. The block has no shape on Metal5 within 0.31 um of a reserved
 centreline, or 0.34 um for shapes at least 0.39 um wide with a parallel run of 1 um or more,
-which leaves room for a 0.2 um chip wire at the tech LEF's spacing. The rule report confirms
-this on the routed database.
+which leaves room for a 0.2 um chip wire at the tech LEF's spacing. The rule report checks
+this on the routed database (see Rule report).
 
 Density
 -------
 
-Density is judged where the chip is filled, not on this block. Metal5 fill (2.0 um minimum)
-cannot fit between reserved tracks 1.68 um apart, so the chip's own wires on the reserved
-tracks and the fill it places elsewhere must bring Metal5 and TopMetal1 to the kit's minimum.
+Density is judged where the chip is filled, not on this block, and the sign-off DRC of the
+block does not check it. Every layer of the block is below the kit's minimum, so the chip's
+fill must bring each one up. On Metal5 a filler of the kit is at least 2.0 um wide (MFil.a1)
+and keeps 0.42 um from other Metal5 (MFil.c), which no band between chip wires 1.68 um apart
+can hold, so the chip's own wires on the reserved tracks and its fill elsewhere must make up
+the rest.
 
-.. list-table:: Density of the placed database (estimate, before routing)
+.. list-table::
    :header-rows: 1
 
    * - Layer
      - Block density
-   * - Metal5
+     - Kit minimum
+     - Run
+   * - Metal1
+     - 7.2%
+     - 35%
+     - signoff-5 (rule report)
+   * - Metal2
+     - 4.5%
+     - 35%
+     - signoff-5 (rule report)
+   * - Metal3
+     - 7.9%
+     - 35%
+     - signoff-5 (rule report)
+   * - Metal4
      - 3.6%
+     - 35%
+     - signoff-5 (rule report)
+   * - Metal5
+     - 6.4%
+     - 35%
+     - signoff-5 (rule report)
    * - TopMetal1
      - 4.3%
+     - 25%
+     - signoff-5 (rule report)
+   * - TopMetal2
+     - 0
+     - 25%
+     - signoff-5 (floorplan check)
+
+The densities are wire and strap area over the die area, with via landings left out, as the
+rule report gives them.
+
+Rule report
+-----------
+
+The manufacturability rules are judged by ``scripts/rule_check.py`` on the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Figure
+     - Run
+   * - ``clock_trunk``
+     - FAIL
+     - 6,010.6 um of clock wire below Metal4 outside pin access on 870 of 1,233 trunk nets
+     - signoff-5 (rule report)
+   * - ``reserved_tracks``
+     - PASS
+     - 0 Metal5 shapes in the keep-out, counting 184 special wires, 29,581 via landings and
+       5,403 routed wires
+     - signoff-5 (rule report)
+   * - ``padding``
+     - PASS
+     - 6,069 cells with five or more signal pins keep one free site on each side
+     - signoff-5 (rule report)
+   * - ``density_*``
+     - reported
+     - see Density
+     - signoff-5 (rule report)
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Verdict
+     - SIGNOFF OPEN, 28 checks pass, electrical open
+     - signoff-5
+   * - Routing
+     - no open, no short, 0 router violations
+     - signoff-5
+   * - DRC
+     - main deck (590 rules) clean, the kit's extra rules not run, SRAM interiors not checked
+     - signoff-5
+   * - LVS
+     - clean, SRAMs as black boxes
+     - signoff-5
+   * - Antennas
+     - no net over a rule
+     - signoff-5
+
+Open items
+----------
+
+- Electrical, in ``signoff/pending``: the load on two pins is over its limit at slow
+  (``place14856/X`` 620.2 fF for 600, ``place14389/X`` 307.8 fF for 300), signoff-5. OpenRCX
+  in the ECO read both within their limits, so the ECO did not see them.
+- The rule report fails ``clock_trunk`` (signoff-5, above). Of the 6,011 um, 4,371 um lie on
+  the 940 short nets that feed only the leaf balance's series delay buffers (a count on the
+  eco-1 database). ``runs/cts.rst`` has a scratch run that sizes the leaf drivers instead.
+- EM: two Metal1 segments inside the VSS pins of cells (x = 1,379 and 1,477 um, y = 1,206 um)
+  read 1.011 and 1.027 of the limit, judged on the narrowest side of the pin shapes they cross
+  (signoff-5).
+- The kit's extra DRC rules are left out of the sign-off runs (``[decks] extra_rules =
+  false``), since they ran past two hours on two tiles in signoff-1. That run's marker file
+  showed 204 M1.b and NW.b1 markers where the two snapshot SRAMs abutted, which the main deck
+  does not find. The floorplan now keeps macros 8 um apart.
+- Clock insertion read 2.656 ns at slow on the placement estimate after the clock stage
+  (route-3) and 2.397 ns extracted (signoff-5), against 2.7 ns. The extracted skew at slow,
+  0.557 ns, is inside the 0.6 ns limit but above the tree's planned share of 0.45 ns.
+- Hold at the fast corner keeps only 0.033 ns (signoff-5).
+- The port registers are not in the 30 um strip, which holds 1.1% (south) and 1.7% (west) of
+  cells (signoff-5, floorplan check).
+- The SRAM read registers are not placed beside their pins: the first load of a read net lies
+  a median of 11 to 43 um from the pin edge and up to 73 um (eco-1 database). The read paths
+  keep 0.45 ns or more of setup slack at slow (an STA session on the eco-1 database with the
+  signoff-5 parasitics).
+- The hand-off views in ``build/next2/views`` were written from the route-3 database, before
+  the ECO's eight cell changes, and ``make views`` was not run on the eco-1 database.
+- The ECO's log counts 0 nets routed again for eight moved cells, a miscount in ``eco.tcl``
+  that was not looked into. The routing check of signoff-5 finds no open or short.
+- The IR drop assumes every strap at the supply, and no drop from the chip's grid was
+  analysed.
+- The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
+  cycles). With the one lane that the cell count selects, the slot is 60 cycles
+  (``FIGURE cycles_per_symbol 60`` in signoff-5), which the locked goal accepts through the
+  requirement's formula.
+- 256-QAM does not converge blind on the strong late echoes of the design review's first case
+  (``runs/model_study.rst``), so the backward-sweep benefit is shown on 16- and 64-QAM only.
+- The locked limits plan 64,000 cells where the requirements estimate about 32,000. This only
+  loosens the size bar and fails nothing, so it has no pending row.
 
 Hand-off views
 --------------

@@ -1,13 +1,15 @@
 Physical design
 ---------------
 
-The block is one flat level on a core of about 2.96 mm\ :sup:`2`. The eight SRAMs are
-horizontal strips. The capture and soft-decision memories are placed as back-to-back pairs, so
-that each pair shares one pin channel. The capture pairs stand in a column on the west edge next to the sample pins, the soft-decision
-pair sits on the east edge next to the soft-decision pins, and the snapshot memories run along
-the north edge under the AHB pins. The equalizer core fills the middle, with its sample line
-to the west and the slicer, error and carrier units to the east. The core clock enters at the
-south-west corner, where the chip's clock spine ends.
+The block is one flat level on a core of 3.03 mm\ :sup:`2`. The eight SRAMs are horizontal
+strips, placed R0 or MX and never turned. The capture memories stand in a column on the west
+edge as two back-to-back pairs, the soft-decision pair sits on the east edge, and the two
+snapshot memories run along the north edge over the capture column. Each pair shares one pin
+channel. The equalizer core fills the middle. The core clock enters at the south-west corner,
+where the chip's clock spine ends, and a designed trunk carries it to the centre of the core.
+
+The figures in this part are those of the route-3 database and of its ECO (eco-1), whose
+floorplan, grid and clock structure are the same.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -18,108 +20,208 @@ at 52%. The macros take 1.060 mm\ :sup:`2`:
 - six 512x64 macros of 784.48 x 191.34 um, 0.901 mm\ :sup:`2`
 - two 512x32 macros of 416.64 x 191.34 um, 0.159 mm\ :sup:`2`
 
-With the planned 0.48 mm\ :sup:`2` of synthesized cells the core is 1.54 / 0.52 =
-2.96 mm\ :sup:`2`. At 1.6:1 that is 2,177 x 1,361 um. The die adds 20 sites (9.6 um) on the
-east and west sides and 24 Metal5 tracks (10.08 um) on the north and south sides, so the core
-origin lies on both the site grid and the Metal5 track grid. The die is then about
-2,196 x 1,381 um.
+The frozen RTL synthesizes to 0.515 mm\ :sup:`2` of cells, so the core must be
+1.575 / 0.52 = 3.028 mm\ :sup:`2`. At 1.6:1 that is 1,375.8 um high, which rounds up to
+364 rows of 3.78 um (1,375.92 um) and 4,587 sites of 0.48 um (2,201.76 um). The rounding
+lowers the utilization by less than 0.3 points, so the floorplan check allows 52 +- 1%.
+``flow/scripts/floorplan_size.py`` does this from every synthesis.
 
-The die is recomputed from every synthesis. Rows and sites are rounded up, which lowers the
-utilization by less than half a point, so the floorplan check allows 52 +- 1%. The die and
-core margins move the aspect ratio by less than 0.01, and the check allows 1.6 +- 0.02.
+The die adds 20 sites (9.6 um) on the east and west and three rows (11.34 um) on the north
+and south. The core origin then lies on the site grid and on the 0.42 um Metal5 track grid,
+which the rail stacks below rely on. The die is 2,220.96 x 1,398.60 um. The margins move its
+aspect ratio to 1.588, inside the check's 1.6 +- 0.02, while the core stays at 1.600.
 
 The core height must hold the capture column. From south to north it needs the 30 um port
-strip, four macros (765.36 um), two pin channels (the flow uses 98 um each), the snapshot
-row (191.34 um) and two gaps of at least 60 um, one between the pairs for the sample pins and
-one under the snapshot pins. That is 1,303 um, so the core may not shrink below about
-2.72 mm\ :sup:`2`, which 52% utilization reaches only with less than 0.35 mm\ :sup:`2` of
-cells.
+strip, four macros (765.36 um), two pin channels of 98 um and the snapshot row (191.34 um),
+1,182.70 um in all, and two gaps of at least 60 um, one between the pairs for the sample pins
+and one under the snapshots, whose pins face down into it. The gaps are whole rows (60.48 um
+at least), so the floorplan stops (FLW-943) on a core lower than about 1,304 um. At 1.6:1 and
+52% so low a core comes only with less than about 0.35 mm\ :sup:`2` of cells. The 1,375.92 um
+core leaves 193.22 um for the two gaps, 94.5 um (25 rows) each before the pin edges are aligned
+as described below.
 
 Macros and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every macro has its signal pins on Metal2 along the lower edge. It is placed R0 (pins down)
-or MX (pins up), never turned, so the pins of a pair face each other across one channel.
-Macros stand at least 8 um apart, two halos, since the snapshot pair placed flush was marked
-for M1.b and NW.b1 along its shared edge.
-
-An SRAM leaves almost no Metal4 free (supply pins and obstructions cover all but about 54 um
-of its 784 um width) and no Metal3, so global routing blocks Metal4 over every SRAM. Each pin
-edge is then placed 1 um inside an edge of the 7.2 um gcell grid, so that the gcell holding
-the pins lies in the channel. A net that runs on Metal5 over an SRAM cannot climb inside it,
-so the channels must carry their own traffic: the capture channels are 98 um wide and
-channel C, whose nets all enter from its west end, 120 um.
+Every macro has its signal pins on Metal2 along its lower edge, so R0 puts the pins down and
+MX puts them up, and the pins of a pair face each other across one channel. The floorplan
+script finds the macros by name and places them as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Memories
-     - Place
      - Orientation
+     - Place (lower edge, um)
      - Pins face
    * - ``capture_mem0``, ``capture_mem1``
-     - west column, lower pair (channel A)
      - MX, R0
-     - channel A
+     - west edge, y = 47.26 and 337.40
+     - channel A, 98.8 um
    * - ``capture_mem2``, ``capture_mem3``
-     - west column, upper pair (channel B)
      - MX, R0
-     - channel B
-   * - ``soft_mem0``, ``soft_mem1``
-     - east edge, mid-height (channel C)
-     - MX, R0
-     - channel C
+     - west edge, y = 623.26 and 913.40
+     - channel B, 98.8 um
    * - ``snapshot_mem0``, ``snapshot_mem1``
-     - north edge over the capture column
      - R0, R0
-     - the gap above ``capture_mem3``
+     - north edge, x = 9.6 and 434.24
+     - the 89.5 um gap above ``capture_mem3``
+   * - ``soft_mem0``, ``soft_mem1``
+     - MX, R0
+     - east edge, y = 450.46 and 762.20
+     - channel C, 120.4 um
 
-A channel is at least 60 um wide. A pair of 512x64 macros puts the following in its channel:
+Rows are cut 4 um (one halo) around every macro, and rows narrower than 80 um are dropped.
+Macros stand at least 8 um apart, two halos, so no row falls between them. This matters only
+for the snapshot pair, the one pair that stands side by side. Placed flush, it carried 202 M1.b
+and 2 NW.b1 markers along the shared edge in a marker file of the first sign-off run, which
+the completed main deck of the next run did not repeat, so the gap is a precaution against
+the kit's extra rules.
 
-- 128 read registers, one beside each data pin. A scan flop is 16.8 um wide, 17.76 um with
-  its padding, so the 64 of one macro take 1,137 um of row, two rows under a 784 um macro.
-- about 274 hold delay cells (``sg13g2_dlygate4sd3_1``, 4.3 um wide), one on each
-  ``A_DIN``, ``A_BM`` and ``A_ADDR`` net, which take one more row per macro.
+An SRAM leaves almost no Metal4 free (supply pins and obstructions cover all but about 54 um
+of its 784 um width) and no Metal3. Global routing therefore sees Metal4 blocked over every
+SRAM, and a net can cross a strip only on Metal5, which runs east and west. A net that reaches
+Metal5 in a channel can leave only along the channel, so every channel must carry its own
+traffic out of its open end.
 
-These six rows take 22.7 um. The remaining 37 um, about ten rows, hold the second select stage
-and leave room for the pin routing. Along the channel, 60 um gives 142 horizontal Metal3 tracks
-and 107 free Metal5 tracks. The first register row lies within 7.6 um of the pin edge and at
-most half a flop (8.4 um) along it, so every read register stays inside the 20 um reach of
-the read-path budget below.
+The global router's gcells are 7.2 um, counted from the die origin. Each pin edge is moved
+(up, or down at the top of the core) so that it lies 1 um inside the gcell that holds it. The
+Metal2 pins reach 0.26 um into the macro, so with the edge 1 um past the gcell boundary the
+pins and their access lie in a gcell that is 6.2 um channel and 1 um macro, and the Metal4
+blockage over the macro costs that gcell at most a seventh of its capacity. With the edge on
+the boundary the pins would lie in a gcell that is all macro, with Metal2 and Metal3
+obstructed and Metal4 blocked.
+
+Channel width
+^^^^^^^^^^^^^
+
+A channel holds the read registers and the hold delay cells of its two macros. A scan flop is
+16.8 um wide, 17.76 um with its padding, so the 64 read registers of one macro take
+1,137 um of row, two rows under a 784 um macro. The hold delay cells (``sg13g2_dlygate4sd3_1``,
+4.32 um), about one on each ``A_DIN``, ``A_BM`` and ``A_ADDR`` net, or 274 for a pair, take one
+more row per macro. These six rows take 22.7 um. The remaining 37 um of a 60 um channel, about
+ten rows, hold the second select stage and leave room for the pin routing, and 60 um is the
+minimum that the floorplan check holds.
+
+The capture channels are wider because of their traffic. The column is flush with the west
+edge, so every net of a capture pair leaves its channel at the east end. The horizontal layers
+are Metal3 and Metal5 at 0.42 um. The global router holds back half of Metal3 and 15% of Metal5,
+and every fourth Metal5 track is reserved, so an opening of W um carries about
+
+   W / 0.42 x (0.5 + 0.75 x 0.85) = 2.71 W nets.
+
+In the eco-1 database 243 nets leave channel A and 173 leave channel B, so channel A needs
+about 90 um. Global routing overflowed with 70 um and 84 um channels and routed without
+overflow at 98 um, which the floorplan uses. Rounding to the row grid and the pin-edge
+alignment make it 98.8 um as built.
+
+Channel C is flush with the east edge, so all of its nets enter from its west end. Of the 244
+nets that leave it, 35 run to the soft-decision pins on the east edge and about 210 cross its
+west end. Channel C also holds far more logic than the capture channels (1,609 nets have a pin
+in it, against 1,059 in channel A), and the local wiring of that logic uses its horizontal
+tracks along the whole macro. With 84 um it overflowed
+at its west end and in the rows of the soft pair. It was widened to 120 um in the same step
+that took the capture channels to 98 um, and a 98 um channel C was not tried.
+
+Read registers
+^^^^^^^^^^^^^^
+
+Each SRAM's read data is registered in the channel with no logic before the register, and a
+second stage selects among memories, so nothing goes from a strip to the core in one cycle.
+The placer does not put the read registers beside their pins, though. In the eco-1 database
+the first load of a read net (the register, or a repair buffer ahead of it) lies a median of
+11 to 43 um across the channel from the pin edge, at most 73 um, and 17 to 81 um along it.
+About half the read nets of each capture memory (30 to 34 of 64) carry a repair buffer, the
+snapshot memories 6 of 64 and the soft memories none. The read paths still meet setup with
+0.45 to 0.92 ns to spare at the slow corner (an STA session on the eco-1 database with the
+signoff-5 parasitics).
 
 Port strip and pins
 ~~~~~~~~~~~~~~~~~~~
 
 A 30 um strip along the south and west core edges is kept for the port registers and the
-clock trunk repeaters. The flow holds it with a partial placement blockage (25% density), not
-a fence, because repeaters added later join no fence group. No macro may enter the south
+clock trunk repeaters. It is held during global placement by a partial placement blockage
+(25% density), not a fence, because repeaters added later join no fence group, and the clock
+stage removes the blockage. In route-3 the port registers were not placed in the strip, which
+holds 1.1% (south) and 1.7% (west) of cells, mostly buffers. No macro may enter the south
 strip. The capture column stands flush with the west edge, so the west strip exists only in
-the gaps between the pairs, where the sample pins enter.
+the gaps between the pairs.
+
+Pins sit on the die edge, spread evenly over their stretch on the tracks of their layer:
+Metal3 (0.72 x 0.2 um) on the west and east edges, Metal2 (0.2 x 0.72 um) on the north and
+south. Every pin is fixed before global placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Edge
-   * - ``samp_*``
-     - west, between the capture pairs
-   * - ``soft_*``
-     - east, at channel C
-   * - ``ahb_*``, ``irq``, ``hclk``, ``hresetn``
-     - north, between the snapshot row and the soft-decision pair
+     - Edge, layer
+     - Stretch
+   * - ``samp_*`` (34)
+     - west, Metal3
+     - y = 533.7 to 617.7 um, between the capture pairs
+   * - ``soft_*`` (35)
+     - east, Metal3
+     - y = 643.3 to 760.1 um, at channel C
+   * - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (90)
+     - north, Metal2
+     - x = 873.5 to 1,403.4 um, between the snapshot row and the soft pair
    * - ``clk``, ``rst_n``
-     - south, within 60 um of the south-west corner
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south
+     - south, Metal2
+     - x = 24.4 and 34.5 um, at the south-west corner
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (18)
+     - south, Metal2
+     - x = 69.6 to 409.3 um
+   * - ``VDD``, ``VSS``
+     - TopMetal1
+     - the vertical straps of the grid, full height
 
 Clocking
 ~~~~~~~~
 
-The root buffer at the south-west corner drives a trunk east along the south strip on Metal5
-and north into the core on Metal4, to a tap at the core centre. The trunk runs about
-1,090 um east and 680 um north. Branches from the trunk feed the two SRAM columns and the
-north edge. Every net from the root to the inputs of the last buffer stage is on Metal4 and
-Metal5 only, apart from pin access. ``hclk`` has its own small tree in the AHB region.
+The root buffer stands at the ``clk`` pin. From there a trunk of ``sg13g2_buf_16`` repeaters
+runs east along the middle of the south strip and then north to a tap buffer at the centre of
+the core: 1,086 um east and 673 um north, 1,759 um in all. A repeater goes in at most every
+600 um (``CLOCK_TRUNK_SPACING``), which gives ceil(1,759 / 600) = 3 spans of 586 um. A span
+with its wire and the next repeater loads its buffer with about 0.07 pF, which keeps the slew
+at the next repeater to 0.05 ns (0.10 ns at the tap buffer, whose net also feeds the gate tap)
+and each stage to 0.11 to 0.16 ns at the slow corner. The trunk takes 0.54 ns from the ``clk``
+pin to ``clk_tap`` on the signoff-5 parasitics, a fifth of the insertion limit. No run so far
+has used another spacing.
+
+Below the tap:
+
+- The 2,481 registers outside the clock gates hang on ``clk_tap``, and the tree builder
+  builds their tree from it with clusters of at most 8 sinks within 60 um and buffers every
+  300 um at most, since the kit's fanout limit of 8 holds on clock nets too.
+- The 29 clock gates hang on ``clk_gate_tap``, one buffer after the trunk end, in groups of up
+  to 8 by position with a buffer each, so that the gated branches do not become the latest
+  sinks. Each gate output gets its own tree.
+- The SRAM clock pins are taken off ``clk`` before the tree is built, because the tree builder
+  would give them an early macro tree. Each pin then gets an ``sg13g2_buf_8`` beside it, which
+  joins the register-tree net that brings the pin closest to the median register arrival.
+  Only nets that feed buffers alone and have fewer than 8 loads are taken, and only those with
+  a load within 250 um of the pin (``CLOCK_JOIN_REACH``). A clock pin sits near the middle of
+  its macro's edge, 386 um from the nearer end of a 512x64 macro, so the reach keeps every join
+  on a net that already has loads in front of the pin's own macro, and the stage stops
+  (FLW-982) if none qualifies. In route-3 all eight joined nets of depth 7, within 0.094 ns of
+  the median.
+- Nets that drive buffers and clock pins together are split, the pins moving behind a buffer
+  of their own (39 in route-3), and nets over the fanout limit are split into groups of up to
+  8 by position (10 buffers).
+- A leaf balance then slows the leaf nets that arrive well ahead of the latest, so that the
+  register tree, the gated branches and the SRAM pins end within the tree's share of the
+  skew. In route-3 each leaf net more than 0.35 ns early got a series ``sg13g2_buf_4`` ahead
+  of its clock pins (940 buffers in three passes). The stage works on the placement estimate
+  with the platform's clock wire RC.
+- ``hclk`` gets its own tree from the tree builder, from its pin on the north edge.
+
+Every net from the root to the inputs of the last buffer stage must run on Metal4 and Metal5
+only, apart from pin access. The flow sets that layer range for clock nets, and the global
+router applies it to clock nets without register pins. The routed eco-1 database still has
+6,011 um of such wire below Metal4 on 870 of its 1,233 trunk nets. Of that, 4,371 um lie on
+the 940 short nets that feed only the leaf balance's series buffers, which the detailed router
+wires on Metal2 and Metal3 inside the pins' own gcells.
 
 The skew limit of 0.6 ns is measured over every ``clk`` sink, SRAM clock pins included, and
 is split as follows:
@@ -128,22 +230,45 @@ is split as follows:
 - up to 0.1 ns of SRAM clock lead, only where a read path needs it
 - 0.05 ns of margin
 
-SRAM clock pins are balanced with the registers. A larger lead would leave too little of the
-budget for the tree across 4,500 flops, and it shrinks at the fast corner, where the SRAM
-inputs need hold delay cells anyway. Insertion delay is at most 2.7 ns to the latest sink at
-the slow corner.
+SRAM clock pins are balanced with the registers, and no lead is used. A larger lead would
+leave too little for the tree across 4,500 flops, and it shrinks at the fast corner, where the
+SRAM inputs need hold delay cells anyway. Insertion delay is at most 2.7 ns to the latest sink
+at the slow corner. The clock gates' own pins are left out of the skew, since they are
+clocked early by design, and count for insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement estimate, route-3 clock stage
+     - Extracted (signoff-5 parasitics)
+   * - ``clk`` skew, slow / fast
+     - 0.363 / 0.382 ns
+     - 0.557 / 0.335 ns
+   * - ``clk`` insertion to the latest sink, slow
+     - 2.656 ns
+     - 2.397 ns
+   * - SRAM clock pins, slow
+     -
+     - 1.95 to 2.05 ns, inside the registers' 1.84 to 2.40 ns
+   * - ``hclk`` skew, slow
+     - 0.016 ns
+     - 0.023 ns
+
+On extracted parasitics the ``clk`` tree spreads by 0.557 ns at slow, more than its 0.45 ns
+share, though within the 0.6 ns limit.
 
 Timing budgets
 ~~~~~~~~~~~~~~
 
-The SRAM read path sets the place of the read registers. At the slow corner the Liberty gives
-6.42 to 6.66 ns from ``A_CLK`` to ``A_DOUT``, and a scan flop needs 0.33 ns of setup. With
-the 5% late derate the wire from the pin to its register gets
+The SRAM read path sets how far a read register may stand from its pin. At the slow corner the
+Liberty gives 6.42 to 6.66 ns from ``A_CLK`` to ``A_DOUT``, and a scan flop needs about
+0.33 ns of setup. With the 5% late derate the wire from the pin to its register gets
 
-   8.474 - 0.25 - 1.05 x 6.66 - 0.33 = 0.90 ns,
+   8.474 - 0.25 - 1.05 x 6.66 - 0.33 = 0.90 ns
 
-which keeps the register within about 20 um of its pin. Nothing goes from an SRAM strip to
-the core in one cycle.
+for the wire and any repair buffer, with SRAM and register clocked alike. As placed, the read
+paths of eco-1 keep 0.45 ns or more of slack (see Read registers).
 
 The constraints are ``flow/constraints/louth_beq.func.sdc`` and
 ``flow/constraints/louth_beq.shift.sdc``. Both clocks have 0.25 ns setup and 0.05 ns hold
@@ -206,11 +331,12 @@ Reserved Metal5 tracks
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Metal5 is horizontal with a pitch of 0.42 um and an offset of 0 in the tech LEF. The flow
-uses exactly these tracks, counted from the die origin, in place of the platform's 0.48 um.
-Every fourth track (index 0 mod 4) belongs to the chip, so a reserved track falls every
-1.68 um. The chip's wire is 0.2 um wide, and the LEF's spacing table gives 0.21 um to it, or
-0.24 um for a shape at least 0.39 um wide with a parallel run of 1 um or more. No block shape
-may come nearer to a reserved centreline than
+uses exactly these tracks, counted from the die origin, in place of the platform's 0.48 um, and
+stops (FLW-941) if the LEF says otherwise. Every fourth track (index 0 mod 4) belongs to the
+chip, so a reserved track falls every 1.68 um, 833 of them across the die. The chip's wire is
+0.2 um wide, and the LEF's spacing table gives 0.21 um to it, or 0.24 um for a shape at least
+0.39 um wide with a parallel run of 1 um or more. No block shape may come nearer to a reserved
+centreline than
 
 - 0.1 + 0.21 = 0.31 um for ordinary shapes
 - 0.1 + 0.24 = 0.34 um for wide shapes
@@ -244,32 +370,87 @@ for wide ones.
 
 Three of every four Metal5 tracks stay usable for signals. Each reserved track is blocked as
 the chip's own 0.2 um wire, and the router adds the LEF spacing, which gives exactly the
-keep-out. The Metal5 straps are 0.9 um wide, centred midway between reserved tracks.
+keep-out. A blockage as wide as the keep-out band would be spaced again and cost two of the
+three free tracks in every period. The blockages go in after the grid, because pdngen leaves
+out every strap near a Metal5 obstruction.
 
-Every rail joins TopMetal1 through its own via stack. Rows are 3.78 um high and the core
-origin lies on the 1.68 um period, so the rails fall at 0, 0.42, 0.84 and 1.26 um modulo
-1.68 um. A Metal5 landing centred on a rail would therefore sit on a reserved track for one
-rail in four and cross the keep-out for two more. Instead the stack climbs to Metal4 on the
-rail, runs a Metal4 jog of at most 0.84 um to the nearest band centre, and lands there on a
-single-cut TopVia1. The tracks, the blockages, the grid and the rule report all take their
-numbers from one query of the tech LEF (``flow/lib/reserved_tracks.tcl``).
+Every rail joins TopMetal1 through its own via stack. Rows are 3.78 um high and start at
+11.34 um, on the Metal5 track grid, so the rails fall on Metal5 tracks at 0, 0.42, 0.84 and
+1.26 um modulo 1.68 um. A 0.62 um landing centred on a rail would therefore sit on a reserved
+track for one rail in four and cross the keep-out for two more. Instead the stack climbs to
+Metal4 on the rail (two-cut Via1 to Via3), runs a Metal4 jog of at most 0.84 um to the nearest
+band centre, and lands there on a single-cut TopVia1, whose 0.42 um cut with its 0.1 um
+enclosure gives the 0.62 um landing. The tracks, the blockages, the grid and the rule report
+all take their numbers from one query of the tech LEF (``flow/lib/reserved_tracks.tcl``).
 
 Power grid
 ~~~~~~~~~~
 
-- Metal1 rails, 0.44 um, on every row
-- TopMetal1 vertical straps of 2.2 um every 75.6 um, which are the block's supply pins
-- Metal5 horizontal straps of 0.9 um over every macro, VDD and VSS alternating every 8.4 um,
-  crossing the macros' Metal4 supply pins
-- the rail stacks above, on every TopMetal1 strap
+.. list-table::
+   :header-rows: 1
 
-The straps are Metal5 and TopMetal1 only. TopMetal2 belongs to the chip. Static IR drop is
-held to 3% of the supply on each rail, which is 36 mV on VDD and 36 mV on VSS at the typical
-1.20 V. This is the block's own share, since the chip's drop adds to it.
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - TopMetal1
+     - vertical straps, full height, the block's supply pins (22 VDD, 21 VSS)
+     - 2.2 um
+     - 75.6 um a net, VSS at 37.8 um from the core edge and VDD 37.8 um after it
+   * - Metal5
+     - horizontal straps over every macro, crossing its Metal4 supply pins (184)
+     - 0.9 um
+     - 16.8 um a net, VDD and VSS alternating every 8.4 um
+   * - Metal4 to TopVia1
+     - rail stacks under every TopMetal1 strap of the rail's net (2,086 VDD, 1,966 VSS)
+     - 0.7 um jog, 0.62 um landing
+     -
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
 
-Density is judged where the chip is filled. The rule report gives the block's density on each
-layer from Metal1 to TopMetal1, and the integration notes say what the block leaves to the
-chip's fill.
+The sizes follow from the reserved tracks and the rows:
+
+- The Metal5 straps are 0.9 um, which leaves 0.05 um on each side of the 1.00 um
+  band for wide shapes, and they stay below the 1.4 um at which the LEF asks for two cuts. The
+  8.4 um step is five reserved periods, so every strap stays centred midway between reserved
+  tracks, and it puts several VDD and VSS pairs over the 38.8 um long supply pins of the SRAM
+  periphery.
+- The TopMetal1 pitch of 75.6 um is 20 rows, near the planned 75 um. A 2.2 um strap holds the
+  1.26 um TopMetal1 pad of a rail stack (0.42 um cut and 0.42 um enclosure) with room, above
+  the layer's minimum width of 1.64 um.
+- Rows narrower than 80 um are dropped, because a row must cross a strap of each net with room
+  for the 0.7 um jog, which any row longer than 75.6 + 0.7 um does.
+
+The straps are Metal5 and TopMetal1 only, and TopMetal2 belongs to the chip. Metal5 straps over
+the standard-cell regions, which the plan allowed where the global-route map leaves room, were
+not added. Static IR drop is held to 3% of the supply on each rail, 36 mV at the typical 1.20 V.
+This is the block's own share, since the chip's drop adds to it. Density is judged where the
+chip is filled, and the integration notes give the block's density on each layer.
+
+Placement padding
+~~~~~~~~~~~~~~~~~
+
+Every cell with five or more signal pins gets one site (0.48 um) of padding on each side. The
+masters are read from the loaded cell LEF, which gives 19 (all flops, ``mux4`` and the
+four-input gates). The padding is not kept in the database, so the flow sets it again ahead of
+every legalization: in placement, the clock stage, global routing, the route repair, the route
+ECO and the ECO. From global routing on, new cells are legalized with the placed cells locked.
+The eco-1 database holds 6,069 padded cells.
+
+Routing
+~~~~~~~
+
+Signals route on Metal2 to Metal5, with the global-route capacity cut by 0.65 on Metal2, 0.5
+on Metal3 and 0.15 on Metal4 and Metal5. The global router blocks every layer over a BLOCK
+master whatever its obstructions, so ``route_global.tcl`` types the SRAMs CORE for the call
+that builds the routing grid, with Metal4 blocked over each of them. Partial placement
+blockages over the channels (20% over the capture channels and gaps, 40% over channel C, 25%
+beside the soft pair) keep the bulk of the logic out of them during global placement and are
+deleted ahead of detailed placement. Detailed routing stops after 16 passes. A route repair then
+routes again the nets of any marker, and a route ECO repairs slew, load, setup and hold on
+OpenRCX parasitics with 30% margins on slew and load.
 
 Layout checks
 ~~~~~~~~~~~~~
@@ -277,7 +458,8 @@ Layout checks
 Two scripts of our own hold the layout to this plan. Both run in OpenROAD, print one line per
 item and exit non-zero on any failure.
 
-``scripts/check_floorplan.py`` runs on the placed database in CI:
+``scripts/check_floorplan.py`` runs on the placed database in CI and on the routed database
+(``make routed-floorplan``):
 
 .. list-table::
    :header-rows: 1
@@ -295,25 +477,27 @@ item and exit non-zero on any failure.
    * - ``macro_gaps``
      - at least 8 um between every two macros
    * - ``south_strip``, ``west_strip``
-     - a placement blockage over each, cell density within its limit plus 10 points, no
-       macro in the south strip
+     - cell density within the strip's limit (25%) plus 10 points, read from its blockage
+       before the clock stage, no macro in the south strip
    * - ``metal5_tracks``
      - pitch 0.42 um, offset 0 from the die origin, as the LEF
    * - ``reserved_blockages``
      - a Metal5 blockage over every reserved track across the die
    * - ``pin_sides``
-     - every port on its planned edge
+     - every port on its planned edge, ``clk`` and ``rst_n`` within 60 um of the south-west
+       corner
    * - ``routing_layers``, ``chip_layers``
      - signals end at Metal5, nothing of ours on TopVia2 or TopMetal2
    * - ``chains``
      - eight chains from ``scan_in[i]`` to ``scan_out[i]``, 0 to 6 on ``clk``, 7 on
        ``hclk``, every scan flop on one, none ending on a synchronizer's first stage
 
-Until the flow stitches the chains, ``chains`` is reported as information ("none
-stitched") and is not judged. Once any chain is stitched, all eight are judged.
+The chains are stitched in the clock stage, so on the placed database ``chains`` is reported
+as information ("none stitched") and not judged. Once any chain is stitched, all eight are
+judged.
 
-``scripts/rule_check.py`` writes the rule report (``build/louth_beq/rule_report.txt``) on the
-placed or routed database:
+``scripts/rule_check.py`` writes the rule report on the placed database in CI and on the
+routed database (``make routed-rules``, ``build/louth_beq/rule_report.txt``):
 
 - ``clock_trunk``: no wire below Metal4 on the trunk nets, outside pin access. The trunk nets
   are the clock nets that feed at least one clock buffer or inverter, and a net that feeds
@@ -322,11 +506,13 @@ placed or routed database:
 - ``reserved_tracks``: no special wire, via landing, routed wire, pin or cell shape of ours
   on Metal5 within the keep-out of a reserved track. Routing blockages are not drawn, so they
   are not counted.
-- ``padding``: every placed cell with five or more signal pins has one free site on each
-  side in its row.
-- ``density_*``: wire and strap area over the die area on each layer, reported only.
+- ``padding``: every placed cell with five or more signal pins has at least one free site to
+  each neighbour in its row (fillers aside).
+- ``density_*``: wire and strap area over the die area on each layer from Metal1 to
+  TopMetal1, reported only.
 
-Each script is seen to fail on a planted fault. ``tests/faults/expect_failure.py`` writes a
-faulty copy of the database with a script from ``tests/faults/`` and expects the check to exit
-non-zero with the named item failed. One fault turns a macro R180 for the floorplan check, and
-the other moves a Metal5 supply strap onto a reserved track for the rule check.
+Each script is seen to fail on a planted fault in CI (``make place-checks``).
+``tests/faults/expect_failure.py`` writes a faulty copy of the placed database with a script
+from ``tests/faults/`` and expects the check to exit non-zero with the named item failed. One
+fault turns a macro R180 for the floorplan check, and the other moves a Metal5 supply strap
+onto a reserved track for the rule check. The other items have no planted fault.
