@@ -266,7 +266,7 @@ signoff: routed-checks views signoff-run own-checks
 signoff-run: $(STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
-own-checks: clock-routed em scan-shift-final fourstate-final timing-paths
+own-checks: clock-routed em scan-shift-final fourstate-final timing-paths exit-figures pictures
 
 # Worst setup and hold paths of the sign-off run, by mode, corner and path group.
 .PHONY: timing-paths
@@ -292,6 +292,27 @@ scan-shift-final: $(STAMPS)/eco.done
 fourstate-final: $(STAMPS)/eco.done
 	$(PYTHON) scripts/fourstate.py --netlist $(FINAL_NETLIST) --work $(BUILD)/fourstate_final 2>&1 \
 	  | tee $(BUILD)/fourstate_final.txt
+
+# EXIT CRITERIA
+# Throughput and MER on the RTL and on a netlist, by default the final one
+EXIT_NETLIST ?= $(FINAL_NETLIST)
+.PHONY: exit-figures exit-figures-fault pictures
+exit-figures: $(STAMPS)/eco.done
+	$(PYTHON) scripts/exit_figures.py $(EXIT_NETLIST) --threads $(NUM_CORES) --work $(BUILD)/exit_figures \
+	  --json $(BUILD)/exit_figures/figures.json 2>&1 | tee $(BUILD)/exit_figures.txt
+
+exit-figures-fault:
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON) $(FAULTS)/mer_stuck_bit.py $(EXIT_NETLIST) $(BUILD)/faults/mer_stuck_bit.v
+	$(PYTHON) scripts/exit_figures.py $(BUILD)/faults/mer_stuck_bit.v --no-rtl --threads $(NUM_CORES) \
+	  --work $(BUILD)/faults/exit_figures > $(BUILD)/faults/exit_figures.txt; test $$? -eq 1
+	grep "FAIL  netlist: MER accumulators" $(BUILD)/faults/exit_figures.txt
+
+# LAYOUT PICTURES
+# Grid, clk trunk and macros of the ECO database, drawn from its DEF
+pictures: $(STAMPS)/eco.done
+	$(PYTHON) scripts/layout_pictures.py $(ECO_RESULTS)/6_final.def --out $(BUILD)/pictures \
+	  --tech-lef $(call orfs_value,TECH_LEF) --lef $(call orfs_value,ADDITIONAL_LEFS)
 
 # LANES
 # One synthesis for each value, for the cell counts only
