@@ -227,18 +227,44 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 # functional SDC without its driving cell: write_timing_model would count that cell's
 # delay into every arc of the clock port.
 VIEWS = $(BUILD)/views
-VIEW_CORNERS = slow typ fast
-.PHONY: views
+# Each view corner with the sign-off run's name for it
+VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+view_corners = $(foreach pair,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(pair))))
+VIEW_SIGNOFF = $(SIGNOFF_OUT)
+signoff_spefs = $(foreach pair,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(word 2,$(subst :, ,$(pair))).spef)
+VIEW_RULES = $(BUILD)/rule_report.txt
+VIEW_FILES = louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v louth_beq.func.sdc louth_beq.shift.sdc \
+  $(foreach corner,$(view_corners),louth_beq_$(corner).lib louth_beq_$(corner).spef) louth_beq_rule_report.txt
+.PHONY: views views-checks model-check abstract-check
 views: $(STAMPS)/views.done
 
+# The sign-off run's parasitics are taken only if its report names this very database by
+# checksum. Otherwise each corner is extracted with OpenRCX.
 $(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tcl flow/lib/reserved_tracks.tcl \
-  $(SDC) flow/constraints/louth_beq.shift.sdc
-	@mkdir -p $(VIEWS)
+  $(SDC) flow/constraints/louth_beq.shift.sdc $(wildcard $(VIEW_RULES))
+	@mkdir -p $(VIEWS) $(STAMPS)
+	@test -s $(VIEW_RULES) || { echo "no rule report in $(BUILD): run make routed-rules first"; exit 1; }
+	@grep -qx "INFO  database: $(abspath $(ECO_RESULTS))/6_final.odb" $(VIEW_RULES) && test $(VIEW_RULES) -nt $(ECO_RESULTS)/6_final.odb \
+	  || { echo "$(VIEW_RULES) is not the report of $(ECO_RESULTS)/6_final.odb: run make routed-rules again"; exit 1; }
+	@grep -q "^rule check: " $(VIEW_RULES) || { echo "$(VIEW_RULES) has no verdict line"; exit 1; }
+	cp $(VIEW_RULES) $(VIEWS)/louth_beq_rule_report.txt
+	database=$$(sha256sum < $(ECO_RESULTS)/6_final.odb | cut -c1-64); \
+	if $(PYTHON) -c "import json, sys; inputs = json.load(open(sys.argv[1]))['inputs']; \
+	    sys.exit(sys.argv[2] not in [value for key, value in inputs.items() if key.endswith('/6_final.odb')])" \
+	    $(VIEW_SIGNOFF)/report.json $$database 2>/dev/null \
+	  && $(foreach spef,$(signoff_spefs),test -s $(spef) &&) true; then \
+	  echo "parasitics from the sign-off run in $(abspath $(VIEW_SIGNOFF))" > $(VIEWS)/parasitics.txt; \
+	else \
+	  echo "parasitics extracted by OpenRCX with the platform's rules" > $(VIEWS)/parasitics.txt; \
+	fi
+	cat $(VIEWS)/parasitics.txt
 	grep -v '^set_driving_cell' $(SDC) > $(VIEWS)/louth_beq.views.sdc
 	@! grep -q set_driving_cell $(VIEWS)/louth_beq.views.sdc
-	for corner in $(VIEW_CORNERS); do \
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; spef=; \
+	  grep -q "sign-off run" $(VIEWS)/parasitics.txt && spef=$(abspath $(VIEW_SIGNOFF))/parasitics/$${pair#*:}.spef; \
 	  $(call ORFS_RUN,$(BLOCK)/views.tcl,views_$$corner) FLOW_VARIANT=eco CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS)) \
-	    || exit 1; \
+	    VIEW_SPEF=$$spef || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(call ORFS_RUN,$(BLOCK)/view_sdc.tcl,views_sdc_$$mode) FLOW_VARIANT=eco CORNERS=typ VIEWS_DIR=$(abspath $(VIEWS)) \
@@ -247,12 +273,44 @@ $(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tc
 	done
 	@! grep -q "^source" $(VIEWS)/louth_beq.func.sdc $(VIEWS)/louth_beq.shift.sdc
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/louth_beq.gds
-	@for view in louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v louth_beq.func.sdc louth_beq.shift.sdc \
-	  $(foreach corner,$(VIEW_CORNERS),louth_beq_$(corner).lib louth_beq_$(corner).spef); do \
+	@for view in $(VIEW_FILES); do \
 	  test -s $(VIEWS)/$$view || { echo "view $$view is missing"; exit 1; }; \
 	done
-	cat $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/timing_$(corner).txt)
+	commit=$$(git rev-parse HEAD) && changed=$$(git status --porcelain --untracked-files=no | wc -l) && { \
+	  echo "commit $$commit"; \
+	  echo "modified $$changed tracked files against the commit"; \
+	  echo "database $$(sha256sum < $(ECO_RESULTS)/6_final.odb | cut -c1-64) $(abspath $(ECO_RESULTS))/6_final.odb"; \
+	  cat $(VIEWS)/parasitics.txt; \
+	  cd $(VIEWS) && sha256sum $(VIEW_FILES); } > $(VIEWS)/louth_beq.manifest
+	cat $(VIEWS)/louth_beq.manifest
+	cat $(foreach corner,$(view_corners),$(VIEWS)/timing_$(corner).txt)
 	@touch $@
+
+# Each check first meets a planted fault in a copy of the views, which it must fail, and then
+# judges the views themselves. Run with make -k to see both checks whatever the first gives.
+views-checks: model-check abstract-check
+
+model-check: $(STAMPS)/views.done
+	$(PYTHON) $(FAULTS)/model_fault.py $(VIEWS) $(BUILD)/faults/model_views
+	MODEL_CHECK_VIEWS=$(BUILD)/faults/model_views MODEL_CHECK_WORK=$(BUILD)/faults/model_check MODEL_CHECK_THREADS=$(NUM_CORES) \
+	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit scripts/model_check.tcl > $(BUILD)/faults/model_check.txt 2>&1; \
+	  status=$$?; grep "^MODEL FAIL fast hold soft_data\[5\]" $(BUILD)/faults/model_check.txt \
+	  && test $$status -eq 1 || { echo "fault missed, see $(BUILD)/faults/model_check.txt"; exit 1; }
+	MODEL_CHECK_VIEWS=$(VIEWS) MODEL_CHECK_WORK=$(BUILD)/model_check MODEL_CHECK_THREADS=$(NUM_CORES) \
+	  FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit scripts/model_check.tcl 2>&1 | tee $(BUILD)/model_check.txt
+
+abstract-check: $(STAMPS)/views.done
+	@mkdir -p $(BUILD)/faults
+	for fault in pin:pins obstruction:reserved_tracks; do \
+	  $(PYTHON) $(FAULTS)/abstract_fault.py $${fault%%:*} $(VIEWS)/louth_beq.lef $(BUILD)/faults/abstract_$${fault%%:*}.lef \
+	    || exit 1; \
+	  openroad -python -exit -threads $(NUM_CORES) scripts/abstract_check.py $(BUILD)/faults/abstract_$${fault%%:*}.lef \
+	    $(VIEWS)/louth_beq.gds > $(BUILD)/faults/abstract_$${fault%%:*}.txt 2>&1; \
+	  status=$$?; grep "^FAIL  $${fault#*:}:" $(BUILD)/faults/abstract_$${fault%%:*}.txt \
+	    && test $$status -eq 1 || { echo "fault missed, see $(BUILD)/faults/abstract_$${fault%%:*}.txt"; exit 1; }; \
+	done
+	openroad -python -exit -threads $(NUM_CORES) scripts/abstract_check.py $(VIEWS)/louth_beq.lef $(VIEWS)/louth_beq.gds 2>&1 \
+	  | tee $(BUILD)/abstract_check.txt
 
 # SIGN-OFF
 # The whole flow from the RTL, the checks on the routed database, the hand-off views, the
@@ -261,7 +319,7 @@ $(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tc
 SIGNOFF_OUT = $(BUILD)/signoff/full
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 .PHONY: signoff signoff-run own-checks clock-routed em scan-shift-final fourstate-final
-signoff: routed-checks views signoff-run own-checks
+signoff: routed-checks signoff-run views views-checks own-checks
 
 signoff-run: $(STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt

@@ -470,7 +470,8 @@ Open items
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set from the routed database into ``build/louth_beq/views``.
+``make views`` writes the hand-off set from the ECO database that the sign-off run judged
+(``results/ihp-sg13g2/louth_beq/eco/6_final.odb``) into ``views`` under the build folder.
 
 .. list-table::
    :header-rows: 1
@@ -493,15 +494,127 @@ Hand-off views
      - without and with supply connections, physical-only cells removed
    * - Parasitics
      - ``louth_beq_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - extracted with the platform's rules, which hold one process corner
+     - the sign-off run's extraction of the same database where it exists, else OpenRCX
    * - Constraints
      - ``louth_beq.func.sdc``, ``louth_beq.shift.sdc``
      - written out with the port budgets resolved to numbers and reference pins
    * - Rule report
-     - ``build/louth_beq/rule_report.txt``
-     - the manufacturability rules on the routed database
+     - ``louth_beq_rule_report.txt``
+     - the manufacturability rules on the same database (``make routed-rules``)
+   * - Manifest
+     - ``louth_beq.manifest``
+     - the commit, the number of files changed against it, the database's sha256, where the
+       parasitics came from, and the sha256 of every view above
+
+The sign-off run's parasitics are taken only when its ``report.json`` lists the database with
+the same sha256. They carry the sign-off via resistances and the RC of each corner (the
+capacitance is scaled by 1.12 at slow and 0.88 at fast). Otherwise each corner is extracted
+with the platform's OpenRCX rules, which hold one process corner, so those three files differ
+only in name. The manifest says which was taken.
+
+.. list-table:: Worst slack of the views on the ECO database (ns)
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup, slow
+     - Hold, fast
+   * - sign-off run
+     - +0.171
+     - +0.033
+   * - OpenRCX, platform rules
+     - +0.455
+     - +0.053
+
+With the sign-off run's parasitics the views give its own figures, while OpenRCX reads slow
+setup 0.28 ns better.
+
+The rule report is copied only if it names the same database and is newer than it. It still
+fails on clock-tree wire below Metal4, which is an open item of the block.
 
 The timing models do not carry the driving cell of the block's SDC, since the model writer
 would count its delay into every arc of the clock port. The supply pins appear in the models
 as inputs without capacitance, as the model writer leaves them. The kit's fast SRAM views are
 characterized at -55 C and the standard cells at -40 C, and the fast model combines both.
+
+Note that the models carry no on-chip derate. The model writer ignores ``set_timing_derate``,
+so the block's 5% early and late derates are missing from the setup and hold arcs of every
+input. A chip that applies its own derates gets the output arcs right, because they scale as
+one path, but the input checks come out optimistic by 5% of the clock and data paths inside
+the block. Until the models carry the derate, the chip should time the block's inputs on the
+netlist and SPEF, or allow the margins of the model check below.
+
+Checks of the views
+-------------------
+
+``make views-checks`` runs two checks on the views. Each first meets a planted fault in a copy
+of the views (``tests/faults``), which it must fail, and then judges the views themselves.
+
+The model check (``scripts/model_check.tcl``) times the port paths of ``samp_`` inputs,
+``soft_`` outputs and ``ahb_`` ports for setup and hold, at slow and at fast, once on the
+netlist with its SPEF and once on the Liberty model in a top of the same ports. Both sessions
+read the clocks, derates, loads, mode and budgets of ``louth_beq.func.sdc``, with the budgets
+counted from the clock port, since the model has no internal reference pin. Each port is
+timed on its own clock only (``clk`` for the streams, ``hclk`` for AHB). A port untimed in
+one view and timed in the other fails, and so does a group without a timed port.
+
+The tolerance is 10 ps on the worst slack of every port. The model is a table of the same
+timer's delays, so the only legitimate differences are the interpolation of its load table
+and rounding, which stay within 3 ps here. 10 ps is a fifth of the 0.05 ns hold uncertainty
+and a third of the block's worst hold slack at fast (0.033 ns), so an error that passes it
+cannot take away the hold margin that the block keeps.
+
+The planted fault makes the fast model's clock-to-output of ``soft_data[5]`` 25 ps faster.
+The check reports it at fast setup and hold (27 and 24 ps apart).
+
+On the ECO database the outputs agree within 3 ps, and the inputs do not:
+
+.. list-table:: Largest difference of the model from the netlist, by port group (ns)
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``samp_`` inputs
+     - 0.266
+     - 0.131
+     - 0.105
+     - 0.057
+   * - ``soft_`` outputs
+     - 0.003
+     - 0.002
+     - 0.003
+     - 0.002
+   * - ``ahb_`` inputs
+     - 0.158
+     - 0.054
+     - 0.063
+     - 0.022
+   * - ``ahb_`` outputs
+     - 0.003
+     - 0.002
+     - 0.003
+     - 0.002
+
+At every failing port the model's slack is the larger. With the derates taken out of both
+sessions, every port agrees within 3 ps, so the whole difference is the missing derate of the
+input arcs. The check fails on the views until the models carry it. The inputs
+``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are read by no register, and neither view times
+them.
+
+The abstract check (``scripts/abstract_check.py``) reads the LEF with OpenROAD and the GDS
+with KLayout, and requires the following:
+
+- every LEF pin shape has a pin shape of the same layer and coordinates in the GDS, and a GDS
+  label of the pin's name lies inside one of its shapes
+- every GDS pin shape and label belongs to a LEF pin
+- no Metal5 obstruction lies within the keep-out of a reserved track, with the keep-out for
+  each shape's width and run taken from ``flow/lib/reserved_tracks.tcl``
+- obstructions stand on Metal1 to Metal5 and TopMetal1 only, and TopMetal2 holds no shape in
+  either view
+
+On the ECO database it passes: 181 pins (110 shapes on Metal2, 69 on Metal3 and 129 on
+TopMetal1 for VDD and VSS) and 9,377 Metal5 obstructions clear of the tracks. Its two planted
+faults are ``samp_valid`` moved two Metal3 tracks up the west edge, and a Metal5 obstruction
+0.2 um wide on the reserved track at y = 168.00 um, and it fails each.

@@ -14,11 +14,18 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# The platform's rules hold one process corner, so each SPEF differs only in name.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+# The sign-off run's extraction of this database is taken where make found one, so that the
+# views time as sign-off does, with its via resistances and its RC scaled by corner. The
+# platform's own rules hold one process corner, so each SPEF of theirs differs only in name.
+set spef $views/${design}_$corner.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  file copy -force $::env(VIEW_SPEF) $spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef $spef
 
 # The ports' budgets count from the mean clock arrival, so the SDC comes after the
 # parasitics.
@@ -37,6 +44,10 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $views/paths_min_$
 # TIMING MODEL
 # write_timing_model counts the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
+
+# Once timed, the session takes the latency change only in part, and the model's output arcs
+# came out 0.18 ns slow at the slow corner. Reading the parasitics again times it afresh.
+read_spef $spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 # ABSTRACT AND NETLISTS
