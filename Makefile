@@ -82,8 +82,8 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 # PLACEMENT
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
 	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-	  $(CONFIG)#SETUP,PLACEMENT $(BLOCK)/place_setup.tcl $(BLOCK)/detail_place_setup.tcl \
-	  flow/lib/padding.tcl flow/lib/channels.tcl flow/lib/units.tcl -- $(FLOW_HOME)
+	  $(CONFIG)#SETUP,PLACEMENT $(BLOCK)/global_place_setup.tcl $(BLOCK)/place_setup.tcl \
+	  $(BLOCK)/detail_place_setup.tcl flow/lib/padding.tcl flow/lib/channels.tcl flow/lib/units.tcl -- $(FLOW_HOME)
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(call timed,place,$(ORFS) do-place)
@@ -114,7 +114,7 @@ $(STAMPS)/place-report.done: $(STAMPS)/place-report.sha
 cts: $(STAMPS)/cts.done
 
 CTS_SCRIPTS = $(BLOCK)/cts_setup.tcl $(BLOCK)/scan_stitch.tcl $(BLOCK)/clock.tcl \
-  $(BLOCK)/cts_repair.tcl flow/lib/padding.tcl flow/lib/units.tcl
+  $(BLOCK)/cts_repair.tcl flow/lib/padding.tcl flow/lib/units.tcl flow/lib/channels.tcl
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.done FORCE
 	@$(STAMP) $@ $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) "$(CONFIG)#SETUP,CLOCK TREE" \
@@ -206,6 +206,9 @@ routed-rules: $(STAMPS)/eco.done
 
 routed-floorplan: $(STAMPS)/eco.done
 	openroad -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb --routed --cells $(BUILD)/cells.json
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/trunk_out_of_strip.tcl --database $(ECO_RESULTS)/6_final.odb \
+	  --says "FAIL  strip_cells" -- openroad -python -exit scripts/check_floorplan.py {database} --routed \
+	  --cells $(BUILD)/cells.json
 
 # An ECO on the routed database, as its own ORFS variant, whose final report and GDS are
 # ORFS's. Its database is the one that is signed off and handed over.
@@ -411,6 +414,9 @@ place-checks: $(STAMPS)/place.done
 	openroad -python -exit scripts/rule_check.py $(RESULTS)/3_place.odb --report $(BUILD)/rule_report_placed.txt
 	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/rotate_macro.tcl --database $(RESULTS)/3_place.odb \
 	  --says "FAIL  macro_orientation" -- openroad -python -exit scripts/check_floorplan.py {database} \
+	  --cells $(BUILD)/cells.json
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/west_strip_blocked.tcl --database $(RESULTS)/3_place.odb \
+	  --says "FAIL  west_strip" -- openroad -python -exit scripts/check_floorplan.py {database} \
 	  --cells $(BUILD)/cells.json
 	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/strap_on_reserved_track.tcl \
 	  --database $(RESULTS)/3_place.odb --says "FAIL  reserved_tracks" -- openroad -python -exit \

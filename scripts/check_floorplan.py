@@ -21,7 +21,7 @@ CHANNEL_UM = 60.0
 MACRO_GAP_UM = 8.0                # two halos of 4 um; flush SRAMs break M1.b and NW.b1
 STRIP_UM = 30.0
 STRIP_DENSITY_TOLERANCE_PCT = 10.0
-STRIP_LIMIT_PCT = 25.0            # the floorplan's partial blockage, deleted by the clock stage
+STRIP_LIMIT_PCT = 25.0            # the south strip's partial blockage, deleted by the clock stage
 CORNER_UM = 60.0
 METAL5_PITCH_UM = 0.42
 RESERVED_EVERY = 4
@@ -223,40 +223,99 @@ def check_channels(report, block):
 
 
 # PORT STRIP
-def check_strips(report, block, routed):
+def strip_areas(block):
     dbu = block.getDbUnitsPerMicron()
     core = box_tuple(block.getCoreArea())
     strip = round(STRIP_UM * dbu)
-    strips = {
+    return {
         "south": (core[0], core[1], core[2], core[1] + strip),
-        "west": (core[0], core[1], core[0] + strip, core[3]),
+        "west": (core[0], core[1] + strip, core[0] + strip, core[3]),
     }
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def check_strips(report, block, routed):
+    dbu = block.getDbUnitsPerMicron()
     macros = [box_tuple(inst.getBBox()) for inst in macros_of(block)]
     cells = [box_tuple(inst.getBBox()) for inst in block.getInsts()
              if inst.isPlaced() and not inst.getMaster().isBlock()
              and inst.getMaster().getType() != "CORE_SPACER"]
-    for side, area in strips.items():
+    for side, area in strip_areas(block).items():
         covering = [blockage for blockage in block.getBlockages()
                     if overlap_area(box_tuple(blockage.getBBox()), area) > 0]
-        free = (area[2] - area[0]) * (area[3] - area[1]) - sum(overlap_area(box, area) for box in macros)
+        macro_area = sum(overlap_area(box, area) for box in macros)
+        free = (area[2] - area[0]) * (area[3] - area[1]) - macro_area
         used = sum(overlap_area(box, area) for box in cells)
         density = 100 * used / free if free > 0 else 0.0
-        if free <= 0 or not covering and not routed:
-            report.check(False, f"{side}_strip",
-                         "no placement blockage over the strip" if not covering else "the strip is all macro")
+        fill = f"cells fill {density:.1f}% of its {free / dbu ** 2:.0f} um2 outside macros"
+        if free <= 0:
+            report.check(False, f"{side}_strip", "the strip is all macro")
+            continue
+        # The west strip is given back to placement ahead of global placement.
+        if side == "west":
+            kept = [blockage for blockage in covering if contains(box_tuple(blockage.getBBox()), area)]
+            report.check(not kept, "west_strip",
+                         f"a placement blockage still covers the strip, {fill}" if kept else
+                         f"no blockage, given back to placement, {fill}")
+            continue
+        if macro_area > 0:
+            report.check(False, "south_strip", f"macros cover {macro_area / dbu ** 2:.0f} um2 of the strip")
+            continue
+        if not covering and not routed:
+            report.check(False, "south_strip", "no placement blockage over the strip")
             continue
         # A partial blockage carries its density limit, a hard one allows nothing.
-        if covering:
-            limit = max(blockage.getMaxDensity() for blockage in covering)
-        else:
-            limit = STRIP_LIMIT_PCT
-        macro_area = sum(overlap_area(box, area) for box in macros)
-        if side == "south" and macro_area > 0:
-            report.check(False, f"{side}_strip", f"macros cover {macro_area / dbu ** 2:.0f} um2 of the strip")
-            continue
-        report.check(density <= limit + STRIP_DENSITY_TOLERANCE_PCT, f"{side}_strip",
-                     f"cells fill {density:.1f}% of its {free / dbu ** 2:.0f} um2 outside macros, "
-                     f"blockage limit {limit:.0f}% (+{STRIP_DENSITY_TOLERANCE_PCT:.0f} points allowed)")
+        limit = max(blockage.getMaxDensity() for blockage in covering) if covering else STRIP_LIMIT_PCT
+        report.check(density <= limit + STRIP_DENSITY_TOLERANCE_PCT, "south_strip",
+                     f"{fill}, blockage limit {limit:.0f}% (+{STRIP_DENSITY_TOLERANCE_PCT:.0f} points allowed)")
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def check_strip_cells(report, block):
+    """The clk root, the trunk repeaters west of the tap and the test-port buffers stand in the south strip."""
+    dbu = block.getDbUnitsPerMicron()
+    south = strip_areas(block)["south"]
+    root = block.findInst("clk_root_buffer")
+    if root is None:
+        report.info("strip_cells", "no clk trunk yet; judged once the clock stage has placed it")
+        return
+    tap = block.findInst("clk_tap_buffer")
+    if tap is None:
+        report.check(False, "strip_cells", "clk_root_buffer stands without clk_tap_buffer")
+        return
+    turn = centre(tap.getBBox())[0] - round(STRIP_UM * dbu)
+    planned = [root] + [inst for inst in block.getInsts() if inst.getName().startswith("clk_trunk_buffer_")
+                        and centre(inst.getBBox())[0] < turn]
+    problems = []
+    port_buffers = 0
+    for index in CHAINS:
+        for kind in ("scan_in", "scan_out"):
+            inst = block.findInst(f"{kind}_buffer_{index}")
+            if inst is None:
+                problems.append(f"{kind}_buffer_{index} missing")
+                continue
+            port_buffers += 1
+            planned.append(inst)
+            pin = block.findBTerm(f"{kind}[{index}]").getBBox()
+            along = abs(centre(inst.getBBox())[0] - centre(pin)[0])
+            if along > STRIP_UM * dbu:
+                problems.append(f"{inst.getName()} {microns(block, along):.1f} um from its pin")
+    for inst in planned:
+        box = inst.getBBox()
+        if not contains(south, box_tuple(box)):
+            x, y = centre(box)
+            problems.append(f"{inst.getName()} outside the strip at ({microns(block, x):.1f}, {microns(block, y):.1f}) um")
+    trunk = len(planned) - port_buffers
+    report.check(not problems, "strip_cells",
+                 first(problems) if problems else
+                 f"{trunk} trunk buffers of the south leg and {port_buffers} test-port buffers in the south strip, "
+                 f"each port buffer within {STRIP_UM:.0f} um of its pin")
 
 
 # RESERVED METAL5 TRACKS
@@ -574,7 +633,7 @@ def main():
     parser.add_argument("--config", default="flow/louth_beq/config.mk")
     parser.add_argument("--cells", default="build/louth_beq/cells.json", help="the flow's synthesized area")
     parser.add_argument("--routed", action="store_true",
-                        help="a database after the clock stage, which deletes the strip blockages")
+                        help="a database after the clock stage, which deletes the south strip's blockage")
     args = parser.parse_args()
 
     report = Report()
@@ -588,6 +647,7 @@ def main():
     check_channels(report, block)
     check_macro_gaps(report, block)
     check_strips(report, block, args.routed)
+    check_strip_cells(report, block)
     check_tracks(report, block, tech)
     check_reserved_blockages(report, block, tech)
     check_pins(report, block)

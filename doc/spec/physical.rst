@@ -139,13 +139,14 @@ signoff-5 parasitics).
 Port strip and pins
 ~~~~~~~~~~~~~~~~~~~
 
-A 30 um strip along the south and west core edges is kept for the port registers and the
-clock trunk repeaters. It is held during global placement by a partial placement blockage
-(25% density), not a fence, because repeaters added later join no fence group, and the clock
-stage removes the blockage. In route-3 the port registers were not placed in the strip, which
-holds 1.1% (south) and 1.7% (west) of cells, mostly buffers. No macro may enter the south
-strip. The capture column stands flush with the west edge, so the west strip exists only in
-the gaps between the pairs.
+A 30 um strip along the south core edge is kept for the clock trunk's root and first repeater
+and for the test-port buffers, which the clock stage places. The flow holds it with a partial
+placement blockage (25% density), not a fence, because repeaters added later join no fence
+group, and the clock stage removes the blockage. No macro may enter the south strip. The
+capture column stands flush with the west edge, so a west strip exists only in the gaps
+between the pairs. The gap beside the sample pins has room for 22 of the 33 sample-port
+registers, and the port paths keep over 3 ns of setup slack where the placer puts them, so
+the west strip is given back to placement (``runs/placement.rst``).
 
 Pins sit on the die edge, spread evenly over their stretch on the tracks of their layer:
 Metal3 (0.72 x 0.2 um) on the west and east edges, Metal2 (0.2 x 0.72 um) on the north and

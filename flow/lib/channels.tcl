@@ -6,8 +6,8 @@
 # placement, since legalizing against them moves every cell left inside them.
 #
 # Each entry: macro pattern pairs bounding the channel, and the density limit in percent.
-# The port-strip blockages of the floorplan (25%) are not among these: the strip check
-# reads them, and the clock stage deletes them.
+# The port-strip blockages of the floorplan (25%) are not among these. The west strip's
+# is deleted ahead of global placement, the south strip's by the clock stage.
 
 proc channel_macro {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -70,4 +70,32 @@ proc remove_channel_blockages {} {
     utl::error FLW 947 "Found $removed of [llength $wanted] channel blockages to delete."
   }
   utl::info FLW 948 "$removed channel blockages deleted ahead of detailed placement."
+}
+
+# PORT STRIP
+# Box of the floorplan's strip blockage on one side, in database units.
+proc strip_box {side} {
+  set core [[ord::get_db_block] getCoreArea]
+  set strip [um 30]
+  switch $side {
+    south { return [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $strip}]] }
+    west { return [list [$core xMin] [expr {[$core yMin] + $strip}] [expr {[$core xMin] + $strip}] [$core yMax]] }
+  }
+  utl::error FLW 949 "No port strip on side $side."
+}
+
+proc remove_strip_blockage {side} {
+  set wanted [strip_box $side]
+  set found {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $wanted} {
+      lappend found $blockage
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 950 "Found [llength $found] blockages over the $side strip, expected one."
+  }
+  odb::dbBlockage_destroy [lindex $found 0]
+  utl::info FLW 954 "Blockage over the $side strip deleted."
 }

@@ -20,12 +20,11 @@ proc trunk_buffer {name input output x y} {
 }
 
 # PORT STRIP
-# The strip's partial blockages kept the bulk of the logic out of it in global placement.
-# The legalizer and the tree builder read them as hard blockages, which pushes the trunk
-# repeaters out of the strip and the tree's buffers to the core edges, so they go now.
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
+# The south strip's partial blockage kept the logic out of it through placement. The
+# legalizer and the tree builder read it as a hard blockage, which pushes the trunk
+# repeaters out of the strip and the tree's buffers to the core edges, so it goes now.
+source $::env(FLOW_LIB_DIR)/channels.tcl
+remove_strip_blockage south
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked early. Their

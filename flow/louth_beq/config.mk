@@ -55,7 +55,7 @@ export PLACE_DENSITY = 0.50
 # round, held there by the gcells of the SRAM pin rows, so the rounds only
 # cost time. Routability is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_setup.tcl
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_setup.tcl
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_setup.tcl
 # The channel blockages steer global placement only (flow/lib/channels.tcl).
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place_setup.tcl
