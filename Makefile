@@ -138,7 +138,8 @@ scan-shift: $(STAMPS)/cts.done
 # Global routing runs route_global.tcl on ORFS's loader. Detailed routing is ORFS's step,
 # and the nets in its markers are routed again by route_repair.tcl, which writes
 # 5_2_route.odb for fill, the final report and the GDS (ORFS's steps).
-.PHONY: route global-route detail-route route-repair route-eco finish routed-checks routed-rules routed-floorplan eco
+.PHONY: route global-route detail-route route-repair route-eco finish routed-checks routed-rules routed-rule-faults \
+  routed-floorplan eco
 route: $(STAMPS)/route-eco.done
 global-route: $(STAMPS)/grt.done
 detail-route: $(STAMPS)/drt.done
@@ -147,6 +148,7 @@ route-eco: $(STAMPS)/route-eco.done
 finish: $(STAMPS)/finish.done
 
 ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl
+TRUNK_FENCE = flow/lib/trunk_fence.tcl flow/lib/units.tcl
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
@@ -160,7 +162,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 	@touch $@
 
 $(STAMPS)/drt.sha: $(STAMPS)/grt.done FORCE
-	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,DETAILED ROUTE" -- $(FLOW_HOME)
+	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,DETAILED ROUTE" \
+	  $(BLOCK)/detail_route_finish.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/drt.done: $(STAMPS)/drt.sha
 	$(call timed,detail-route,$(ORFS) do-5_2_route)
@@ -170,7 +173,7 @@ $(STAMPS)/drt.done: $(STAMPS)/drt.sha
 
 $(STAMPS)/route-repair.sha: $(STAMPS)/drt.done FORCE
 	@$(STAMP) $@ $(RESULTS)/5_2_route_drt.odb $(REPORTS)/5_route_drc_drt.rpt "$(CONFIG)#SETUP,ROUTE REPAIR" \
-	  $(BLOCK)/route_repair.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+	  $(BLOCK)/route_repair.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
 	$(call timed,route-repair,$(call ORFS_RUN,$(BLOCK)/route_repair.tcl,5_2_1_route_repair))
@@ -178,7 +181,7 @@ $(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
 
 $(STAMPS)/route-eco.sha: $(STAMPS)/route-repair.done FORCE
 	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO" \
-	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/route-eco.done: $(STAMPS)/route-eco.sha
 	$(call timed,route-extract,$(call ORFS_RUN,$(BLOCK)/route_extract.tcl,5_2_2_route_extract))
@@ -198,11 +201,19 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@test -s $(BUILD)/louth_beq_routed.png
 	@touch $@
 
-# The checks on the routed database. make -k runs the second after a failure of the first.
-routed-checks: routed-rules routed-floorplan
+# The checks on the routed database. make -k runs each after a failure of another.
+routed-checks: routed-rules routed-rule-faults routed-floorplan
 
 routed-rules: $(STAMPS)/eco.done
-	openroad -python -exit scripts/rule_check.py $(ECO_RESULTS)/6_final.odb --report $(BUILD)/rule_report.txt
+	openroad -python -exit scripts/rule_check.py $(ECO_RESULTS)/6_final.odb --routed --report $(BUILD)/rule_report.txt
+
+routed-rule-faults: $(STAMPS)/eco.done
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/unroute_trunk_net.tcl --database $(ECO_RESULTS)/6_final.odb \
+	  --work $(BUILD)/faults --says "carry no wire" -- openroad -python -exit scripts/rule_check.py {database} --routed \
+	  --report $(BUILD)/faults/rule_report_unrouted.txt
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/gate_net_on_metal2.tcl --database $(ECO_RESULTS)/6_final.odb \
+	  --work $(BUILD)/faults --says "FAIL  clock_trunk" -- openroad -python -exit scripts/rule_check.py {database} \
+	  --routed --report $(BUILD)/faults/rule_report_gate_net.txt
 
 routed-floorplan: $(STAMPS)/eco.done
 	openroad -python -exit scripts/check_floorplan.py $(ECO_RESULTS)/6_final.odb --routed --cells $(BUILD)/cells.json
@@ -217,7 +228,7 @@ eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sha: $(STAMPS)/finish.done FORCE
 	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH" \
-	  $(BLOCK)/eco.tcl flow/lib/padding.tcl -- $(FLOW_HOME)
+	  $(BLOCK)/eco.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(call timed,eco,$(call ORFS_RUN,$(BLOCK)/eco.tcl,eco) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS)))

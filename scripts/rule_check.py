@@ -73,7 +73,7 @@ def master_shapes(master, layer_name):
 
 
 def is_clock_buffer(master):
-    return master.getName().startswith(("sg13g2_buf_", "sg13g2_inv_"))
+    return master.getName().startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate"))
 
 
 def is_clock_gate(master):
@@ -82,40 +82,58 @@ def is_clock_gate(master):
 
 # CLOCK TRUNK
 def trunk_nets(block):
-    """Clock nets from each root to the inputs of the last buffer stage."""
-    network = []
-    pending = [block.findBTerm(port).getNet() for port in CLOCK_PORTS if block.findBTerm(port) is not None]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net is None or net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        loads = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
-        buffers = [inst for inst in loads if is_clock_buffer(inst.getMaster())]
-        # A clock gate starts a branch of its own, but a net that feeds only gates and
-        # registers is a leaf net.
-        if buffers:
-            network.append(net)
-        for inst in buffers + [inst for inst in loads if is_clock_gate(inst.getMaster())]:
-            for iterm in inst.getITerms():
-                if iterm.isOutputSignal():
-                    pending.append(iterm.getNet())
-    return network
+    """Clock nets from each root to the inputs of the last buffer stage, in tree order."""
+    verdict = {}
+    order = []
+
+    def walk(net):
+        # A net is trunk when a buffer stage lies anywhere below it. A net into clock
+        # gates alone is trunk too where a gate drives buffers of its own.
+        name = net.getName()
+        if name in verdict:
+            return verdict[name]
+        verdict[name] = False
+        order.append(net)
+        trunk = False
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster()
+            buffer = is_clock_buffer(master)
+            if not buffer and not is_clock_gate(master):
+                continue
+            trunk = trunk or buffer
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None and walk(output.getNet()):
+                    trunk = True
+        verdict[name] = trunk
+        return trunk
+
+    for port in CLOCK_PORTS:
+        bterm = block.findBTerm(port)
+        if bterm is not None and bterm.getNet() is not None:
+            walk(bterm.getNet())
+    return [net for net in order if verdict[net.getName()]]
 
 
-def check_clock_trunk(report, block, tech):
+def feeds_only_gates(net):
+    loads = [iterm.getInst().getMaster() for iterm in net.getITerms() if iterm.isInputSignal()]
+    return bool(loads) and all(is_clock_gate(master) for master in loads)
+
+
+def check_clock_trunk(report, block, tech, routed):
     lowest = tech.findLayer(TRUNK_LOWEST_LAYER).getRoutingLevel()
     reach = round(PIN_ACCESS_UM * block.getDbUnitsPerMicron())
     nets = trunk_nets(block)
-    routed = 0
+    gated = sum(1 for net in nets if feeds_only_gates(net))
+    unrouted = []
     low_total = 0
     access_total = 0
     offenders = []
     for net in nets:
         shapes = wire_shapes(net)
-        if shapes:
-            routed += 1
+        if not shapes:
+            unrouted.append(net.getName())
         pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
         low = 0
         for layer_name, x1, y1, x2, y2, segment in shapes:
@@ -130,22 +148,29 @@ def check_clock_trunk(report, block, tech):
             else:
                 low += length
         if low:
-            offenders.append(f"{net.getName()} {microns(block, low):.1f} um")
+            offenders.append((low, net.getName()))
             low_total += low
-    if routed == 0:
-        if not any(net.getWire() is not None for net in block.getNets()):
-            reason = "the database has no routing yet"
-        elif not nets:
-            reason = "the clock has no buffer stage yet"
-        else:
-            reason = "the trunk nets have no routing yet"
-        report.check(True, "clock_trunk",
-                     f"0 um of trunk wire below {TRUNK_LOWEST_LAYER} measured on {len(nets)} trunk nets; {reason}")
+    counted = f"{len(nets)} trunk nets ({gated} of them into clock gates only)"
+
+    # Whether the database is routed is given by the caller, or read from any wire in it.
+    if not routed and not any(net.getWire() is not None for net in block.getNets()):
+        report.check(True, "clock_trunk", f"nothing to measure on {counted}; the database has no routing yet")
         return
+    if not nets:
+        report.check(False, "clock_trunk", "the routed database has no trunk net (no buffer stage below "
+                                           f"{' or '.join(CLOCK_PORTS)})")
+        return
+    if unrouted:
+        report.check(False, "clock_trunk", f"{len(unrouted)} of {counted} carry no wire on the routed "
+                                           f"database: {first(unrouted)}")
+        if not low_total:
+            return
+    offenders.sort(reverse=True)
+    shown = [f"{name} {microns(block, low):.1f} um" for low, name in offenders]
     report.check(low_total == 0, "clock_trunk",
                  (f"{microns(block, low_total):.1f} um below {TRUNK_LOWEST_LAYER} outside pin access on "
-                  f"{len(offenders)} of {len(nets)} trunk nets: {first(offenders)}") if low_total else
-                 f"0 um below {TRUNK_LOWEST_LAYER} outside pin access on {len(nets)} trunk nets "
+                  f"{len(offenders)} of {counted}: {first(shown)}") if low_total else
+                 f"0 um below {TRUNK_LOWEST_LAYER} outside pin access on {counted} "
                  f"({microns(block, access_total):.1f} um of pin access within {PIN_ACCESS_UM} um of a pin)")
 
 
@@ -290,6 +315,7 @@ def main():
     parser.add_argument("database", help="placed or routed .odb")
     parser.add_argument("--report", default="build/louth_beq/rule_report.txt")
     parser.add_argument("--flow-lib", default="flow/lib")
+    parser.add_argument("--routed", action="store_true", help="the database must be fully routed")
     args = parser.parse_args()
 
     report = Report()
@@ -298,7 +324,7 @@ def main():
     tracks = ReservedTracks(design, args.flow_lib)
 
     report.info("database", os.path.abspath(args.database))
-    check_clock_trunk(report, block, tech)
+    check_clock_trunk(report, block, tech, args.routed)
     metal5, area = collect_wires(block)
     check_reserved(report, block, tracks, metal5)
     check_padding(report, block)

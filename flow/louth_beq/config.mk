@@ -109,6 +109,10 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # ORFS's antenna loop after it reruns all passes for each round (75 minutes for two rounds,
 # with no padding in force). The route repair checks and repairs antennas instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The clock trunk is routed again after the open route, inside Metal2 and Metal3 fences
+# around its pins (flow/lib/trunk_fence.tcl). Its markers settle by the sixth pass.
+export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route_finish.tcl
+export TRUNK_REROUTE_ITERATIONS = 8
 
 # ROUTE REPAIR
 # Detailed-routing passes for the nets that are routed again after the first detailed route.

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
+source $::env(FLOW_LIB_DIR)/units.tcl
+source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
 
 set source $::env(ECO_SOURCE)
 set results $::env(RESULTS_DIR)
@@ -109,13 +111,13 @@ global_route -end_incremental
 utl::info FLW 991 "ECO: $upsized drivers upsized, $rerouted nets routed again."
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+fenced_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   set kept [placed_cells]
   repair_antennas
   legalize_new_cells $kept
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  fenced_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
 

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
+source $::env(FLOW_LIB_DIR)/units.tcl
+source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
 load_design 5_2_route_repair.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -121,13 +123,13 @@ utl::info FLW 994 "Route ECO: [dict size $moved] cells new, moved or resized, $r
 global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1
+fenced_detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/route_eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   set kept [placed_cells]
   repair_antennas
   legalize_new_cells $kept
-  detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) \
+  fenced_detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) \
     -verbose 1
   incr round
 }

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
+source $::env(FLOW_LIB_DIR)/units.tcl
+source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -60,7 +62,7 @@ if {[llength $nets]} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
-  detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
+  fenced_detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
 }
 
@@ -73,7 +75,7 @@ while {[check_antennas -report_file $reports/route_repair_antennas.rpt] && $roun
   set kept [placed_cells]
   repair_antennas
   legalize_new_cells $kept
-  detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
+  fenced_detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
   incr round
 }
