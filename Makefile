@@ -249,13 +249,17 @@ signoff_spefs = $(foreach pair,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(word
 VIEW_RULES = $(BUILD)/rule_report.txt
 VIEW_FILES = louth_beq.gds louth_beq.lef louth_beq.v louth_beq_power.v louth_beq.func.sdc louth_beq.shift.sdc \
   $(foreach corner,$(view_corners),louth_beq_$(corner).lib louth_beq_$(corner).spef) louth_beq_rule_report.txt
+# The model writer leaves out the derates, so every input check of each model is moved by the
+# derate's share, timed in the view session. hresetn's hold arc against clk stays as written,
+# because the SDC sets the hold of that crossing false and gives no derated figure for it.
+VIEW_UNDERATED_ARCS = hresetn:clk:hold
 .PHONY: views views-checks model-check abstract-check
 views: $(STAMPS)/views.done
 
 # The sign-off run's parasitics are taken only if its report names this very database by
 # checksum. Otherwise each corner is extracted with OpenRCX.
 $(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tcl flow/lib/reserved_tracks.tcl \
-  $(SDC) flow/constraints/louth_beq.shift.sdc $(wildcard $(VIEW_RULES))
+  scripts/model_derate.py $(SDC) flow/constraints/louth_beq.shift.sdc $(wildcard $(VIEW_RULES))
 	@mkdir -p $(VIEWS) $(STAMPS)
 	@test -s $(VIEW_RULES) || { echo "no rule report in $(BUILD): run make routed-rules first"; exit 1; }
 	@grep -qx "INFO  database: $(abspath $(ECO_RESULTS))/6_final.odb" $(VIEW_RULES) && test $(VIEW_RULES) -nt $(ECO_RESULTS)/6_final.odb \
@@ -277,8 +281,11 @@ $(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tc
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; spef=; \
 	  grep -q "sign-off run" $(VIEWS)/parasitics.txt && spef=$(abspath $(VIEW_SIGNOFF))/parasitics/$${pair#*:}.spef; \
+	  rm -f $(VIEWS)/louth_beq_$$corner.lib; \
 	  $(call ORFS_RUN,$(BLOCK)/views.tcl,views_$$corner) FLOW_VARIANT=eco CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS)) \
 	    VIEW_SPEF=$$spef || exit 1; \
+	  $(PYTHON) scripts/model_derate.py $(VIEWS)/underated_$$corner.lib $(VIEWS)/derate_$$corner.tsv \
+	    $(VIEWS)/louth_beq_$$corner.lib $(addprefix --keep ,$(VIEW_UNDERATED_ARCS)) || exit 1; \
 	done
 	for mode in func shift; do \
 	  $(call ORFS_RUN,$(BLOCK)/view_sdc.tcl,views_sdc_$$mode) FLOW_VARIANT=eco CORNERS=typ VIEWS_DIR=$(abspath $(VIEWS)) \

@@ -488,7 +488,8 @@ Hand-off views
        own blockages on those tracks are left out
    * - Timing models
      - ``louth_beq_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - functional mode, each written in a session with only its own corner loaded
+     - functional mode, each written in a session with only its own corner loaded, input
+       checks moved by the on-chip derate
    * - Netlists
      - ``louth_beq.v``, ``louth_beq_power.v``
      - without and with supply connections, physical-only cells removed
@@ -536,12 +537,42 @@ would count its delay into every arc of the clock port. The supply pins appear i
 as inputs without capacitance, as the model writer leaves them. The kit's fast SRAM views are
 characterized at -55 C and the standard cells at -40 C, and the fast model combines both.
 
-Note that the models carry no on-chip derate. The model writer ignores ``set_timing_derate``,
-so the block's 5% early and late derates are missing from the setup and hold arcs of every
-input. A chip that applies its own derates gets the output arcs right, because they scale as
-one path, but the input checks come out optimistic by 5% of the clock and data paths inside
-the block. Until the models carry the derate, the chip should time the block's inputs on the
-netlist and SPEF, or allow the margins of the model check below.
+The model writer leaves out every ``set_timing_derate``, whether it is global or set on
+instances, library cells or checks, and it has no option that would take the derate in. The
+output arcs can stay underated, because a chip that derates its cells by the same 5% scales
+each of them as one path. A setup or hold constraint is the difference between the data path
+to a register and that register's clock path, and the derate lengthens one while it shortens
+the other, so the chip's derate does not reach it. We therefore move every input check of the
+models after the writer:
+
+- In each view session, after the model is written, the worst slack of every input against
+  every clock is timed for setup and hold, with the input rising and falling, first with the
+  SDC's derates and then without them. Paths to output ports are left out, since they form
+  the model's combinational arcs. The budgets count from a reference pin inside the block, so
+  the port's arrival is subtracted and only the paths behind the port count.
+- ``scripts/model_derate.py`` adds the underated slack minus the derated slack to the
+  matching rise or fall constraint of each setup and hold arc. It fails on an arc without a
+  measurement and on a measurement without an arc.
+- The writer's own file and the measurements stay beside the views as
+  ``underated_CORNER.lib`` and ``derate_CORNER.tsv``, and the model's comment attribute says
+  that the derate is included.
+
+The writer's constraints are scalars, computed with ideal edges at the ports, and the slacks
+are timed under the same conditions, so a moved constraint gives the derated slack exactly
+there. A slower edge at the chip lengthens the first stages behind the port, and the derate's
+share grows by 5% of that. At slow, a 0.15 ns transition on the inputs or on the clock port
+moves the share by up to 4 ps, and on both by up to 8 ps. The scalar itself ignores the up
+to 0.09 ns by which the same transition moves the slack, so the correction's own error is
+small beside the writer's.
+
+The writer also gives ``hresetn`` a hold arc against ``clk``. The SDC sets the hold of that
+crossing false, so there is no derated figure for it, and the arc is left as written.
+``rst_n``, and ``hresetn`` against ``clk``, are bounded by ``set_max_delay
+-ignore_clock_latency``, so their setup arcs take only the data path's share. The clock
+latency arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) are delays and stay
+underated, like the output arcs. A chip that also derates cell checks (``-cell_check``)
+would derate the moved arcs a second time. The largest moves are 0.266 ns at slow and
+0.105 ns at fast (setup of ``samp_valid``), and the check below gives them by port group.
 
 Checks of the views
 -------------------
@@ -550,12 +581,12 @@ Checks of the views
 of the views (``tests/faults``), which it must fail, and then judges the views themselves.
 
 The model check (``scripts/model_check.tcl``) times the port paths of ``samp_`` inputs,
-``soft_`` outputs and ``ahb_`` ports for setup and hold, at slow and at fast, once on the
-netlist with its SPEF and once on the Liberty model in a top of the same ports. Both sessions
-read the clocks, derates, loads, mode and budgets of ``louth_beq.func.sdc``, with the budgets
-counted from the clock port, since the model has no internal reference pin. Each port is
-timed on its own clock only (``clk`` for the streams, ``hclk`` for AHB). A port untimed in
-one view and timed in the other fails, and so does a group without a timed port.
+``soft_ready``, ``soft_`` outputs and ``ahb_`` ports for setup and hold, at slow and at fast,
+once on the netlist with its SPEF and once on the Liberty model in a top of the same ports.
+Both sessions read the clocks, derates, loads, mode and budgets of ``louth_beq.func.sdc``,
+with the budgets counted from the clock port, since the model has no internal reference pin.
+Each port is timed on its own clock only (``clk`` for the streams, ``hclk`` for AHB). A port
+untimed in one view and timed in the other fails, and so does a group without a timed port.
 
 The tolerance is 10 ps on the worst slack of every port. The model is a table of the same
 timer's delays, so the only legitimate differences are the interpolation of its load table
@@ -566,42 +597,86 @@ cannot take away the hold margin that the block keeps.
 The planted fault makes the fast model's clock-to-output of ``soft_data[5]`` 25 ps faster.
 The check reports it at fast setup and hold (27 and 24 ps apart).
 
-On the ECO database the outputs agree within 3 ps, and the inputs do not:
+On the ECO database the output arcs agree within 3 ps as the writer gives them. The input
+checks as written are optimistic at every port, by the derate's share. Once moved, they agree
+within 0.01 ps, which is the rounding of the Liberty values, and the check passes.
 
 .. list-table:: Largest difference of the model from the netlist, by port group (ns)
    :header-rows: 1
 
    * - Group
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
+     - Check
+     - Slow, as written
+     - Slow, moved
+     - Fast, as written
+     - Fast, moved
    * - ``samp_`` inputs
+     - setup
      - 0.266
-     - 0.131
+     - 0.000
      - 0.105
+     - 0.000
+   * -
+     - hold
+     - 0.131
+     - 0.000
      - 0.057
+     - 0.000
+   * - ``soft_ready``
+     - setup
+     - 0.228
+     - 0.000
+     - 0.096
+     - 0.000
+   * -
+     - hold
+     - 0.150
+     - 0.000
+     - 0.068
+     - 0.000
    * - ``soft_`` outputs
+     - setup
      - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+   * -
+     - hold
      - 0.002
-     - 0.003
+     - 0.002
+     - 0.002
      - 0.002
    * - ``ahb_`` inputs
+     - setup
      - 0.158
-     - 0.054
+     - 0.000
      - 0.063
+     - 0.000
+   * -
+     - hold
+     - 0.054
+     - 0.000
      - 0.022
+     - 0.000
    * - ``ahb_`` outputs
+     - setup
      - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+   * -
+     - hold
      - 0.002
-     - 0.003
+     - 0.002
+     - 0.002
      - 0.002
 
-At every failing port the model's slack is the larger. With the derates taken out of both
-sessions, every port agrees within 3 ps, so the whole difference is the missing derate of the
-input arcs. The check fails on the views until the models carry it. The inputs
-``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are read by no register, and neither view times
-them.
+The moved checks agree this closely because the correction and the check time the same
+derated paths. The check still tests it on its own terms, since it reads the netlist and the
+hand-off SDC in fresh sessions, where the view session read the database with reference pins.
+What neither can see is a transition at the ports, which the scalar constraints ignore (see
+above). The inputs ``ahb_htrans[0]`` and ``ahb_hwdata[31:16]`` are read by no register, and
+neither view times them.
 
 The abstract check (``scripts/abstract_check.py``) reads the LEF with OpenROAD and the GDS
 with KLayout, and requires the following:

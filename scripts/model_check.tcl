@@ -12,6 +12,7 @@ set tolerance_ns 0.010
 # Ports by interface, each timed on its own clock only
 set groups {
   samp_inputs {clk input {samp_valid samp_data[*]}}
+  soft_inputs {clk input {soft_ready}}
   soft_outputs {clk output {soft_valid soft_data[*] soft_last}}
   ahb_inputs {hclk input {ahb_*}}
   ahb_outputs {hclk output {ahb_*}}

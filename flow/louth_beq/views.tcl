@@ -48,7 +48,62 @@ set_clock_latency -source 0 [all_clocks]
 # Once timed, the session takes the latency change only in part, and the model's output arcs
 # came out 0.18 ns slow at the slow corner. Reading the parasitics again times it afresh.
 read_spef $spef
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/underated_$corner.lib
+
+# DERATE OF THE INPUT CHECKS
+# The writer drops every set_timing_derate, global or on instances, library cells or checks,
+# so the setup and hold constraints of the inputs are those of an underated block. Each input
+# check is timed here with the derates and without, and scripts/model_derate.py adds the
+# difference to the model's constraint. The model is written first, because one written
+# after these searches had output arcs up to 0.09 ns slow.
+proc input_check_slacks {} {
+  set slacks {}
+  foreach clock [all_clocks] {
+    foreach port [all_inputs -no_clocks] {
+      foreach {check side} {setup max hold min} {
+        foreach edge {rise fall} {
+          set worst ""
+          foreach path [find_timing_paths -${edge}_from $port -rise_to $clock -path_delay $side \
+              -group_path_count 50 -endpoint_path_count 1] {
+            # Paths to output ports are the model's combinational arcs, which the chip derates.
+            if {[get_property [get_property $path endpoint] is_port]} {
+              continue
+            }
+            # The budget counts from a reference pin inside the block, whose derated arrival
+            # is taken off, so that only the paths behind the port count.
+            set start [get_property [lindex [get_property $path points] 0] arrival]
+            set slack [expr {[get_property $path slack] + ($side eq "max" ? $start : -$start)}]
+            if {$worst eq "" || $slack < $worst} {
+              set worst $slack
+            }
+          }
+          if {$worst ne ""} {
+            dict set slacks [list [get_full_name $port] [get_name $clock] $check $edge] $worst
+          }
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+# Each port is searched against both clocks, and every search across the asynchronous pair
+# warns that the two have no common period.
+suppress_message STA 1010
+set derated [input_check_slacks]
+unset_timing_derate
+set underated [input_check_slacks]
+unsuppress_message STA 1010
+
+if {[lsort [dict keys $derated]] ne [lsort [dict keys $underated]]} {
+  utl::error FLW 999 "The input checks timed with the derates differ from those timed without."
+}
+set table [open $views/derate_$corner.tsv w]
+puts $table [join {port clock check edge derated_ns underated_ns} "\t"]
+dict for {key slack} $derated {
+  puts $table [join [list {*}$key [format %.6f $slack] [format %.6f [dict get $underated $key]]] "\t"]
+}
+close $table
 
 # ABSTRACT AND NETLISTS
 # Corner-free, so written once, in the typical session.
