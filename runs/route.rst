@@ -297,8 +297,178 @@ OpenRCX SPEF and writes the ``eco`` variant, whose final report and GDS are ORFS
 On the database of e4adb13 it upsized the seven buffers and added one hold buffer. The
 detailed router read 194, 12, 7 and 0 markers, and no antenna violation was left, in 8
 minutes. OpenRCX read the two load misses of signoff-4 as within their limits, so the ECO did
-not see them. The log reports ``0 nets routed again``, which does not match the eight cells
-that it moved, so the count in ``eco.tcl`` is wrong and was not looked into. The routing
-check of the sign-off run on the ECO database (signoff-5, ``runs/signoff.rst``) found no open
-and no short.
+not see them. The log reports ``0 nets routed again`` for the eight cells that it moved. The
+routing check of the sign-off run on the ECO database (signoff-5, ``runs/signoff.rst``) found
+no open and no short.
 
+
+Repair buffers beside the SRAMs
+-------------------------------
+
+The 13 slew misses of signoff-4 were on seven SRAM input nets whose last buffer had been
+inserted by the route ECO (``route_eco.tcl``). Two things combined there:
+
+- The resizer places a new buffer on its net's Steiner tree. For a net from the gap between
+  ``capture_mem1`` and ``capture_mem2`` to the pin channel above ``capture_mem2`` that point
+  lies over the SRAM, or just short of it, and the legalizer then took the nearest row, on the
+  far side from the loads. Four of the seven nets were of this kind.
+- The resizer judges the nets that it makes there without wire (EST-0027), so every new
+  buffer was an ``sg13g2_buf_1``. The other three nets had their buffer on the loads' side and
+  still missed, because a ``buf_1`` cannot drive 400 to 600 um of wire into an SRAM pin.
+
+The worst of them, on the base database of route-3::
+
+    wire18977     sg13g2_buf_1 at (322.1, 612.4), 10.9 um below capture_mem2
+    driven by     load_slew17033, sg13g2_buf_8 at (323.0, 570.8)
+    loads         capture_mem2 A_DIN[26], capture_mem3 A_DIN[26], place14939, all above capture_mem2
+    slew at slow  2.256 ns (OpenRCX), 2.514 ns (sign-off), limit 0.595 ns
+
+Repair on the global routes did the same with its ``buf_8`` wire buffers: 17 of the new
+cells within 20 um of an SRAM had an output route over 1.5 times their net's spread, 14 of
+them on the side away from their loads. None of them drove a miss of signoff-4.
+
+The fix is in ``flow/lib/padding.tcl`` (``move_to_load_side``), called before every
+legalization of new repair cells, at global route after ``repair_design`` and after
+``repair_timing``, and in the route ECO:
+
+- A new cell within ``ROUTE_MACRO_REACH`` (25 um) of a macro, whose nearest macro edge is
+  opposite the edge nearest its loads' centre, is moved to the loads' edge. The legalizer
+  finishes the job from there. A cell at a side edge stays, since its wire turns only one
+  corner. The wire round the macro is then driven by the cell ahead of it.
+- In the route ECO, every new ``sg13g2_buf_1`` whose net spreads over
+  ``ROUTE_ECO_BUFFER_SPREAD`` (150 um) becomes an ``sg13g2_buf_4`` before timing repair. On
+  route-3 a ``buf_1`` read 8.4 ns/pF of slew at slow, so it meets the SRAM inputs' 0.595 ns
+  with a 30% margin over about 230 um of wire.
+
+We also tried choosing the side by drive strength, so that the stronger of a cell and its
+driver drives the wire round the macro (the drive number of the master's name). At global
+route it moved 20 cells to their drivers' side and left 10 slew misses and -0.040 ns of
+setup on the global routes, against none and +0.040 ns with the loads' side, so it was
+dropped.
+
+Global route on the clock-tree database of route-3 (``build/elec_grt``, 3 threads, and
+again with the committed scripts in ``build/elec_grt_final``, with the same 22 moves and
+figures), with the same counts taken on route-3's own ``5_1_grt.odb``:
+
+.. list-table:: Global route, 4_cts.odb of route-3
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - loads' side (committed)
+     - drive strength (dropped)
+   * - new cells moved, after repair_design / repair_timing
+     -
+     - 22 / 0
+     - 20 / 0
+   * - new driving cells, within 20 um of an SRAM
+     - 291, 89
+     - 281, 93
+     - 291, 90
+   * - of those, output route over 200 um and 1.5 times the net's spread
+     - 17 (14 on another side than their loads)
+     - 5 (none with its loads across an SRAM)
+     - 31
+   * - slow setup WNS, fast hold WNS (ns)
+     - -0.040, +0.100
+     - +0.040, +0.100
+     - -0.040, +0.100
+   * - slew / load misses on the global routes, no margin
+     - not reported
+     - 0 / 0
+     - 10 / 0
+   * - overflow, diodes, antenna violations
+     - 0, 107, 0
+     - 0, 101, 0
+     - 0, 114, 0
+
+The five long routes left with the loads' side are two ``buf_16`` cells at the west end of
+``soft_mem0`` (one corner) and three cells on their loads' side whose loads spread along the
+channel. For the 22 moved cells the output route is now 1.1 to 1.7 times the net's spread
+(``wire18697``: 626 um for 513, against 1,699 um for 716 on route-3), and the detour has
+moved to the input, whose driver is the cell ahead. Among those drivers are ``buf_1``,
+``dlygate4sd3_1`` and an ``inv_1`` on routes of up to 1,900 um. They pass on the global
+routes and were not judged after detailed routing.
+
+The route ECO ran on a copy of route-3's ``5_2_route_repair.odb`` and its SPEF
+(``build/elec_route_eco``, 3 threads). Its repair made the same 59 buffers as on route-3,
+of which 52 became ``buf_4`` for their spread, and four were moved to their loads' side::
+
+    [INFO FLW-0907] wire18977 moved from (321.855, 629.132) to (321.855, 814.6).
+    [INFO FLW-0907] wire18943 moved from (333.817, 604.189) to (333.817, 814.6).
+    [INFO FLW-0907] wire18942 moved from (342.046, 549.163) to (342.046, 333.62).
+    [INFO FLW-0907] wire18938 moved from (532.108, 700.486) to (532.108, 814.6).
+
+.. list-table:: Route ECO on route-3's route repair database
+   :header-rows: 1
+
+   * - Figure
+     - route-3
+     - this run
+   * - OpenRCX after the ECO: slew / load misses
+     - 13 / 0
+     - 0 / 0
+   * - slow setup WNS, fast hold WNS (ns)
+     - +0.455, +0.049
+     - +0.456, +0.049
+   * - new cells with an output route over 200 um and 1.5 times the spread
+     - 7, three of them ``buf_1`` round ``capture_mem2`` (up to 1,613 um)
+     - 4, none round an SRAM (up to 698 um)
+   * - markers, antenna rounds
+     - 0, one (26 diodes for 8 nets)
+     - 0, one (17 diodes for 6 nets)
+
+The electrical check of sign-off on that ``5_2_route.odb`` (copied as ``6_final.odb``,
+without fill) found no slew or fanout miss at any corner, against 13 slew misses on
+route-3's base database. Three loads at slow remain, on nets from placement that cross the
+capture column or the soft pair::
+
+    place14856/X   600.000000  619.675781  -19.675776 (VIOLATED)
+    place14389/X   300.000000  307.796936   -7.796931 (VIOLATED)
+    _69460_/Y      300.000000  302.341339   -2.341335 (VIOLATED)
+
+OpenRCX reads them at 90 to 93% of their limits on route-3, within the route ECO's 30%
+margin, and they stand after it. We did not find out why the resizer leaves them. The ECO
+with its new margin upsizes all three (below). The worst slew left is 0.456 ns for 0.595 at
+``snapshot_mem1/A_WEN``.
+
+ECO on the base database of route-3
+-----------------------------------
+
+``eco.tcl`` with the margins ran on a copy of route-3's base ``6_final.odb`` and its OpenRCX
+SPEF (``build/elec``, 3 threads, 31 minutes). It took 19 pins over 85% of their limits,
+upsized 11 buffers and the inverter ``_69460_`` (the seven buffers of eco-1, ``place14389``,
+``place13689``, ``place14393`` and ``place14856``), added one hold buffer and reported
+``12 drivers upsized, 26 nets routed again``. The detailed router read 273, 15, 8 and 0
+markers, and no antenna violation was left. The electrical check of sign-off
+(``signoff run --only electrical``) on that database:
+
+.. list-table:: Electrical at slow, sign-off extraction
+   :header-rows: 1
+
+   * - Figure
+     - signoff-5 (eco-1)
+     - this ECO
+   * - slew misses, worst
+     - 0, ``snapshot_mem1/A_ADDR[0]`` at 0.550 ns for 0.595
+     - 0, the same pin at 0.550 ns
+   * - load misses, worst
+     - 2, ``place14856/X`` at 620.2 fF for 600
+     - 0, ``capture_mem2/A_DOUT[50]`` at 59.3 fF for 64
+   * - fanout, worst
+     - 3 of 8
+     - 3 of 8
+
+Every item at every corner and in both modes passed. The run failed only on the pending row
+``louth_beq:electrical``, under which nothing fails any more. ``6_final.odb`` of that run is
+a copy of the ECO's ``6_1_fill.odb``, since ORFS's final report and GDS were not run on it,
+and no other sign-off check was run.
+
+Not run: detailed routing, route repair and the route ECO on the new global route, so the
+whole chain from the committed ``route_global.tcl`` was not judged after routing, and its
+weak drivers on the longer input routes were not checked on extracted wires. The route ECO
+and the ECO were judged by the electrical check alone. Their timing was read only by
+OpenRCX, and ORFS's final report, the GDS and every other sign-off check were not run on
+them. The ECO run took pins from a report with two decimals, since ``-digits 4`` was added
+after it started. The search of the committed script, run again on the same database up to
+its edits, took the same 19 pins and the same 12 drivers.

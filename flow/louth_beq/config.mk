@@ -101,6 +101,9 @@ export ROUTE_HOLD_MARGIN = 0.1
 # ECO: sign-off read 42 load and 19 slew misses at slow on the first routes that met them.
 export ROUTE_SLEW_MARGIN = 30
 export ROUTE_CAP_MARGIN = 30
+# New repair cells within this distance of a macro (um) are moved to its side of their
+# loads. The route ECO left sg13g2_buf_1 cells up to 19 um beyond an SRAM from their loads.
+export ROUTE_MACRO_REACH = 25
 
 # DETAILED ROUTE
 # From about the twelfth pass the markers stay near 130, all Metal4 shorts at SRAM supply
@@ -125,6 +128,14 @@ export ROUTE_ANTENNA_ROUNDS = 3
 export ROUTE_ECO_SETUP_MARGIN = 0.1
 export ROUTE_ECO_HOLD_MARGIN = 0.05
 export ROUTE_ECO_ITERATIONS = 10
+# An sg13g2_buf_1 read 8.4 ns/pF of slew at slow on route-3, so it meets the SRAM inputs'
+# 0.595 ns with 30% margin over about 230 um of wire.
+export ROUTE_ECO_BUFFER_SPREAD = 150
+export ROUTE_ECO_BUFFER = sg13g2_buf_4
+# Percent margins of the ECO's search (eco.tcl) on OpenRCX's slew and load at slow. The
+# sign-off extraction read both up to 12.3% higher on route-3.
+export ECO_SLEW_MARGIN = 15
+export ECO_CAP_MARGIN = 15
 
 # FINISH
 # Decap cells break M1.b on this kit.

@@ -25,10 +25,9 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 global_route -start_incremental
 
 # EDITS
-# The drivers of the nets over the slew or load limit at slow are upsized: on the routed
-# database these are repair buffers left on the far side of an SRAM from their loads
-# (sg13g2_buf_1 into 1,064 um of wire round capture_mem2). Hold is repaired again after,
-# since the faster edges reach the SRAM inputs sooner.
+# The buffers and inverters that drive nets over the slew or load limit at slow are upsized
+# (an sg13g2_buf_1 into 1,064 um of wire round capture_mem2 on route-3). Hold is repaired
+# again after, since the faster edges reach the SRAM inputs sooner.
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -49,29 +48,61 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Sign-off extracts again and writes its slow SPEF with 1.12 times the capacitance, so it
+# read 620.2 fF on a pin that OpenRCX here reads at 556 fF for 600. Every pin within the
+# margins of its limit counts as over it.
 sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -corner slow
-set violations [sta::redirect_string_end]
+report_check_types -max_slew -max_capacitance -max_count 1000000 -digits 4 -corner slow
+set checks [sta::redirect_string_end]
 set drivers [dict create]
-foreach line [split $violations "\n"] {
-  if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line whole name]} {
+set margin ""
+set pins_read 0
+set pattern {^(\S+/\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\((VIOLATED|MET)\)}
+foreach line [split $checks "\n"] {
+  if {[string match "max slew*" $line]} {
+    set margin $::env(ECO_SLEW_MARGIN)
+  } elseif {[string match "max capacitance*" $line]} {
+    set margin $::env(ECO_CAP_MARGIN)
+  }
+  if {![regexp $pattern $line whole name limit value]} {
     continue
   }
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  incr pins_read
+  if {$value <= $limit * (1 - $margin / 100.0)} {
+    continue
+  }
+  utl::info FLW 990 "ECO: $name at $value for a limit of $limit."
+  # The report gives instance names without the database's escapes.
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  set iterm NULL
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 999 "ECO: pin $name of the limit report is not in the database."
+  }
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
       dict set drivers [[$candidate getInst] getName] [$candidate getInst]
     }
   }
 }
+if {$pins_read == 0} {
+  utl::error FLW 984 "ECO: the slew and load report has no pin."
+}
 set upsized 0
 dict for {name inst} $drivers {
   set master [[$inst getMaster] getName]
-  if {![regexp {^sg13g2_buf_(\d+)$} $master whole strength] || $strength >= 16} {
+  if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master whole function strength] || $strength >= 16} {
     utl::warn FLW 996 "ECO: $name ($master) drives a net over its limit and is left as it is."
     continue
   }
-  set target [expr {$strength < 8 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+  set target sg13g2_${function}_[expr {$strength < 8 ? 8 : 16}]
   replace_cell $name $target
   utl::info FLW 997 "ECO: $name $master to $target."
   incr upsized
@@ -90,6 +121,8 @@ remove_fillers
 apply_padding
 legalize_new_cells $kept
 
+# The resizer has already removed the wires of the nets that it touched, while the global
+# router's incremental mode is on, so every changed net is counted, with or without a wire.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -102,8 +135,10 @@ foreach net [$block getNets] {
       set changed 1
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }

@@ -63,7 +63,32 @@ foreach {layers adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 apply_padding
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+
+# The resizer judges the nets that it makes here without wire (EST-0027) and gives each an
+# sg13g2_buf_1, which drove 0.73 to 2.26 ns into SRAM inputs limited to 0.595 ns on route-3.
+# Each new buffer whose net spreads over the given length is upsized before timing repair.
+set spread_limit [ord::microns_to_dbu $::env(ROUTE_ECO_BUFFER_SPREAD)]
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$spread > $spread_limit} {
+    replace_cell [$inst getName] $::env(ROUTE_ECO_BUFFER)
+    utl::info FLW 908 "[$inst getName] to $::env(ROUTE_ECO_BUFFER) for [ord::dbu_to_microns $spread] um of spread."
+  }
+}
 repair_timing -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
+move_to_load_side $cells_before $::env(ROUTE_MACRO_REACH)
 
 # Only new and resized cells move: every other placed cell is locked while they are
 # legalized.

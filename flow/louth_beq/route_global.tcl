@@ -79,16 +79,20 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # The routed wires read loads and slews well over those of the global routes (0.429 pF on
 # an inv_1 whose global route had passed repair), so slew and load are repaired with margins.
+set kept [placed_cells]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 
 global_route -start_incremental
+move_to_load_side $kept $::env(ROUTE_MACRO_REACH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+set kept [placed_cells]
 repair_timing -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
 global_route -start_incremental
+move_to_load_side $kept $::env(ROUTE_MACRO_REACH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
@@ -99,6 +103,8 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
+puts $summary [format "slew misses %d, load misses %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
 close $summary
 set stream [open $reports/grt_timing.rpt]
 puts [read $stream]
