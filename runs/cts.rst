@@ -3,9 +3,10 @@ Scan stitching and clock trees
 
 The clock-tree stage (``make cts``) stitches the scan chains after detailed placement, builds
 the designed ``clk`` trunk and the tree below it, hangs the SRAM clock pins on the register
-tree, and repairs setup and hold at both corners. The committed run is that of commit e5f3dd0
-in ``build/louth_beq``, on placement parasitics with the platform's clock wire RC. Nothing
-here has been checked on routed or extracted parasitics.
+tree, balances the tree by the size of its own drivers, and repairs setup and hold at both
+corners. The current run is in ``build/clock`` (clock stage and global route, 3 threads), on
+placement parasitics with a clock wire RC taken from the sign-off extraction, with a short
+detailed route and extraction in ``build/clock_drt``.
 
 What decided the structure
 --------------------------
@@ -21,7 +22,8 @@ What decided the structure
   Hold repair sees the shift paths.
 - The register tree alone spread its arrivals over 0.52 to 0.57 ns. A leaf balance (a delay
   buffer ahead of the clock pins of every leaf net more than 0.35 ns early) brought the skew
-  to 0.37 ns.
+  to 0.37 ns. It has since been replaced by a balance on the size of the tree's own drivers,
+  which adds no trunk net (see the last section).
 - The tree builder made the clock-gate tree three levels deep, so the gated branches were the
   latest sinks (2.79 ns). The 29 gates are now grouped by location, up to 8 a buffer, under a
   tap of their own: latest sink 2.51 ns.
@@ -97,44 +99,281 @@ parasitics, and the separate trunk branches to each SRAM column that the plan dr
 centre tap and the tree builder's top levels feed them instead). Fast-corner hold ends at
 +0.097 ns, just under the 0.1 ns margin that repair aims at.
 
-Leaf balance and the clock trunk rule
--------------------------------------
+Tree balance and the clock estimate
+-----------------------------------
 
-The routed databases of de1adc7 and 2ed94a8 fail the rule report's clock trunk item (4,313
-and 5,974 um below Metal4 outside pin access). On de1adc7, 2,896 um of it lay on the short
-nets that the leaf balance makes: an early leaf net's clock pins move behind a new series
-``sg13g2_buf_4``, so the old leaf net becomes a trunk net a few microns long, and the
-detailed router wires it on Metal2 and Metal3 inside the pins' own gcells. The global router
-had given every trunk net the Metal4 to Metal5 range, and its guides hold Metal2 and Metal3
-only in the pins' gcells.
+The route-3 database failed the rule report's clock trunk item with 6,011 um below Metal4 on
+870 of 1,233 trunk nets, most of it on the short nets that the old leaf balance made. That
+balance moved an early leaf net's clock pins behind a series ``sg13g2_buf_4``, so the old leaf
+net became a trunk net a few microns long between two buffers, and the detailed router wired
+it on Metal2 and Metal3 inside the pins' own gcells. Its sign-off run also read 0.557 ns of
+``clk`` skew at slow where the clock stage had estimated 0.363 ns.
 
-A scratch run on the placement of 2ed94a8 (clock stage and global route only, 4 threads)
-tried the other way: each early leaf net's own driver takes the first slower master, from
-``sg13g2_buf_2`` through ``sg13g2_dlygate4sd3_1``, that brings it into the window.
+We first compared the clock stage's estimate with the sign-off extraction on the signed-off
+database itself (``eco/6_final.odb`` of ``build/next2``), so that the tree is the same in both.
+Two things differ:
+
+- The platform's clock wire RC (2.49 ohm and 0.145 fF a micron) is that of a low signal
+  layer. The trunk and tree nets run on Metal4 and Metal5, where the sign-off SPEF gives
+  0.44 ohm and 0.136 fF a micron at nominal, plus 20 ohm for every via cut, and sign-off
+  scales the capacitance by 1.12 at slow and 0.88 at fast. The estimate put every sink
+  0.38 ns late (median), more on branches with long nets.
+- Metal4 is blocked over the SRAMs, so a net cannot cross an SRAM column upright and goes
+  round the column's open end. The drain's gated branch has registers below, between and
+  above ``u_soft_mem0`` and ``u_soft_mem1``, and the tree builder joined them across the
+  SRAMs. ``clknet_4_0__leaf_u_drain.gated_clk`` spreads over 578 um and was routed over
+  1,988 um. Its sinks were the latest at sign-off (2.397 ns) and 0.35 ns later than estimated.
+  No wire RC can show this, so it is mended in the structure.
+
+``CLOCK_WIRE_RC`` in ``config.mk`` now sets the clock wire RC for the clock stage and for the
+clock report: 0.70 ohm a micron (the wire and its share of the via stacks, fitted on the
+sinks' arrivals) and 0.152 fF at slow, 0.120 fF at fast. On the signed-off database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - clk skew slow / fast (ns)
+     - clk insertion slow / fast (ns)
+   * - estimate, platform clock RC
+     - 0.363 / 0.382
+     - 2.654 / 1.584
+   * - estimate, ``CLOCK_WIRE_RC``
+     - 0.298 / 0.115
+     - 2.143 / 0.950
+   * - sign-off SPEF
+     - 0.557 / 0.335
+     - 2.397 / 1.190
+   * - sign-off SPEF, drain branch left out
+     - 0.336 / 0.167
+     - 2.177 / 1.022
+
+Both extremes of the new estimate lie outside the drain branch. Without that branch the
+estimate is within 0.04 ns of the extraction at slow and 0.05 ns at fast, and sink by sink its
+error has a spread of 0.04 ns (0.06 ns with the platform RC) about a median of -0.01 ns.
+
+The tree is now built as follows:
+
+- Bands. The sinks of each gated branch are grouped by the stretch of an SRAM column that
+  they lie in (between, below or above its SRAMs), with one group for the open core. Where a
+  branch has more than one group, a ``sg13g2_buf_16`` beside the clock gate drives one
+  ``sg13g2_buf_8`` for each group, placed at the column's open side for a column band and at
+  the centre of the sinks in the open core, and the tree builder builds a tree below each. It
+  then puts a root buffer beside each of those buffers, which the clock stage removes again
+  (``clk_band_*`` drives the root's loads). 26 of the 29 gated branches were split, into 58
+  bands.
+- Tree balance. In place of the series buffers, the tree's own drivers are slowed through
+  ``sg13g2_buf_16`` to ``sg13g2_dlygate4sd2_1``, top down. A driver above the leaves takes the
+  slowest master that keeps every leaf below it at least 0.02 ns ahead of the latest leaf,
+  with at most 0.8 ns of slew at the next stage's inputs. A leaf driver takes the first master
+  that brings its net within 0.25 ns of the latest, with at most 0.2 ns of slew at the clock
+  pins (sign-off allows 150 ps at typical, which reads about 0.6 of slow). The balance adds
+  no buffer.
+- Delay gates count as buffer stages in every walk of the clock tree in ``cts_repair.tcl``.
+
+The tree by depth from the ``clk`` port, with the routed wire by layer and the extracted
+arrival at each depth's loads at slow (short detailed route of ``build/clock_drt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Nets
+     - Buffer stages fed
+     - Sinks fed
+     - Wire Metal2 / Metal3 / Metal4 / Metal5 (um)
+     - Arrival at the loads (ns)
+   * - 0
+     - 1
+     - 1 buf_16
+     - 0
+     - 0 / 4 / 24 / 0
+     - 0.028 to 0.028
+   * - 1
+     - 1
+     - 1 buf_16
+     - 0
+     - 0 / 0 / 1 / 594
+     - 0.173 to 0.173
+   * - 2
+     - 1
+     - 1 buf_16
+     - 0
+     - 0 / 0 / 83 / 506
+     - 0.319 to 0.319
+   * - 3
+     - 1
+     - 2 buf_16
+     - 0
+     - 0 / 13 / 617 / 19
+     - 0.489 to 0.490
+   * - 4
+     - 2
+     - 4 buf_16, 1 buf_4
+     - 0
+     - 7 / 2 / 283 / 541
+     - 0.622 to 0.699
+   * - 5
+     - 5
+     - 2 buf_8, 29 clock gates
+     - 1
+     - 13 / 315 / 1,922 / 2,571
+     - 0.823 to 1.003
+   * - 6
+     - 31
+     - 1 buf_16, 24 buf_2, 4 buf_4, 4 buf_8
+     - 0
+     - 93 / 148 / 429 / 341
+     - 1.004 to 1.301
+   * - 7
+     - 33
+     - 12 buf_1, 19 buf_16, 6 buf_2, 4 buf_4, 32 buf_8, 8 dlygate4sd1_1, 1 dlygate4sd2_1
+     - 0
+     - 17 / 55 / 7,510 / 14,876
+     - 1.203 to 1.833
+   * - 8
+     - 82
+     - 307 buf_16, 15 buf_8
+     - 98
+     - 1,048 / 2,434 / 12,493 / 14,575
+     - 1.365 to 2.214
+   * - 9
+     - 322
+     - 93 buf_16, 2 buf_4, 18 buf_8
+     - 1,541
+     - 17,592 / 24,978 / 20,044 / 4,039
+     - 1.522 to 2.411
+   * - 10
+     - 113
+     - 35 buf_16, 93 buf_8
+     - 437
+     - 3,579 / 3,789 / 5,194 / 7,340
+     - 1.678 to 2.233
+   * - 11
+     - 128
+     - 448 buf_16, 34 buf_4, 8 buf_8
+     - 0
+     - 151 / 466 / 13,178 / 17,620
+     - 1.865 to 2.092
+   * - 12
+     - 490
+     - -
+     - 2,489
+     - 16,802 / 20,502 / 60 / 0
+     - 1.986 to 2.302
+
+The figures before are those of the route-3 run (``build/next2``, 8 threads), after are those
+of ``build/clock`` (3 threads). Trunk nets are counted as nets with a buffer stage anywhere
+below them (a buffer, an inverter or a delay gate, also behind a clock gate).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Series buffers (committed)
-     - Sized drivers (scratch)
-   * - series leaf buffers / drivers sized
-     - 940 / 0
-     - 28 / 677
-   * - trunk nets
-     - 1,233
-     - 321
-   * - skew slow / fast, insertion slow (ns)
-     - 0.363 / 0.382, 2.656
-     - 0.367 / 0.392, 2.656
-   * - worst clock sink slew at slow (ns)
+     - Before
+     - After
+   * - Clock wire RC of the estimate at slow
+     - 2.49 ohm, 0.145 fF a micron
+     - 0.70 ohm, 0.152 fF a micron
+   * - Series leaf buffers
+     - 940
+     - 0
+   * - Tree drivers slowed
+     - 0
+     - 189
+   * - Band buffers
+     - 0
+     - 58 on 26 gated branches
+   * - Clock buffers in the tree walk
+     - 2,092
+     - 1,217
+   * - Trunk nets
+     - 1,237
+     - 325
+   * - Trunk nets with every pin within 10 um
+     - 511
+     - 15
+   * - clk skew, estimate, slow / fast (ns)
+     - 0.363 / 0.382
+     - 0.250 / 0.165
+   * - clk insertion, estimate, slow (ns)
+     - 2.656
+     - 2.204
+   * - Worst clk sink slew, estimate, slow (ns)
      - 0.175
-     - 0.521
-   * - global route, slow setup / fast hold (ns)
-     - +0.034 / +0.098
-     - +0.049 / +0.100
+     - 0.104
+   * - Clock stage setup / hold WNS at slow (ns)
+     - +0.113 / +0.246
+     - +0.082 / +0.214
+   * - Clock stage setup / hold WNS at fast (ns)
+     - +2.349 / +0.098
+     - +2.416 / +0.100
+   * - Hold cells from repair after the tree
+     - 639
+     - 346
+   * - Global route setup / hold WNS at slow (ns)
+     - -0.040 / +0.241
+     - +0.038 / +0.218
+   * - Global route setup / hold WNS at fast (ns)
+     - +2.347 / +0.100
+     - +2.414 / +0.086
+   * - Hold buffers from repair at global route
+     - 46
+     - 176
+   * - Global-route wire, overflow
+     - 3,713,126 um, 0
+     - 3,634,768 um, 0
+   * - clk skew, extracted, slow / fast (ns)
+     - 0.557 / 0.335
+     - 0.475 / 0.361
+   * - clk insertion, extracted, slow (ns)
+     - 2.397
+     - 2.411
+   * - Trunk wire below Metal4 (rule report)
+     - 6,011 um on 870 of 1,233 nets
+     - 1,526 um on 184 of 314 nets
 
-``replace_cell`` drops the estimated parasitics of the swapped cell's nets, so each swap is
-followed by a new estimate of both nets. Not checked: detailed routing, hold and slew on
-extracted parasitics, and why 72 sinks end above the 0.5 ns slew that the balance allowed.
-The change is not in the flow.
+``make cts`` ends in ``CLOCK PASS``, and the tree balance log reads::
+
+    [INFO FLW-0976] 58 band buffers on 26 gated branches.
+    [INFO FLW-0979] 56 band nets take over their root buffer's loads.
+    [INFO FLW-0985] Tree balance pass 1: latest 2.162 ns, 280 steps to slower masters, 2 leaf nets early, 2 brought into the window.
+    [INFO FLW-0985] Tree balance pass 2: latest 2.166 ns, 18 steps to slower masters, 0 leaf nets early, 0 brought into the window.
+    [INFO FLW-0985] Tree balance pass 3: latest 2.166 ns, 2 steps to slower masters, 0 leaf nets early, 0 brought into the window.
+
+The 15 trunk nets with every pin within 10 um all join a clock gate to the buffer beside it
+(the tree builder's root buffer, or the new ``buf_16`` of a split branch). None joins two
+buffers.
+
+The extracted figures after come from a short detailed route of the ``build/clock`` global
+routes in ``build/clock_drt`` (ORFS's step with ``DETAILED_ROUTE_END_ITERATION=1``, which left
+1,761 markers), extracted with the kit's OpenRCX rules and via resistances and scaled as
+sign-off scales them. The trunk nets in that row are the rule report's own count, which does
+not yet count delay gates. The figures before are those of sign-off on the ECO database.
+
+The extracted skew (0.475 ns) is 0.22 ns above the estimate (0.250 ns), so on the new tree the
+estimate does not yet hold to 0.05 ns. The latest sinks are again in the drain's branch
+(``u_drain.read_symbol[1]`` at 2.411 ns), and the longest detours are now on the nets that
+the bands add or keep across the soft SRAMs:
+
+- ``clk_band_tap_25`` (the drain's band buffers) is routed over 3,040 um for 1,676 um of
+  spread.
+- ``clk_gate_group_3`` (trunk, to the drain's gate) is routed over 2,064 um for 1,305 um.
+- ``clknet_7_86__leaf_clk_tap`` (register tree) is routed over 1,040 um for 362 um.
+
+Not checked
+~~~~~~~~~~~
+
+- The new tree was routed by one pass of the detailed router only, with markers left, and
+  not through the route repair, ECO and sign-off. Its extracted skew and trunk wire are
+  therefore indicative.
+- Why the drain's band nets still detour round the soft SRAMs was not found.
+- The balance slows branch drivers that drive long nets (``sg13g2_buf_1`` and delay gates on
+  up to 600 um). Their delay rests on the wire capacitance more than the old tree's did, and
+  the clock RC was calibrated on a tree of strong drivers.
+- The fast-corner capacitance (0.88 of nominal) was checked against the SPEF at fast only on
+  the old tree, where the estimate read 0.05 ns less skew than the extraction.
+- Clock pin slew was read at slow only: 0.104 ns worst on the estimate and 0.196 ns on the
+  short route's extraction. Sign-off's check at typical was not run. The slew at the inputs
+  of depth 8 reads 0.864 ns extracted, above the 0.8 ns that the balance allowed on the
+  estimate.

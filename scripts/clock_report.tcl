@@ -19,10 +19,11 @@ set sdc_file [expr {[info exists ::env(CLOCK_REPORT_SDC)] ? $::env(CLOCK_REPORT_
 # ONE SESSION PER CORNER
 # Several corners in one session mix their latencies, so each corner gets its own openroad.
 if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
   set failed 0
   foreach corner $corners {
     set ::env(CLOCK_REPORT_CORNER) $corner
-    set status [catch {exec -ignorestderr openroad -exit -no_init -no_splash -threads 4 [info script] 2>@1} output]
+    set status [catch {exec -ignorestderr openroad -exit -no_init -no_splash -threads $threads [info script] 2>@1} output]
     foreach line [split $output "\n"] {
       if {[regexp {^(FIGURE|CLOCK|  |corner|sinks|utilization|tree)} $line]} {
         puts $line
@@ -67,8 +68,26 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
   puts "corner $corner: parasitics from $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  # The clock wire RC is the clock stage's own, read from the block's config.mk.
+  set stream [open $root/flow/louth_beq/config.mk]
+  set config [read $stream]
+  close $stream
+  set resistance ""
+  if {[regexp -line {^export CLOCK_WIRE_RC = (.*)$} $config -> clock_rc]} {
+    foreach {name value_r value_c} $clock_rc {
+      if {$name eq $corner} {
+        set resistance $value_r
+        set capacitance $value_c
+      }
+    }
+  }
+  if {$resistance eq ""} {
+    puts "CLOCK ERROR: no clock wire RC for the $corner corner in flow/louth_beq/config.mk"
+    exit 2
+  }
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
   estimate_parasitics -placement
-  puts "corner $corner: parasitics estimated from placement"
+  puts "corner $corner: parasitics estimated from placement, clock wire $resistance kohm and $capacitance pF a micron"
 }
 
 # SINKS

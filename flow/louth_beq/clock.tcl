@@ -144,18 +144,109 @@ utl::info FLW 973 "clk trunk of [llength $points] buffers over [format %.0f [to_
 # signal layers.
 set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 
+# SRAM BANDS
+# Metal4 is blocked over the SRAMs for routing, so a clock net cannot cross an SRAM column
+# upright, and goes round the column's open end. A tree net of the drain's gated branch
+# came out 1,988 um long for 578 um of spread, and its sinks 0.35 ns later than the clock
+# stage estimated. The sinks of a gated branch are therefore grouped into bands: one for
+# each stretch of an SRAM column between, below or above its SRAMs, and one for the open
+# core. Each band gets a buffer and a tree of its own. A column band's buffer sits at the
+# column's open side, so that its net runs clear of the SRAMs.
+set ::macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+
+proc band_of {x y} {
+  set column {}
+  foreach box $::macros {
+    if {$x >= [$box xMin] && $x <= [$box xMax]} {
+      lappend column $box
+    }
+  }
+  if {![llength $column]} {
+    return open
+  }
+  set below 0
+  foreach box $column {
+    if {[$box yMax] <= $y} {
+      incr below
+    }
+  }
+  set west [tcl::mathfunc::min {*}[lmap box $column {$box xMin}]]
+  set east [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
+  return [list $west $east $below]
+}
+
+set ::band_buffers 0
+set ::band_taps 0
+proc band_nets {net} {
+  set bands [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 975 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape."
+    }
+    dict lappend bands [band_of $x $y] [list $iterm $x $y]
+  }
+  if {[dict size $bands] < 2} {
+    return [list [$net getName]]
+  }
+  # The clock gate is too weak for the spread of the band buffers, so a trunk buffer beside
+  # it drives them.
+  set core [$::block getCoreArea]
+  set driver [$net getFirstOutput]
+  lassign [$driver getAvgXY] found x y
+  set tap [clock_net clk_band_tap_$::band_taps]
+  set root [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] clk_band_root_$::band_taps]
+  incr ::band_taps
+  [$root findITerm A] connect $net
+  [$root findITerm X] connect $tap
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set nets {}
+  dict for {band loads} $bands {
+    set y [expr {[tcl::mathop::+ {*}[lmap item $loads {lindex $item 2}]] / [llength $loads]}]
+    if {$band eq "open"} {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $loads {lindex $item 1}]] / [llength $loads]}]
+    } else {
+      lassign $band west east
+      set x [expr {$west - [$core xMin] > [$core xMax] - $east ? $west - [um 10] : $east + [um 10]}]
+    }
+    set index $::band_buffers
+    set output [clock_net clk_band_$index]
+    set master [[ord::get_db] findMaster $::env(CLOCK_BAND_BUFFER)]
+    set buffer [odb::dbInst_create $::block $master clk_band_buffer_$index]
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    foreach item $loads {
+      [lindex $item 0] connect $output
+    }
+    lappend nets [$output getName]
+    incr ::band_buffers
+  }
+  return $nets
+}
+
 # TREE BUILDER
 # With -clk_nets the trunk is kept as built. A gated branch gets a tree only if its net is
-# listed, so every clock-gate output is named, and hclk gets a tree from its own port.
+# listed, so every clock-gate output or band is named, and hclk gets a tree from its own port.
 set tree_nets [list clk_tap hclk]
 foreach inst [$block getInsts] {
   if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
+      lappend tree_nets {*}[band_nets $gated]
     }
   }
 }
+global_connect
+utl::info FLW 976 "$::band_buffers band buffers on $::band_taps gated branches."
 set ::env(CTS_ARGS) [list \
   -clk_nets [join $tree_nets] \
   -sink_clustering_enable \

@@ -74,10 +74,28 @@ export CLOCK_MAX_LAYER = Metal5
 export CLOCK_SRAM_BUFFER = sg13g2_buf_8
 # SRAM clock pins join a register tree net within this distance (um).
 export CLOCK_JOIN_REACH = 250
-# Leaf nets earlier than the latest by more than the window get a delay buffer (ns).
-export CLOCK_LEAF_WINDOW = 0.35
+# Clock wire RC for the placement estimate, as corner, kohm and pF a micron. The tree and
+# trunk nets run on Metal4 and Metal5, whose wire in the sign-off extraction of the routed
+# database takes 0.44 ohm and 0.136 fF a micron plus 20 ohm a via cut (kit rules, nominal).
+# The capacitance is scaled as sign-off scales it (1.12 at slow, 0.88 at fast), and the
+# resistance carries the via stacks at each pin. The platform's 2.49 ohm a micron put the
+# clock stage's insertion 0.26 ns late against extraction.
+export CLOCK_WIRE_RC = slow 0.70E-03 0.152E-03 fast 0.70E-03 0.120E-03
+# Leaf nets earlier than the latest by more than the window are slowed (ns).
+export CLOCK_LEAF_WINDOW = 0.25
 export CLOCK_LEAF_PASSES = 4
+# Masters for a slowed tree driver, fastest first.
+export CLOCK_SLOW_MASTERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+# Slew allowed at slow behind a slowed driver (ns). At the clock pins it stays well inside
+# sign-off's 150 ps at typical, which reads 0.6 of slow. At the inputs of the next tree stage
+# the kit allows 2.5 ns, and that stage restores the edge.
+export CLOCK_SINK_MAX_SLEW = 0.2
+export CLOCK_STAGE_MAX_SLEW = 0.8
+# Drives the clock pins split off a net that also feeds buffers.
 export CLOCK_LEAF_BUFFER = sg13g2_buf_4
+# Drives the sinks of a gated branch in one gap of an SRAM column (clock.tcl).
+export CLOCK_BAND_BUFFER = sg13g2_buf_8
 # Drives each group of a clock net split for the fanout limit (cts_repair.tcl).
 export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 # The kit's fanout limit of 8 holds on clock nets too.

@@ -29,10 +29,10 @@ proc clock_buffers {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|lgcp)_} $master]} {
         continue
       }
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master]} {
         lappend found $inst
       }
       foreach output [$inst getITerms] {
@@ -58,7 +58,7 @@ proc mean {values} {
 }
 
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  return [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
 }
 
 # Register clock pins below a net, through buffers.
@@ -91,6 +91,38 @@ proc distance {iterm x y} {
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
 }
 
+# BAND ROOTS
+# The tree builder puts a root buffer beside the driver of each band net, which would leave
+# a trunk net a few microns long between two buffers. The band buffer drives the root
+# buffer's net itself, and the root buffer goes.
+set merged 0
+foreach net [$block getNets] {
+  if {![string match clk_band_* [$net getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set below [[$root findITerm X] getNet]
+  if {$below eq "NULL"} {
+    continue
+  }
+  foreach iterm [$below getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  incr merged
+}
+utl::info FLW 979 "$merged band nets take over their root buffer's loads."
+
 # MIXED NETS
 # The tree builder leaves a few nets that drive buffers and clock pins together. The
 # global router gives the clock layer range only to nets without clock pins, while every
@@ -113,12 +145,12 @@ while {[llength $pending]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$inst getMaster] getName]]} {
       lappend buffers $inst
     } else {
       lappend pins $iterm
     }
-    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -302,7 +334,7 @@ while {[llength $pending]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -346,72 +378,188 @@ while {[llength $pending]} {
 utl::info FLW 989 "$fanout_buffers buffers added for the clock fanout limit of $limit."
 global_connect
 
-# LEAF BALANCE
-# The register tree, the gated branches and the SRAM pins end within about 0.7 ns of each
-# other at the slow corner, more than the tree's share of the skew. Every leaf net that
-# arrives more than CLOCK_LEAF_WINDOW ahead of the latest is delayed by a buffer in front
-# of its clock pins, one buffer a net in each pass. Buffers on a mixed net stay on it, so
-# a padded net never delays a branch below it.
+# TREE BALANCE
+# The register tree, the gated branches and the SRAM pins end within about 0.5 ns of each
+# other at the slow corner, more than the tree's share of the skew. The tree is balanced by
+# slowing its own drivers, top down, through CLOCK_SLOW_MASTERS. A driver above the leaves
+# takes the slowest master that keeps every leaf below it ahead of the latest, so a whole
+# early branch moves at once and the next stage restores the slew. A leaf net that still
+# arrives more than CLOCK_LEAF_WINDOW ahead of the latest takes the first master that brings
+# it into the window. No buffer is added in series, because the old leaf net would become a
+# trunk net a few microns long, which the detailed router wires on Metal2 and Metal3.
 proc leaf_nets {} {
   set nets [dict create]
   set pins [all_registers -clock clk -edge_triggered -clock_pins]
   foreach inst [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
     lappend pins [get_pins -of_objects $inst -filter "lib_pin_name == A_CLK"]
   }
-  foreach pin [concat {*}$pins] {
+  # The SRAM clock pins are registers to the timer as well.
+  foreach pin [lsort -unique [concat {*}$pins]] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict lappend nets [$net getName] $pin
   }
   return $nets
 }
 
-set window $::env(CLOCK_LEAF_WINDOW)
-set padded 0
-for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
-  estimate_parasitics -placement
-  set arrivals [dict create]
-  set leaves [leaf_nets]
-  dict for {name pins} $leaves {
-    dict set arrivals $name [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set early 0
-  dict for {name arrival} $arrivals {
-    if {$arrival >= $latest - $window} {
+# Nets below clk through buffers and clock gates, by depth, with the nets each feeds.
+proc tree_levels {} {
+  set levels [dict create]
+  set children [dict create]
+  set queue [list [list [[$::block findBTerm clk] getNet] 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set net [$block findNet $name]
-    set loads [lmap pin [dict get $leaves $name] {sta::sta_to_db_pin $pin}]
-    # The buffer goes to the mean of its load pins, not of their cells. An SRAM's centre
-    # lies far inside the macro, and the legalizer moved such a buffer to the far edge
-    # (200 um from the clock pin, 0.76 ns of slew at global route).
-    set x 0
-    set y 0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      if {!$found} {
-        utl::error FLW 986 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape."
+    dict set seen [$net getName] 1
+    dict lappend levels $depth $net
+    dict set children [$net getName] {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9]|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+        continue
       }
-      incr x [expr {$pin_x / [llength $loads]}]
-      incr y [expr {$pin_y / [llength $loads]}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          dict lappend children [$net getName] [[$output getNet] getName]
+        }
+      }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)] clk_leaf_delay_$padded]
-    set delayed [odb::dbNet_create $block clk_leaf_delayed_$padded]
-    $delayed setSigType CLOCK
-    foreach iterm $loads {
-      $iterm connect $delayed
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $delayed
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr padded
-    incr early
   }
-  utl::info FLW 985 "Leaf balance pass $pass: latest [format %.3f $latest] ns, $early leaf nets delayed."
-  if {!$early} {
+  return [list $levels $children]
+}
+
+proc latest_of {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc mean_of {pins} {
+  return [mean [lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc slew_of {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
+
+# Swapping a master drops the estimated parasitics of the instance's nets, and the timer
+# then sees only pin loads (0.08 to 0.1 ns early on a leaf net). Both nets are estimated
+# again before the next arrival is read, which gives the same figure as a full estimate.
+proc swap_master {inst master} {
+  replace_cell [$inst getName] $master
+  foreach name {A X} {
+    est::estimate_parasitic_net [sta::find_net [[[$inst findITerm $name] getNet] getName]]
+  }
+}
+
+proc input_pins {net} {
+  return [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    pin_of $iterm
+  }]
+}
+
+set window $::env(CLOCK_LEAF_WINDOW)
+set masters $::env(CLOCK_SLOW_MASTERS)
+set guard 0.02
+set original [dict create]
+for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  set leaves [leaf_nets]
+  set latest [tcl::mathfunc::max {*}[lmap {name pins} $leaves {mean_of $pins}]]
+  lassign [tree_levels] levels children
+  set depths [lsort -integer [dict keys $levels]]
+
+  # Leaf clock pins below each net
+  set below [dict create]
+  foreach depth [lreverse $depths] {
+    foreach net [dict get $levels $depth] {
+      set name [$net getName]
+      set pins [expr {[dict exists $leaves $name] ? [dict get $leaves $name] : {}}]
+      foreach child [dict get $children $name] {
+        lappend pins {*}[dict get $below $child]
+      }
+      dict set below $name $pins
+    }
+  }
+
+  # One depth at a time, every driver of the depth takes one master slower in each round,
+  # so that the timer is updated once a round rather than once a driver.
+  set changed 0
+  set early 0
+  set reached 0
+  foreach depth $depths {
+    set active {}
+    foreach net [dict get $levels $depth] {
+      set name [$net getName]
+      set pins [dict get $below $name]
+      set driver [$net getFirstOutput]
+      if {![llength $pins] || $driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[$inst isDoNotTouch] || [lsearch -exact [lrange $masters 0 end-1] [[$inst getMaster] getName]] < 0} {
+        continue
+      }
+      set leaf [dict exists $leaves $name]
+      if {$leaf && [mean_of $pins] < $latest - $window} {
+        incr early
+        lappend active [list $inst $name $pins $pins $::env(CLOCK_SINK_MAX_SLEW) 1]
+      } elseif {!$leaf && [latest_of $pins] <= $latest - 2 * $guard} {
+        lappend active [list $inst $name $pins [input_pins $net] $::env(CLOCK_STAGE_MAX_SLEW) 0]
+      }
+    }
+    while {[llength $active]} {
+      set previous [dict create]
+      foreach item $active {
+        set inst [lindex $item 0]
+        set master [[$inst getMaster] getName]
+        dict set previous [$inst getName] $master
+        if {![dict exists $original [$inst getName]]} {
+          dict set original [$inst getName] $master
+        }
+        swap_master $inst [lindex $masters [expr {[lsearch -exact $masters $master] + 1}]]
+      }
+      set next {}
+      set undo {}
+      foreach item $active {
+        lassign $item inst name pins slew_pins slew_limit leaf
+        if {[latest_of $pins] > $latest - $guard || [slew_of $slew_pins] > $slew_limit} {
+          lappend undo $inst
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {$leaf && [mean_of $pins] >= $latest - $window} {
+          incr reached
+        } elseif {$master ne [lindex $masters end]} {
+          lappend next $item
+        }
+      }
+      foreach inst $undo {
+        swap_master $inst [dict get $previous [$inst getName]]
+      }
+      incr changed [expr {[llength $active] - [llength $undo]}]
+      set active $next
+    }
+  }
+  utl::info FLW 985 "Tree balance pass $pass: latest [format %.3f $latest] ns, $changed steps to slower masters,\
+    $early leaf nets early, $reached brought into the window."
+  if {!$changed} {
     break
   }
+}
+
+set chosen [dict create]
+dict for {name master} $original {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $master} {
+    dict incr chosen "$master to $now"
+  }
+}
+dict for {change count} $chosen {
+  utl::info FLW 990 "Tree balance: $count drivers from $change."
 }
 
 global_connect

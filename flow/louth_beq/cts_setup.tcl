@@ -16,5 +16,10 @@ estimate_parasitics -placement
 repair_design
 
 # CLOCK TREE
+# The tree builder, the leaf balance and repair after the tree all time the clock on
+# these values, which replace the platform's clock wire RC.
+foreach {corner resistance capacitance} $::env(CLOCK_WIRE_RC) {
+  set_wire_rc -clock -corner $corner -resistance $resistance -capacitance $capacitance
+}
 source $::env(BLOCK_DIR)/clock.tcl
 global_connect
