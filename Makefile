@@ -436,6 +436,9 @@ place-checks: $(STAMPS)/place.done
 	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/west_strip_blocked.tcl --database $(RESULTS)/3_place.odb \
 	  --says "FAIL  west_strip" -- openroad -python -exit scripts/check_floorplan.py {database} \
 	  --cells $(BUILD)/cells.json
+	RAIL_FEEDS_DB=$(RESULTS)/3_place.odb openroad -exit -no_init -threads 1 scripts/rail_feeds.tcl
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/strap_without_stacks.tcl --database $(RESULTS)/3_place.odb \
+	  --says "FLW-0919" -- env RAIL_FEEDS_DB={database} openroad -exit -no_init -threads 1 scripts/rail_feeds.tcl
 	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/strap_on_reserved_track.tcl \
 	  --database $(RESULTS)/3_place.odb --says "FAIL  reserved_tracks" -- openroad -python -exit \
 	  scripts/rule_check.py {database} --report $(BUILD)/faults/rule_report.txt

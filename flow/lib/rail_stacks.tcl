@@ -57,6 +57,52 @@ proc net_shapes {net layer_name kind} {
   return $shapes
 }
 
+# DROPPED STRAPS
+# pdngen removes every strap that it cannot join to a layer below, and the core
+# grid has no connection of its own, so only straps that cross an SRAM's Metal5
+# straps survive. The straps between the macro columns are put back here, each a
+# copy of its western neighbour with its pin boxes, before the stacks are built.
+proc restore_straps {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps [lsort -integer -index 0 [net_shapes $net TopMetal1 STRIPE]]
+    if {[llength $straps] < 2} {
+      utl::error FLW 906 "$net_name has [llength $straps] TopMetal1 straps."
+    }
+    set pitch {}
+    foreach strap [lrange $straps 0 end-1] next [lrange $straps 1 end] {
+      set gap [expr {[lindex $next 0] - [lindex $strap 0]}]
+      if {$pitch eq "" || $gap < $pitch} {
+        set pitch $gap
+      }
+    }
+    set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set layer [$tech findLayer TopMetal1]
+    set count 0
+    foreach strap [lrange $straps 0 end-1] next [lrange $straps 1 end] {
+      lassign $strap x1 y1 x2 y2
+      set gap [expr {[lindex $next 0] - $x1}]
+      if {$gap % $pitch} {
+        utl::error FLW 907 "$net_name straps at [to_um $x1] and [to_um [lindex $next 0]] um are off the [to_um $pitch] um pitch."
+      }
+      for {set shift $pitch} {$shift < $gap} {incr shift $pitch} {
+        odb::dbSBox_create $swire $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 STRIPE
+        foreach box [$pin getBoxes] {
+          if {[$box xMin] == $x1 && [$box xMax] == $x2} {
+            odb::dbBox_create $pin [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+              [expr {[$box xMax] + $shift}] [$box yMax]
+          }
+        }
+        incr count
+      }
+    }
+    utl::info FLW 908 "$net_name: restored $count of [expr {[llength $straps] + $count}] straps."
+  }
+}
+
 # pdngen would stack its vias straight up from the rail, which puts a Metal5
 # landing on or next to a reserved track for most rails. Each stack here
 # climbs to Metal4 on the rail, jogs on Metal4 to the centre of the nearest
@@ -113,4 +159,60 @@ proc build_rail_stacks {} {
   }
   set dbu [$tech getDbUnitsPerMicron]
   utl::info FLW 905 "Longest Metal4 jog [format %.3f [expr {double($longest_jog) / $dbu}]] um."
+}
+
+# RAIL FEEDS
+# A rail span without a stack carries the current of every cell along it to the
+# next one, and a stack has about 44 ohm against 23 ohm for a strap pitch of rail,
+# so one long span can break the Metal1 current limit. No span, from a rail end or
+# a stack to the next stack, may be longer than the strap pitch of its net.
+proc check_rail_feeds {} {
+  set block [ord::get_db_block]
+  set errors 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set centres [lsort -integer -unique [lmap strap [net_shapes $net TopMetal1 STRIPE] {
+      expr {([lindex $strap 0] + [lindex $strap 2]) / 2}
+    }]]
+    set pitch [lindex $centres end]
+    foreach left [lrange $centres 0 end-1] right [lrange $centres 1 end] {
+      set pitch [expr {min($pitch, $right - $left)}]
+    }
+    set feeds [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] eq "rail_via1"} {
+          dict lappend feeds [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+    set longest 0
+    foreach rail [net_shapes $net Metal1 FOLLOWPIN] {
+      lassign $rail x1 y1 x2 y2
+      set rail_y [expr {($y1 + $y2) / 2}]
+      set stops [list $x1 $x2]
+      if {[dict exists $feeds $rail_y]} {
+        foreach x [dict get $feeds $rail_y] {
+          if {$x >= $x1 && $x <= $x2} {
+            lappend stops $x
+          }
+        }
+      }
+      set stops [lsort -integer $stops]
+      foreach left [lrange $stops 0 end-1] right [lrange $stops 1 end] {
+        set span [expr {$right - $left}]
+        set longest [expr {max($longest, $span)}]
+        if {$span > $pitch} {
+          incr errors
+          if {$errors <= 10} {
+            utl::warn FLW 909 "$net_name rail at y [to_um $rail_y] um has no stack from x [to_um $left] to [to_um $right] um."
+          }
+        }
+      }
+    }
+    utl::info FLW 910 "$net_name: longest rail span without a stack [to_um $longest] um, strap pitch [to_um $pitch] um."
+  }
+  if {$errors} {
+    utl::error FLW 919 "$errors rail spans are longer than the strap pitch."
+  }
 }

@@ -10,7 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # pdngen draws the rails and the TopMetal1 straps only. The stacks between
 # them are built after it (rail_stacks.tcl), because each needs a Metal4 jog
-# away from the reserved Metal5 tracks. TopMetal2 belongs to the chip.
+# away from the reserved Metal5 tracks. pdngen also drops every strap that
+# crosses no SRAM, having nothing to join it to, and grid_finish.tcl puts those
+# back. TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 37.8 -extend_to_boundary
