@@ -363,6 +363,12 @@ clock-routed: $(STAMPS)/eco.done
 # Grid currents of the sign-off run's drop analysis against the technology LEF's limits.
 em: $(STAMPS)/eco.done
 	openroad -python -exit scripts/em_check.py $(SIGNOFF_OUT)/ir --database $(ECO_RESULTS)/6_final.odb 2>&1 | tee $(BUILD)/em_report.txt
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON) $(FAULTS)/em_check_overload.py $(SIGNOFF_OUT)/ir/VSS.current.csv $(BUILD)/faults/em_overload
+	cp $(SIGNOFF_OUT)/ir/VDD.current.csv $(BUILD)/faults/em_overload/
+	openroad -python -exit scripts/em_check.py $(BUILD)/faults/em_overload --database $(ECO_RESULTS)/6_final.odb \
+	  > $(BUILD)/faults/em_overload.log 2>&1; test $$? -eq 1
+	grep "OVER VSS" $(BUILD)/faults/em_overload.log
 
 scan-shift-final: $(STAMPS)/eco.done
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work $(BUILD)/scan_shift_final 2>&1 \
