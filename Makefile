@@ -227,7 +227,7 @@ ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sha: $(STAMPS)/finish.done FORCE
-	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH" \
+	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH,ECO" \
 	  $(BLOCK)/eco.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
