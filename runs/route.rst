@@ -472,3 +472,86 @@ OpenRCX, and ORFS's final report, the GDS and every other sign-off check were no
 them. The ECO run took pins from a report with two decimals, since ``-digits 4`` was added
 after it started. The search of the committed script, run again on the same database up to
 its edits, took the same 19 pins and the same 12 drivers.
+
+Clock trunk below Metal4
+------------------------
+
+The clock trunk (324 nets from the roots to the inputs of the last buffer stage) must run
+on Metal4 and Metal5, and the rule check allows a low segment only where it lies wholly
+within 1 um of a pin box of its own net. The newest full run failed it::
+
+    FAIL  clock_trunk: 2997.3 um below Metal4 outside pin access on 202 of 324 trunk nets
+    (4 of them into clock gates only): clk_gate_group_3 909.1 um, clknet_7_83__leaf_clk_tap
+    191.3 um, clk_band_46 66.8 um, clk_band_14 46.0 um, clk_band_3 42.5 um and 197 more
+
+There were two causes, one in each router.
+
+Global route. A guide check on ``route.guide`` (``build/scripts/guide_check.py``, which
+counts Metal1 to Metal3 gcells of a trunk net's guides outside the gcells of its own pins)
+found 144 such gcells on three nets: ``clk_gate_group_3`` 136, ``clk_band_tap_25`` 6 and
+``hclk`` 2. ``clk_gate_group_3`` drives the clock pins of five ``slgcp`` gates only. We take
+it that the global router keeps a clock net to the clock range only when no register clock
+pin is on it and counts a gate's clock pin as one, so that net was routed on the signal
+range. The
+detailed router then followed its Metal3 guides (y = 388.4 um from x = 1,428 to 2,066 um).
+We tried routing every trunk net again at the end of ``route_global.tcl``, incrementally,
+with the signal range narrowed to Metal4 to Metal5 for that call and a load pin of each net
+reconnected to mark it (dont-touch lifted for that moment). The stage ran without error in
+8.5 min, but the guide check on its ``route.guide`` read the same 144 gcells on the same
+three nets, so the incremental router appears to keep the layer range it was started
+with. The change
+is not kept (``build/route_global_tried.tcl``). ``clk_gate_group_3`` still needs either a
+global route of its own on Metal4 and Metal5 or obstructions on Metal2 and Metal3 along it.
+
+Detailed route. The pin gcell of every guide is open on all layers, so the trunk leaves its
+pins on Metal2 and Metal3 wherever the rings around the pins have a gap. The rings had a gap
+at every wire already in place. ``trunk_reroute`` now removes the wires of every other net
+that comes within 0.3 um of a ring instead, builds the rings without those gaps and routes
+the trunk with those nets disconnected (guides held aside). It then connects them again and
+removes the rings, and ``detail_route_finish.tcl`` routes them in a second pass. Marking the
+nets special was tried first: the router stopped on their guides (DRT-0218), and with the
+guides held aside it crashed writing pin access (``dbITerm::setAccessPoint``).
+
+The trunk pass was judged on a copy of the newest ``5_2_route_drt.odb`` in ``build/finish``
+at 5 threads, with its own guides:
+
+.. list-table:: Trunk reroute on 5_2_route_drt.odb
+   :header-rows: 1
+
+   * - Figure
+     - rings with gaps at wires (newest run)
+     - rings without gaps, other nets out
+   * - other nets whose wires were removed
+     - 0
+     - 4,951 (22,457 pins)
+   * - ring obstructions on Metal2 and Metal3
+     - 19,797
+     - 13,230
+   * - trunk pass markers, pass 0 / 1 / 2 / 5
+     - 0 at the end
+     - 499 / 33 / 22 / 0
+   * - trunk pass time, pin access included
+     - 6 min (10 threads)
+     - 9.1 min
+   * - ``clock_trunk`` below Metal4 outside pin access
+     - 2,997.3 um on 202 nets
+     - 1,301.1 um on 53 nets
+   * - the same without ``clk_gate_group_3``
+     - 2,088 um on 201 nets
+     - 392.7 um on 52 nets
+
+Of the 392.7 um left (``build/scripts/low_diagnosis.py``), 90 um start at the net's own pin
+and leave through the window of another trunk net's pin, which the rings must keep open.
+The other 299 um are Metal3 segments 1 um or more from every pin of the net that cross no
+window, so the trunk drops to Metal3 outside the rings but inside the pin gcell. Fences over
+the whole pin gcell outside the window would be the next step.
+
+The second pass, for the 4,951 nets taken off the rings, does not work yet. It left 10,991
+markers after its first pass (Metal2 and Metal3 shorts and spacing around the trunk pins),
+at 9.6 min a pass plus 3 min of pin access, and was stopped in its second pass. The open
+route of all nets read 4,296 after its first pass. So the whole finish hook took well over
+the 20 minutes allowed, and no database with every net routed came out of it.
+
+Not done: a detailed route from a new global route, the route repair and the route ECO on
+the changed hook, and a marker count on a fully routed database. ``clock_trunk`` still
+fails, and the figure above was read after the trunk pass with the 4,951 nets unrouted.
