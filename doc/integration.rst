@@ -591,13 +591,15 @@ untimed in one view and timed in the other fails, and so does a group without a 
 The tolerance is 10 ps on the worst slack of every port. The model is a table of the same
 timer's delays, so the only legitimate differences are the interpolation of its load table
 and rounding, which stay within 3 ps here. 10 ps is a fifth of the 0.05 ns hold uncertainty
-and a third of the block's worst hold slack at fast (0.033 ns), so an error that passes it
-cannot take away the hold margin that the block keeps.
+and under half of the block's worst hold slack at fast (0.025 ns in signoff-6), so an error
+that passes it cannot take away the hold margin that the block keeps.
 
 The planted fault makes the fast model's clock-to-output of ``soft_data[5]`` 25 ps faster.
 The check reports it at fast setup and hold (27 and 24 ps apart).
 
-On the ECO database the output arcs agree within 3 ps as the writer gives them. The input
+The table below was measured on the eco-1 database. On the signed-off eco-2 database
+(views-2) the check passed again at slow and fast, with every input within 0.001 ns and every
+output within 0.002 ns. On both, the output arcs agree within 3 ps as the writer gives them. The input
 checks as written are optimistic at every port, by the derate's share. Once moved, they agree
 within 0.01 ps, which is the rounding of the Liberty values, and the check passes.
 

@@ -109,6 +109,21 @@ On two threads the whole script takes 6 minutes, most of it in compiling the net
    * - Whole script (two runs, the second through ``make exit-figures``)
      - 362 s, 378 s
 
+Final netlist (exit-2)
+----------------------
+
+``make signoff`` ran the script on the eco-2 netlist, the database that signoff-6 signed
+off. The figures are those of eco-1, bit for bit:
+
+.. code-block:: text
+
+   model: qam256, 512 symbols, 2 sweeps, MER 26.83 dB (signal 054a6000, error 0002cf51), per sweep forward 23.61 dB, backward 26.83 dB
+   rtl: FIGURE cycles_per_symbol 60, FIGURE lanes 1, slot at 1 lanes 60
+   netlist: FIGURE cycles_per_symbol 60, FIGURE lanes 1, slot at 1 lanes 60
+   netlist: 61585 cycles from the last sample to the first soft decision for 1024 symbols, 60.14 a symbol
+   netlist: MER 26.83 dB (signal 054a6000, error 0002cf51)
+   EXIT FIGURES PASS
+
 Planted fault
 -------------
 
@@ -133,6 +148,5 @@ Not checked
 - The netlist ran from one random start. The sign-off command's gate-level check runs three
   random starts and all ones.
 - The runs have no delays, so they judge function and cycle counts and not timing.
-- The netlist is that of eco-1. The final netlist of a later run must be measured again with
-  ``make exit-figures EXIT_NETLIST=...``.
+- The planted fault was run on the eco-1 netlist only.
 - The criterion's 36 cycles are met only in the form the formula gives at one lane (60).
