@@ -4,8 +4,10 @@ Integration notes
 These notes are for the chip team that places ``louth_beq``. The block is one flat hard macro
 in IHP SG13G2 with eight SRAM macros inside, a core clock ``clk`` of 118 MHz and an AHB clock
 ``hclk`` of 75 MHz. Its ports and registers are given in the interface note, and its floorplan,
-grid and clock structure in the physical part of the specification. The block is not signed
-off: the last full sign-off run is OPEN on two loads at the slow corner (see Open items).
+grid and clock structure in the physical part of the specification. The last full sign-off run
+(signoff-6) passes every check, and so does its run with the release bars. Two of our own scripts still fail on
+the same database: the clock report on ``clk`` skew at slow (0.863 ns for 0.6 ns), and the rule
+report on clock wire below Metal4 (see Open items).
 
 Runs behind the figures
 -----------------------
@@ -19,23 +21,24 @@ Every figure below names the run that made it, as listed in ``runs/runs.rst``.
      - Commit
      - What it is
      - Results
-   * - route-3
-     - e4adb13
-     - the flow from RTL to GDS
-     - ``build/next2``, variant ``base``
-   * - eco-1
-     - 9603039
-     - the ECO on the route-3 database (7 drivers upsized, 1 hold buffer)
-     - ``build/next2``, variant ``eco``, the database that these notes describe
-   * - signoff-4
-     - e4adb13
-     - full sign-off run on the route-3 database
-     - ``build/next2/signoff/full``
-   * - signoff-5
-     - 9603039
-     - full sign-off run on the eco-1 database, and the own scripts on it (rule report,
-       floorplan check, clock report, EM)
-     - ``build/next2/signoff/eco``
+   * - route-4
+     - 6470bf8
+     - the flow from RTL to GDS, from an empty build folder
+     - ``build/louth_beq``, variant ``base``
+   * - eco-2
+     - f8abd37
+     - the ECO on the route-4 database with sign-off's capacitance factors (13 drivers
+       upsized, 1 hold buffer), and the rule report and floorplan check on it
+     - ``build/louth_beq``, variant ``eco``, the database that these notes describe
+   * - signoff-6
+     - f8abd37
+     - full sign-off run on the eco-2 database, and the own scripts on its parasitics and
+       grid currents (clock report, EM)
+     - ``build/louth_beq/signoff/full``
+   * - views-2
+     - f8abd37
+     - hand-off views of the eco-2 database with the signoff-6 parasitics
+     - ``build/louth_beq/views``
 
 Outline and pins
 ----------------
@@ -48,19 +51,19 @@ Outline and pins
      - Run
    * - Die
      - 2,220.96 x 1,398.60 um, origin at (0, 0), 3.106 mm\ :sup:`2`
-     - signoff-5
+     - signoff-6
    * - Core
      - (9.6, 11.34) to (2,211.36, 1,387.26) um, 364 rows of 3.78 um
-     - signoff-5
+     - signoff-6
    * - Aspect ratio
      - die 1.588:1, core 1.600:1
-     - signoff-5 (floorplan check)
+     - eco-2 (floorplan check)
    * - Utilization
-     - 52.0% at the floorplan, 59.4% placed and routed
-     - signoff-5 (floorplan check)
+     - 52.0% at the floorplan, 58.7% placed and routed
+     - eco-2 (floorplan check)
    * - Layers of the block
      - signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopVia2 or TopMetal2
-     - signoff-5 (routing, floorplan check)
+     - signoff-6 (routing), eco-2 (floorplan check)
 
 Pins sit on the die edge. Those on Metal3 are 0.72 x 0.2 um and those on Metal2 0.2 x 0.72 um.
 
@@ -76,32 +79,32 @@ Pins sit on the die edge. Those on Metal3 are 0.72 x 0.2 um and those on Metal2 
      - Metal3
      - ``samp_valid``, ``samp_ready``, ``samp_data[31:0]`` (34)
      - y = 533.7 to 617.7, between the two capture memory pairs
-     - eco-1
+     - eco-2
    * - East
      - Metal3
      - ``soft_valid``, ``soft_ready``, ``soft_data[31:0]``, ``soft_last`` (35)
      - y = 643.3 to 760.1, at the soft memory channel
-     - eco-1
+     - eco-2
    * - North
      - Metal2
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (90)
      - x = 873.5 to 1,403.4
-     - eco-1
+     - eco-2
    * - South, at the west corner
      - Metal2
      - ``clk``, ``rst_n``
      - x = 24.4 and 34.5
-     - eco-1
+     - eco-2
    * - South
      - Metal2
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
      - x = 69.6 to 409.3
-     - eco-1
+     - eco-2
    * - Whole die
      - TopMetal1
      - ``VDD``, ``VSS`` (see Supplies and grid)
      - full height
-     - eco-1
+     - eco-2
 
 The clock enters at the south-west corner, where the chip's clock spine ends. The sample
 interface faces the decimator, which abuts on the west. The soft-decision stream drives the
@@ -141,49 +144,51 @@ port registers within 0.5 ns of the mean in the functional mode.
      - Fast
      - Run
    * - ``clk`` mean arrival at the registers
-     - 1.878
-     - 1.224
-     - 0.856
-     - signoff-5
+     - 2.054
+     - 1.310
+     - 0.887
+     - signoff-6
    * - ``clk`` earliest / latest sink
-     - 1.841 / 2.397
+     - 1.731 / 2.594
      -
-     - 0.855 / 1.190
-     - signoff-5 (clock report)
+     - 0.758 / 1.279
+     - signoff-6 (clock report)
    * - ``clk`` skew, every sink
-     - 0.557
+     - 0.863
      -
-     - 0.335
-     - signoff-5 (clock report)
+     - 0.520
+     - signoff-6 (clock report)
    * - ``clk`` port registers, largest distance from the mean
-     - 0.374
-     - 0.308
-     - 0.253
-     - signoff-5
+     - 0.389
+     - 0.350
+     - 0.304
+     - signoff-6
    * - ``hclk`` mean arrival at the registers
-     - 0.570
-     - 0.363
-     - 0.241
-     - signoff-5
+     - 0.562
+     - 0.358
+     - 0.239
+     - signoff-6
    * - ``hclk`` earliest / latest sink
-     - 0.598 / 0.621
+     - 0.590 / 0.616
      -
-     - 0.250 / 0.266
-     - signoff-5 (clock report)
+     - 0.252 / 0.265
+     - signoff-6 (clock report)
    * - ``hclk`` port registers, largest distance from the mean
      - 0.012
+     - 0.009
      - 0.008
-     - 0.008
-     - signoff-5
+     - signoff-6
 
-The worst clock-pin slew is 113.8 ps at typical against 150 ps (signoff-5). The clock gates'
-own pins are left out of the skew, since they are clocked early by design.
+The ``clk`` skew at slow is over its 0.6 ns limit, and the clock report fails (see Open
+items). The sign-off run's clocks check passes, since it judges the port registers only. The
+worst clock-pin slew is 77.7 ps at typical against 150 ps (signoff-6). The clock gates' own
+pins are left out of the skew, since they are clocked early by design.
 
 Port budgets and loads
 ----------------------
 
 These are the budgets and loads of ``flow/constraints/louth_beq.func.sdc`` and
-``louth_beq.shift.sdc`` at commit 9603039, as signoff-5 read them.
+``louth_beq.shift.sdc`` at commit f8abd37, as signoff-6 read them.
 
 .. list-table::
    :header-rows: 1
@@ -232,17 +237,17 @@ fabric releases it on an ``hclk`` edge. The mode is set by ``scan_en`` and ``tes
      - Value
      - Run
    * - Setup slack, worst over both modes and three corners
-     - +0.171 ns (func, slow, register to register)
-     - signoff-5
+     - +0.308 ns (func, slow, register to register)
+     - signoff-6
    * - Hold slack, worst
-     - +0.033 ns (fast, into ``soft_mem0`` ``A_BM[32]``)
-     - signoff-5
+     - +0.025 ns (fast, from ``scan_in[6]`` into a scan flop)
+     - signoff-6
    * - Output setup slack, worst
-     - +2.073 ns (func, slow, ``scan_out[1]``)
-     - signoff-5
+     - +2.153 ns (func, slow, ``scan_out[0]``)
+     - signoff-6
    * - Output hold slack, worst
-     - +0.169 ns (fast, ``soft_data[11]``)
-     - signoff-5
+     - +0.200 ns (fast, ``ahb_hrdata[7]``)
+     - signoff-6
 
 Supplies and grid
 -----------------
@@ -254,18 +259,18 @@ Supplies and grid
      - Value
      - Run
    * - Supply pins
-     - TopMetal1 straps 2.2 um wide over the full die height, 22 on VDD and 21 on VSS
-     - eco-1
+     - TopMetal1 straps 2.2 um wide over the full die height, 29 on VDD and 29 on VSS
+     - eco-2
    * - Strap centres
-     - VSS at x = 47.4 + 75.6 k um, VDD at x = 85.2 + 75.6 k um (k = 0, 1, ...)
-     - eco-1
+     - VSS at x = 47.4 + 75.6 k um, VDD at x = 85.2 + 75.6 k um (k = 0 to 28)
+     - eco-2
    * - Inside the block
      - 184 Metal5 straps 0.9 um wide across the SRAMs, feeding their Metal4 supply pins, and
-       4,052 rail stacks that join every Metal1 rail to every TopMetal1 strap of its net
-     - eco-1
+       6,790 rail stacks that join every Metal1 rail to every TopMetal1 strap of its net
+     - route-4 (grid log), eco-2 (rule report)
    * - Power over the workload
-     - 37.4 mW at typical (19.6 mW of it in the clock network)
-     - signoff-5
+     - 33.7 mW at typical (16.0 mW of it in the clock network)
+     - signoff-6
 
 The chip connects to the straps from TopMetal2, which belongs to the chip and carries nothing of
 the block's.
@@ -282,30 +287,30 @@ IR drop and electromigration
      - Limit
      - Run
    * - Static IR drop over the workload, every strap at the supply
-     - 1.99% (23.9 mV)
-     - 1.99% (23.8 mV)
+     - 0.18% (2.16 mV)
+     - 0.14% (1.71 mV)
      - 3% (36 mV)
-     - signoff-5
+     - signoff-6
    * - Worst DC current, Metal1
-     - 0.930 of the limit
-     - 1.027 of the limit
+     - 0.223 of the limit
+     - 0.153 of the limit
      - 1
-     - signoff-5 (EM)
+     - signoff-6 (EM)
    * - Worst DC current, Via1 to Via4
-     - 0.232
-     - 0.253
+     - 0.060
+     - 0.046
      - 1
-     - signoff-5 (EM)
+     - signoff-6 (EM)
    * - Worst DC current, TopVia1
-     - 0.133
-     - 0.145
+     - 0.035
+     - 0.026
      - 1
-     - signoff-5 (EM)
+     - signoff-6 (EM)
    * - Worst DC current, Metal4, Metal5, TopMetal1
      - under 0.002
      - under 0.001
      - 1
-     - signoff-5 (EM)
+     - signoff-6 (EM)
 
 The drop is the block's own, with every TopMetal1 pin shape held at the supply. The chip's
 drop from its supply to the straps adds to it, so the chip must feed every strap and keep its
@@ -342,31 +347,31 @@ the rest.
    * - Metal1
      - 7.2%
      - 35%
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - Metal2
-     - 4.5%
+     - 4.4%
      - 35%
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - Metal3
-     - 7.9%
+     - 7.7%
      - 35%
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - Metal4
-     - 3.6%
+     - 3.7%
      - 35%
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - Metal5
-     - 6.4%
+     - 6.3%
      - 35%
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - TopMetal1
-     - 4.3%
+     - 5.7%
      - 25%
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - TopMetal2
      - 0
      - 25%
-     - signoff-5 (floorplan check)
+     - eco-2 (floorplan check)
 
 The densities are wire and strap area over the die area, with via landings left out, as the
 rule report gives them.
@@ -385,21 +390,21 @@ The manufacturability rules are judged by ``scripts/rule_check.py`` on the route
      - Run
    * - ``clock_trunk``
      - FAIL
-     - 6,010.6 um of clock wire below Metal4 outside pin access on 870 of 1,233 trunk nets
-     - signoff-5 (rule report)
+     - 2,997.3 um of clock wire below Metal4 outside pin access on 202 of 324 trunk nets
+     - eco-2 (rule report)
    * - ``reserved_tracks``
      - PASS
-     - 0 Metal5 shapes in the keep-out, counting 184 special wires, 29,581 via landings and
-       5,403 routed wires
-     - signoff-5 (rule report)
+     - 0 Metal5 shapes in the keep-out, counting 184 special wires, 34,433 via landings and
+       5,091 routed wires
+     - eco-2 (rule report)
    * - ``padding``
      - PASS
      - 6,069 cells with five or more signal pins keep one free site on each side
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
    * - ``density_*``
      - reported
      - see Density
-     - signoff-5 (rule report)
+     - eco-2 (rule report)
 
 Sign-off state
 --------------
@@ -411,56 +416,56 @@ Sign-off state
      - Result
      - Run
    * - Verdict
-     - SIGNOFF OPEN, 28 checks pass, electrical open
-     - signoff-5
+     - SIGNOFF PASS, 29 checks pass; with the release bars (``--release``) 30 pass
+     - signoff-6
    * - Routing
      - no open, no short, 0 router violations
-     - signoff-5
+     - signoff-6
    * - DRC
      - main deck (590 rules) clean, the kit's extra rules not run, SRAM interiors not checked
-     - signoff-5
+     - signoff-6
    * - LVS
      - clean, SRAMs as black boxes
-     - signoff-5
+     - signoff-6
    * - Antennas
      - no net over a rule
-     - signoff-5
+     - signoff-6
+   * - Electrical
+     - no slew, load or fanout over its limit at any corner
+     - signoff-6
 
 Open items
 ----------
 
-- Electrical, in ``signoff/pending``: the load on two pins is over its limit at slow
-  (``place14856/X`` 620.2 fF for 600, ``place14389/X`` 307.8 fF for 300), signoff-5. OpenRCX
-  in the ECO read both within their limits, so the ECO did not see them.
-- The rule report fails ``clock_trunk`` (signoff-5, above). Of the 6,011 um, 4,371 um lie on
-  the 940 short nets that feed only the leaf balance's series delay buffers (a count on the
-  eco-1 database). ``runs/cts.rst`` has a scratch run that sizes the leaf drivers instead.
-- EM: two Metal1 segments inside the VSS pins of cells (x = 1,379 and 1,477 um, y = 1,206 um)
-  read 1.011 and 1.027 of the limit, judged on the narrowest side of the pin shapes they cross
-  (signoff-5).
+- Clock skew: on the signoff-6 parasitics the ``clk`` sinks spread over 0.863 ns at slow
+  (1.731 to 2.594 ns), against the 0.6 ns limit, and 0.520 ns at fast. The clock report fails.
+  The latest sinks are in the drain's gated branch (``u_drain.fifo_data[2][17]``). The clock
+  stage estimated 0.406 ns on route-4. Insertion at slow is 2.594 ns, inside the 2.7 ns limit
+  by 0.106 ns. The sign-off run passes, because its clocks check judges the port registers
+  against their mean arrival only.
+- The rule report fails ``clock_trunk`` (eco-2, above): 2,997.3 um of trunk wire below Metal4
+  on 202 of 324 trunk nets, the longest pieces on ``clk_gate_group_3`` (909.1 um) and
+  ``clknet_7_83__leaf_clk_tap`` (191.3 um), after the trunk nets were routed again inside
+  their fences.
 - The kit's extra DRC rules are left out of the sign-off runs (``[decks] extra_rules =
   false``), since they ran past two hours on two tiles in signoff-1. That run's marker file
   showed 204 M1.b and NW.b1 markers where the two snapshot SRAMs abutted, which the main deck
   does not find. The floorplan now keeps macros 8 um apart.
-- Clock insertion read 2.656 ns at slow on the placement estimate after the clock stage
-  (route-3) and 2.397 ns extracted (signoff-5), against 2.7 ns. The extracted skew at slow,
-  0.557 ns, is inside the 0.6 ns limit but above the tree's planned share of 0.45 ns.
-- Hold at the fast corner keeps only 0.033 ns (signoff-5).
-- The port registers are not in the 30 um strip, which holds 1.1% (south) and 1.7% (west) of
-  cells (signoff-5, floorplan check).
+- Hold at the fast corner keeps only 0.025 ns (signoff-6), on ``scan_in[6]`` into a scan flop.
+  The views, which time the inputs without the SDC's driving cell, read 0.021 ns on the same
+  path (views-2).
+- The port registers are not in a strip. The south strip holds the trunk's south leg and the
+  16 test-port buffers and is 1.2% filled, and the west strip was given back to placement and
+  is 12.3% filled (eco-2, floorplan check).
 - The SRAM read registers are not placed beside their pins: the first load of a read net lies
-  a median of 11 to 43 um from the pin edge and up to 73 um (eco-1 database). The read paths
-  keep 0.45 ns or more of setup slack at slow (an STA session on the eco-1 database with the
-  signoff-5 parasitics).
-- The hand-off views in ``build/next2/views`` were written from the route-3 database, before
-  the ECO's eight cell changes, and ``make views`` was not run on the eco-1 database.
-- The ECO's log counts 0 nets routed again for eight moved cells, a miscount in ``eco.tcl``
-  that was not looked into. The routing check of signoff-5 finds no open or short.
+  a median of 11 to 43 um from the pin edge and up to 73 um (eco-1 database, not counted
+  again on eco-2). The read paths kept 0.45 ns or more of setup slack at slow on the eco-1
+  database with the signoff-5 parasitics.
 - The IR drop assumes every strap at the supply, and no drop from the chip's grid was
   analysed.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles
-  (``FIGURE cycles_per_symbol 60`` in signoff-5), which the locked goal accepts through the
+  (``FIGURE cycles_per_symbol 60`` in signoff-6), which the locked goal accepts through the
   requirement's formula.
 - 256-QAM does not converge blind on the strong late echoes of the design review's first case
   (``runs/model_study.rst``), so the backward-sweep benefit is shown on 16- and 64-QAM only.
@@ -513,16 +518,19 @@ capacitance is scaled by 1.12 at slow and 0.88 at fast). Otherwise each corner i
 with the platform's OpenRCX rules, which hold one process corner, so those three files differ
 only in name. The manifest says which was taken.
 
-.. list-table:: Worst slack of the views on the ECO database (ns)
+.. list-table:: Worst slack of the views (ns)
    :header-rows: 1
 
    * - Parasitics
      - Setup, slow
      - Hold, fast
-   * - sign-off run
+   * - sign-off run, eco-2 (views-2)
+     - +0.308
+     - +0.021
+   * - sign-off run, eco-1
      - +0.171
      - +0.033
-   * - OpenRCX, platform rules
+   * - OpenRCX, platform rules, eco-1
      - +0.455
      - +0.053
 
@@ -691,7 +699,7 @@ with KLayout, and requires the following:
 - obstructions stand on Metal1 to Metal5 and TopMetal1 only, and TopMetal2 holds no shape in
   either view
 
-On the ECO database it passes: 181 pins (110 shapes on Metal2, 69 on Metal3 and 129 on
-TopMetal1 for VDD and VSS) and 9,377 Metal5 obstructions clear of the tracks. Its two planted
+On the eco-2 database (views-2) it passes: 181 pins (110 shapes on Metal2, 69 on Metal3 and
+174 on TopMetal1 for VDD and VSS) and 11,798 Metal5 obstructions clear of the tracks. Its two planted
 faults are ``samp_valid`` moved two Metal3 tracks up the west edge, and a Metal5 obstruction
 0.2 um wide on the reserved track at y = 168.00 um, and it fails each.

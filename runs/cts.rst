@@ -377,3 +377,34 @@ Not checked
   short route's extraction. Sign-off's check at typical was not run. The slew at the inputs
   of depth 8 reads 0.864 ns extracted, above the 0.8 ns that the balance allowed on the
   estimate.
+
+The tree on the full run (route-4, signoff-6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run built the same tree from an empty build folder and took it through route repair,
+the route ECO, the ECO and sign-off. The clock stage's estimate and the clock report on the
+signoff-6 parasitics read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock stage, route-4 (estimate)
+     - Extracted, signoff-6
+   * - ``clk`` skew at slow (ns)
+     - 0.406
+     - 0.863
+   * - ``clk`` skew at fast (ns)
+     - 0.219
+     - 0.520
+   * - ``clk`` insertion at slow (ns)
+     - 2.215
+     - 2.594
+
+The skew misses its 0.6 ns limit. The latest sinks at slow are 143 drain registers, 46 core
+registers and 7 SRAM clock pins (197 sinks above 2.331 ns), and 213 sinks, most of them in the
+tap bank, lie more than 0.57 ns ahead of the latest. The estimate stays 0.46 ns optimistic,
+far from the 0.05 ns that was aimed at, so the calibration on the old tree of strong drivers
+does not carry over to a tree of slowed drivers on long nets. The earlier tree, balanced by
+series leaf buffers, read 0.557 ns on signoff-5 but failed the trunk rule on its short nets.
+Setup and hold are met in sign-off with the new tree (+0.308 ns and +0.025 ns).

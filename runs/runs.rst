@@ -177,3 +177,66 @@ is the standard-cell area in um2.
      - 0 (main deck)
      - 739,670
      - signoff.rst
+   * - route-4
+     - 6470bf8
+     - floorplan to GDS from an empty build folder, trunk nets routed again in fences, route
+       ECO (release build)
+     - +0.016 (global route), +0.112 (after the route ECO, OpenRCX)
+     - 0
+     - +0.057 (fast, after the route ECO)
+     - 0
+     - 0
+     -
+     - signoff.rst
+   * - signoff-6a
+     - 6470bf8
+     - full sign-off run on the ECO database of route-4, FAIL on setup
+     - -0.361
+     - -0.674
+     - +0.025 (fast)
+     - 0
+     - 0 (main deck)
+     - 719,506
+     - signoff.rst
+   * - eco-2
+     - f8abd37
+     - ECO on the route-4 database with sign-off's capacitance factors: 11 drivers upsized for
+       load, 2 for setup, 1 hold buffer
+     - -0.361 (before, sign-off factors)
+     - -0.7 (before)
+     - +0.052 (before)
+     - 0
+     - 0
+     -
+     - signoff.rst
+   * - signoff-6
+     - f8abd37
+     - full sign-off run on the eco-2 database, SIGNOFF PASS
+     - +0.308
+     - 0
+     - +0.025
+     - 0
+     - 0 (main deck)
+     - 719,627
+     - signoff.rst
+   * - views-2
+     - f8abd37
+     - hand-off views of the eco-2 database with the signoff-6 parasitics, model and abstract
+       checks pass
+     - +0.308
+     - 0
+     - +0.021 (fast)
+     -
+     -
+     -
+     - signoff.rst
+   * - exit-2
+     - f8abd37
+     - exit figures on the eco-2 netlist: 60 cycles a symbol, MER 26.83 dB as the model
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst

@@ -1,7 +1,7 @@
 Full sign-off runs
 ==================
 
-Five full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, each with
+Seven full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, each with
 both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 
 - signoff-1 and signoff-2 ran on the routed database of commit de1adc7 (``build/louth_beq``).
@@ -14,7 +14,201 @@ both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 - signoff-4 ran on the third pass, commit e4adb13 (``build/next2``), with repair margins on
   the global routes.
 - signoff-5 ran on the ``eco`` variant of that database (``make eco`` of commit 9603039,
-  ``runs/route.rst``), with ``-D variant=eco``, in 22 minutes on 8 cores. ``runs/signoff.csv`` holds its figures.
+  ``runs/route.rst``), with ``-D variant=eco``, in 22 minutes on 8 cores.
+- signoff-6a and signoff-6 ran through ``make -k signoff`` in the build folder of a clean clone
+  (``build/louth_beq``), on 10 cores. The flow of commit 6470bf8 ran there from an empty folder
+  to the GDS (route-4) and through its ECO, and signoff-6a judged that ECO's database. After
+  commit f8abd37 the same make ran finish again (a section boundary of ``config.mk`` had
+  moved, with the same inputs), then the ECO (eco-2), the routed checks, signoff-6, the
+  views (views-2) and our own scripts, among them the exit figures (exit-2). signoff-6 took
+  26 minutes and wrote ``runs/signoff.csv`` of that clone.
+
+signoff-6
+---------
+
+The sign-off run on the eco-2 database passes every check::
+
+    SIGNOFF PASS louth_beq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It was run with ``--record``. A second run with ``--release`` on the same database, with its
+own output folder, applies the release bars and passes as well::
+
+    SIGNOFF PASS louth_beq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The DRC is the main deck (590 rules) without the kit's extra rules, and the SRAMs are black
+boxes in DRC and LVS, as in every run before.
+
+.. list-table:: By class, against signoff-5
+   :header-rows: 1
+
+   * - Class
+     - signoff-5 (eco-1, 9603039)
+     - signoff-6 (eco-2, f8abd37)
+   * - Verdict
+     - OPEN, 28 passed, electrical open
+     - PASS, 29 passed
+   * - Setup slack
+     - +0.171 ns (func, slow)
+     - +0.308 ns (func, slow), ``cfg_sample_shift[0]`` to ``u_sample_line.sample[30]``
+   * - Hold slack
+     - +0.033 ns (fast), into ``soft_mem0`` ``A_BM[32]``
+     - +0.025 ns (fast), ``scan_in[6]`` to ``u_sincos.far[2]`` (``SCD``)
+   * - Electrical at slow
+     - load on 2 pins over, worst ``place14856/X`` 620.2 fF for 600
+     - pass at every corner: worst slew 0.444 ns for 0.595 (``soft_mem1`` ``A_DIN[25]``), load
+       59.49 fF for 64 (``capture_mem1`` ``A_DOUT[50]``), fanout 8 of 8
+   * - Routing
+     - pass, 2,867,341 um of wire
+     - pass: 0 of 48,306 nets open, 0 shorts, 0 violations, 2,800,866 um of wire
+   * - DRC (main deck), LVS
+     - pass
+     - pass, LVS over 382,575 instances, 48,308 nets and 181 ports
+   * - Antenna
+     - pass, 0 nets
+     - pass, 0 nets
+   * - IR drop, VDD / VSS
+     - 1.99% (23.9 mV) / 1.99% (23.8 mV)
+     - 0.18% (2.16 mV) / 0.14% (1.71 mV)
+   * - Power (typical, workload)
+     - 37.4 mW, 19.6 mW of it in the clock network
+     - 33.7 mW, 16.0 mW in the clock network
+   * - Rule report
+     - FAIL: 6,011 um of clock wire below Metal4 on 870 of 1,233 trunk nets
+     - FAIL: 2,997.3 um below Metal4 on 202 of 324 trunk nets (counted under the corrected
+       trunk definition); reserved tracks and padding pass
+   * - Clock report on the run's SPEF
+     - PASS: ``clk`` skew 0.557 ns slow, 0.335 ns fast; insertion 2.397 ns slow
+     - FAIL: ``clk`` skew 0.863 ns slow (limit 0.6), 0.520 ns fast; insertion 2.594 ns slow
+       (limit 2.7); ``hclk`` skew 0.026 ns
+   * - EM on the run's grid currents
+     - FAIL: two Metal1 segments inside VSS cell pins at 1.027 and 1.011 of the limit
+     - PASS: worst Metal1 0.223 (VDD) and 0.153 (VSS) of the limit, vias at most 0.060; the
+       planted overload is caught
+   * - Scan shift, four-state (final netlist)
+     - PASS
+     - PASS: eight chains (7 x 651 on ``clk``, 156 on ``hclk``) shift a walking one; no unknown
+       control or data output after reset, 315 ``clk`` cycles
+   * - Exit figures (RTL and final netlist)
+     - eco-1 netlist: 60 cycles a symbol, MER 26.83 dB, as the model
+     - exit-2, eco-2 netlist: PASS, 60 cycles a symbol (61,585 for 1,024 symbols), MER
+       26.83 dB on RTL and netlist, as the model
+
+Setup
+~~~~~
+
+signoff-6a failed on six endpoints at slow. The five in its timing report all start at one
+tap read select::
+
+    fail setup/func/slow_1p08V_125C: -0.36109 ns (at least 0), u_core.u_taps.g_read[0].select[9]$_DFF_P_/Q
+    to u_core.u_lanes.g_lane[0].u_lane.operand_a_i[0]$_DFF_P_/D; 6 of 10392 endpoints miss, by 0.6739 ns in all
+
+The select drives the lane's operand mux through a chain of ``sg13g2_buf_1`` cells
+(``fanout17056`` at 1.07 ns of slew into 170 fF), and the launching register's clock arrives
+at 2.231 ns against 1.819 ns at the capturing one, late and early with their derates. The ECO
+of 6470bf8 repaired loads and hold only, and it read the route ECO's OpenRCX SPEF at nominal
+capacitance, where the worst setup slack was +0.112 ns. Sign-off extracts with nominal rules
+as well and scales the capacitance by 1.12 at slow, which weighs most on weak drivers into
+long wires.
+
+Commit f8abd37 gives the ECO sign-off's factors (``ECO_CAP_FACTORS``, 1.12 at slow and 0.88
+at fast, written into the SPEF's ``C_UNIT``) and repairs setup ahead of hold. eco-2 then read
+exactly sign-off's figure, so the factor accounts for the whole 0.47 ns, and two upsizes
+mended it::
+
+    worst slack max -0.361
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    [INFO FLW-0991] ECO: 11 drivers upsized, 27 nets routed again.
+
+``fanout17056`` and ``place15565`` became ``sg13g2_buf_2``, and the former worst path now
+keeps +0.323 ns. The violator search at 85% of the limits took 17 pins and upsized the eleven
+drivers among them. It leaves SRAM outputs, flops and delay gates as they are (six pins). The
+detailed router read 212, 17, 8 and 0 markers, and no antenna violation was left.
+
+Other classes that moved
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Electrical: the two loads of signoff-5 are gone. Repair cells that legalization would have
+  put on the far side of an SRAM are moved to their loads' side (17 cells at route-4's global
+  route, 3 in its route ECO), new route-ECO buffers on long nets are ``sg13g2_buf_4``, and the
+  ECO takes every pin over 85% of its limit (``runs/route.rst``). The pending row for
+  electrical was removed in 6470bf8, and nothing fails under it.
+- IR drop: pdngen had dropped every TopMetal1 strap that crosses no SRAM, which left no strap
+  over the middle of the core between x = 851 and 1,427 um, from the snapshot row to the soft
+  pair. signoff-5's worst drop lay there, at (862.5, 1289.2) um. The 15 straps are restored
+  with their rail stacks, which gives 29 straps on each net and 6,790 rail stacks (4,052
+  before), and the drop fell to under a tenth.
+- Power: the clock network takes 3.6 mW less. The tree is balanced by sizing its own drivers
+  (215 drivers slowed) in place of 940 series leaf buffers, so route-4's clock stage holds
+  1,219 clock buffers and 401 delay cells from repair, against 2,092 and 639 in route-3. The cell area fell
+  from 739,671 to 719,627 um2.
+- Hold at fast lost 9 ps and stands at +0.025 ns. The worst hold path is now a ``scan_in[6]``
+  input into a scan flop, and signoff-6a read the same path at +0.0247 ns.
+- Rule report: the trunk nets are now routed again inside Metal2 and Metal3 fences after the
+  open detailed route (19,797 obstructions round 1,573 pins of 324 trunk nets in route-4), and
+  the leaf balance no longer makes short trunk nets. The item still fails. The longest pieces
+  are on ``clk_gate_group_3`` (909.1 um) and ``clknet_7_83__leaf_clk_tap`` (191.3 um). The
+  rule script's trunk definition was corrected in ea5a6af, so the two counts are not alike.
+- Clock skew and insertion: the new tree was estimated at 0.406 ns of skew and 2.215 ns of
+  insertion at slow in route-4's clock stage, and the clock report reads 0.863 ns and
+  2.594 ns on the signoff-6 parasitics, so it fails on skew. The earliest sink is the same in
+  both (``u_core.u_taps.g_tap[13].value[3]``, 1.731 ns extracted), and the latest is in the
+  drain's gated branch (``u_drain.fifo_data[2][17]``), 0.38 ns later than the estimate's latest
+  sink. The drain's branch was also the latest on signoff-5, and on the trial route of
+  ``runs/cts.rst`` its band nets went round the soft SRAMs. Its routing was not analysed on
+  this database. The sign-off run's clocks check passes, because it judges only the port
+  registers against their mean arrival (0.389 ns at slow, limit 0.5), while its own
+  ``clock_skew_ns`` figure went from 0.520 to 0.808 ns. The clock-pin slew at typical fell
+  from 113.8 to 77.7 ps.
+- EM: the two Metal1 segments of signoff-5 are gone with the restored straps, and the worst
+  Metal1 current fell from 1.027 to 0.223 of the limit. The check failed as it must on a copy
+  of the VSS currents with one Metal1 segment raised a hundredfold (6.061 of the limit).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+views-2 was written from the eco-2 database with the signoff-6 parasitics, as its manifest
+says. Each corner's session gives::
+
+    slow  setup WNS    0.308 ns  TNS      0.000 ns  hold WNS    0.203 ns  TNS      0.000 ns
+    typ   setup WNS    2.023 ns  TNS      0.000 ns  hold WNS    0.125 ns  TNS      0.000 ns
+    fast  setup WNS    2.824 ns  TNS      0.000 ns  hold WNS    0.021 ns  TNS      0.000 ns
+
+The fast hold is the ``scan_in[6]`` path of signoff-6, 4 ps tighter. The views time the
+inputs without the SDC's driving cell, and this path starts at a port. ``make views-checks`` passes. The model check
+caught its planted fault (0.024 ns apart) and then found every port group within 0.003 ns of
+the netlist. The abstract check caught both planted faults and passes on 181 pins (110 shapes
+on Metal2, 69 on Metal3, 174 on TopMetal1) and 11,798 Metal5 obstructions clear of the
+reserved tracks.
+
+Failed or not checked
+~~~~~~~~~~~~~~~~~~~~~
+
+- The clock report fails on ``clk`` skew at slow (0.863 ns for 0.6), and the rule report on
+  ``clock_trunk``. Neither is a check of the sign-off run, so its PASS does not cover them.
+- DRC ran the main deck only (the kit's extra rules and density not checked), and DRC and LVS
+  treat the SRAMs as black boxes. The release run says the same in its notes.
+- The IR drop is static, with every TopMetal1 pin shape at the supply, and the gate-level runs
+  behind the power figure have no cell delays.
+- ``--record`` wrote ``runs/signoff.csv`` of the release clone, so the views' manifest counts
+  one tracked file changed against f8abd37.
+- exit-2 ran the netlist from one random start and without delays, and its planted fault
+  (``make exit-figures-fault``) is not part of ``make signoff`` and was not run.
+- Nothing was run on the database of signoff-6a beyond the sign-off run and the routed checks.
+
+signoff-6a
+~~~~~~~~~~
+
+The first sign-off run on route-4 judged the database of the ECO of 6470bf8, which had upsized
+four drivers and added no hold buffer. It failed only on setup (above)::
+
+    SIGNOFF FAIL louth_beq (not signed off): 27 passed; failed: slack; not applicable: lock,
+    frozen, rebuilt, levels, faults, record
+
+Every other check passed, with the electrical, IR (0.18%) and power (33.7 mW) figures of
+signoff-6. Hold at fast was +0.025 ns. Its report is kept
+outside the build folder, since signoff-6 emptied ``signoff/full``. The make was stopped during
+the views, so no view, own script or exit figure was made on that database.
 
 signoff-5
 ---------

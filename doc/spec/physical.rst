@@ -8,8 +8,10 @@ snapshot memories run along the north edge over the capture column. Each pair sh
 channel. The equalizer core fills the middle. The core clock enters at the south-west corner,
 where the chip's clock spine ends, and a designed trunk carries it to the centre of the core.
 
-The figures in this part are those of the route-3 database and of its ECO (eco-1), whose
-floorplan, grid and clock structure are the same.
+The clock tree, grid and port strip figures in this part are those of the route-4 database,
+its ECO (eco-2) and the sign-off run on it (signoff-6). The channel traffic and read-register
+figures are those of the earlier route-3 database and its ECO (eco-1), whose floorplan is the
+same, and were not counted again.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,6 +150,10 @@ between the pairs. The gap beside the sample pins has room for 22 of the 33 samp
 registers, and the port paths keep over 3 ns of setup slack where the placer puts them, so
 the west strip is given back to placement (``runs/placement.rst``).
 
+On the routed eco-2 database the floorplan check finds the south strip 1.2% filled, with the
+two trunk buffers of the south leg and the 16 test-port buffers in it, each port buffer
+within 30 um of its pin. The west strip carries no blockage and is 12.3% filled.
+
 Pins sit on the die edge, spread evenly over their stretch on the tracks of their layer:
 Metal3 (0.72 x 0.2 um) on the west and east edges, Metal2 (0.2 x 0.72 um) on the north and
 south. Every pin is fixed before global placement.
@@ -183,12 +189,11 @@ Clocking
 The root buffer stands at the ``clk`` pin. From there a trunk of ``sg13g2_buf_16`` repeaters
 runs east along the middle of the south strip and then north to a tap buffer at the centre of
 the core: 1,086 um east and 673 um north, 1,759 um in all. A repeater goes in at most every
-600 um (``CLOCK_TRUNK_SPACING``), which gives ceil(1,759 / 600) = 3 spans of 586 um. A span
-with its wire and the next repeater loads its buffer with about 0.07 pF, which keeps the slew
-at the next repeater to 0.05 ns (0.10 ns at the tap buffer, whose net also feeds the gate tap)
-and each stage to 0.11 to 0.16 ns at the slow corner. The trunk takes 0.54 ns from the ``clk``
-pin to ``clk_tap`` on the signoff-5 parasitics, a fifth of the insertion limit. No run so far
-has used another spacing.
+600 um (``CLOCK_TRUNK_SPACING``), which gives ceil(1,759 / 600) = 3 spans of 586 um, so the
+trunk holds four buffers with the root and the tap. On the signoff-6 parasitics at slow the
+trunk nets carry 0.03 to 0.07 ns of slew, each stage takes 0.13 to 0.17 ns with the late
+derate, and the tap buffer's output switches 0.62 ns after the clock edge at the port, under
+a quarter of the insertion limit. No run so far has used another spacing.
 
 Below the tap:
 
@@ -197,7 +202,14 @@ Below the tap:
   300 um at most, since the kit's fanout limit of 8 holds on clock nets too.
 - The 29 clock gates hang on ``clk_gate_tap``, one buffer after the trunk end, in groups of up
   to 8 by position with a buffer each, so that the gated branches do not become the latest
-  sinks. Each gate output gets its own tree.
+  sinks.
+- The sinks of each gated branch are split into bands by the stretch of an SRAM column that
+  they lie in (below, between or above its SRAMs), with one band for the open core. A branch
+  with more than one band gets an ``sg13g2_buf_16`` beside its gate, which drives one
+  ``sg13g2_buf_8`` a band, and the tree builder builds a tree below each. Metal4 is blocked
+  over the SRAMs, so a tree that joined sinks across a column would go round its open end. A
+  branch with one band keeps one tree from its gate. In route-4, 26 of the 29 branches were
+  split, with 57 band buffers.
 - The SRAM clock pins are taken off ``clk`` before the tree is built, because the tree builder
   would give them an early macro tree. Each pin then gets an ``sg13g2_buf_8`` beside it, which
   joins the register-tree net that brings the pin closest to the median register arrival.
@@ -205,24 +217,28 @@ Below the tap:
   a load within 250 um of the pin (``CLOCK_JOIN_REACH``). A clock pin sits near the middle of
   its macro's edge, 386 um from the nearer end of a 512x64 macro, so the reach keeps every join
   on a net that already has loads in front of the pin's own macro, and the stage stops
-  (FLW-982) if none qualifies. In route-3 all eight joined nets of depth 7, within 0.094 ns of
+  (FLW-982) if none qualifies. In route-4 all eight joined nets of depth 7, within 0.018 ns of
   the median.
 - Nets that drive buffers and clock pins together are split, the pins moving behind a buffer
-  of their own (39 in route-3), and nets over the fanout limit are split into groups of up to
-  8 by position (10 buffers).
-- A leaf balance then slows the leaf nets that arrive well ahead of the latest, so that the
-  register tree, the gated branches and the SRAM pins end within the tree's share of the
-  skew. In route-3 each leaf net more than 0.35 ns early got a series ``sg13g2_buf_4`` ahead
-  of its clock pins (940 buffers in three passes). The stage works on the placement estimate
-  with the platform's clock wire RC.
+  of their own (40 in route-4), and nets over the fanout limit are split into groups of up to
+  8 by position (14 buffers).
+- The tree is then balanced by the size of its own drivers, top down, and no buffer is added.
+  A driver above the leaves takes the slowest master from ``sg13g2_buf_16`` down to
+  ``sg13g2_dlygate4sd2_1`` that keeps every leaf below it at least 0.02 ns ahead of the latest,
+  with at most 0.8 ns of slew at the next stage. A leaf driver takes the first master that
+  brings its net within 0.25 ns of the latest, with at most 0.2 ns of slew at the clock pins.
+  In route-4 three passes slowed 215 drivers. The stage works on the placement estimate with
+  a clock wire RC of 0.70 ohm and 0.152 fF a micron at slow (0.120 fF at fast), fitted to the
+  sign-off extraction of Metal4 and Metal5 with its via stacks (``CLOCK_WIRE_RC``).
 - ``hclk`` gets its own tree from the tree builder, from its pin on the north edge.
 
 Every net from the root to the inputs of the last buffer stage must run on Metal4 and Metal5
 only, apart from pin access. The flow sets that layer range for clock nets, and the global
-router applies it to clock nets without register pins. The routed eco-1 database still has
-6,011 um of such wire below Metal4 on 870 of its 1,233 trunk nets. Of that, 4,371 um lie on
-the 940 short nets that feed only the leaf balance's series buffers, which the detailed router
-wires on Metal2 and Metal3 inside the pins' own gcells.
+router applies it to clock nets without register pins. After the open detailed route, the
+trunk nets are routed again with Metal2 and Metal3 fenced off round their pins (19,797
+obstructions round 1,573 pins of 324 trunk nets in route-4). The routed eco-2 database still
+has 2,997.3 um of such wire below Metal4 on 202 of its 324 trunk nets, the longest on
+``clk_gate_group_3`` (909.1 um) and ``clknet_7_83__leaf_clk_tap`` (191.3 um).
 
 The skew limit of 0.6 ns is measured over every ``clk`` sink, SRAM clock pins included, and
 is split as follows:
@@ -241,23 +257,29 @@ clocked early by design, and count for insertion.
    :header-rows: 1
 
    * - Figure
-     - Placement estimate, route-3 clock stage
-     - Extracted (signoff-5 parasitics)
+     - Placement estimate, route-4 clock stage
+     - Extracted (signoff-6 parasitics)
    * - ``clk`` skew, slow / fast
-     - 0.363 / 0.382 ns
-     - 0.557 / 0.335 ns
+     - 0.406 / 0.219 ns
+     - 0.863 / 0.520 ns
    * - ``clk`` insertion to the latest sink, slow
-     - 2.656 ns
-     - 2.397 ns
+     - 2.215 ns
+     - 2.594 ns
    * - SRAM clock pins, slow
      -
-     - 1.95 to 2.05 ns, inside the registers' 1.84 to 2.40 ns
+     - 2.070 to 2.210 ns (an STA session on the eco-2 database), inside the registers' 1.731
+       to 2.594 ns
    * - ``hclk`` skew, slow
-     - 0.016 ns
-     - 0.023 ns
+     - 0.015 ns
+     - 0.026 ns
 
-On extracted parasitics the ``clk`` tree spreads by 0.557 ns at slow, more than its 0.45 ns
-share, though within the 0.6 ns limit.
+On extracted parasitics the ``clk`` tree spreads by 0.863 ns at slow, well over the 0.6 ns
+limit, and the clock report fails on it (signoff-6). The earliest sink is the one that the
+estimate gave (``u_core.u_taps.g_tap[13].value[3]``, 1.731 ns against 1.809 ns estimated). The
+latest is again in the drain's gated branch (``u_drain.fifo_data[2][17]`` at 2.594 ns), 0.38 ns
+later than the estimate's latest sink, so the estimate missed the skew by 0.46 ns. Why the
+drain's branch comes out so late was not analysed on this database. The sign-off run's own
+clocks check passes, because it judges only the port registers against the mean arrival.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -395,7 +417,7 @@ Power grid
      - Width
      - Pitch
    * - TopMetal1
-     - vertical straps, full height, the block's supply pins (22 VDD, 21 VSS)
+     - vertical straps, full height, the block's supply pins (29 VDD, 29 VSS)
      - 2.2 um
      - 75.6 um a net, VSS at 37.8 um from the core edge and VDD 37.8 um after it
    * - Metal5
@@ -403,13 +425,19 @@ Power grid
      - 0.9 um
      - 16.8 um a net, VDD and VSS alternating every 8.4 um
    * - Metal4 to TopVia1
-     - rail stacks under every TopMetal1 strap of the rail's net (2,086 VDD, 1,966 VSS)
+     - rail stacks under every TopMetal1 strap of the rail's net (3,360 VDD, 3,430 VSS)
      - 0.7 um jog, 0.62 um landing
      -
    * - Metal1
      - rails on every row
      - 0.44 um
      - 3.78 um
+
+pdngen drops every TopMetal1 strap that crosses no SRAM, since it has nothing there to join
+the strap to, and that takes out the straps over the middle of the core between the capture
+and snapshot memories and the soft pair. ``grid_finish.tcl`` puts them back before the rail
+stacks are built (7 on VDD and 8 on VSS in route-4), so that no rail runs more than one strap
+pitch (75.6 um) without a stack. The counts above are those of route-4's grid log.
 
 The sizes follow from the reserved tracks and the rows:
 
@@ -438,7 +466,7 @@ masters are read from the loaded cell LEF, which gives 19 (all flops, ``mux4`` a
 four-input gates). The padding is not kept in the database, so the flow sets it again ahead of
 every legalization: in placement, the clock stage, global routing, the route repair, the route
 ECO and the ECO. From global routing on, new cells are legalized with the placed cells locked.
-The eco-1 database holds 6,069 padded cells.
+The eco-2 database holds 6,069 padded cells.
 
 Routing
 ~~~~~~~
