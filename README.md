@@ -21,8 +21,9 @@ from one run from an empty build folder. The flow of commit 6470bf8 ran to GDS (
 had read the routed parasitics at nominal capacitance, so `make -k signoff` was run again in
 the same folder at commit f8abd37. That run redid the finish stage with the same inputs, then
 the ECO (`eco-2`), the full sign-off run on the ECO database (`signoff-6`, recorded in
-`runs/signoff.csv`), the hand-off views (`views-2`) and the own scripts. The release commit
-carries the tag `v1.0`, and the integration drop and its checks are described in
+`runs/signoff.csv`), the hand-off views (`views-2`) and the own scripts. Release 1.0 is the
+design of commit f8abd37, and the commit that adds its records carries the tag `v1.0`. The
+integration drop and its checks are described in
 `doc/integration.rst`.
 
 ## Targets and measured results
