@@ -34,9 +34,16 @@ already holds what the next rising edge takes. Verilator then never has to order
 against the design within one time step. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
 0.
 
-Both resets are asserted at time 0. Outputs are judged from the fourth ``clk`` edge in reset
-on, so a netlist started from random or all-ones state is not judged before the reset has
-acted. Every bench variable is set before it is used, for the same reason.
+Both resets start high and fall at time 0. A two-state simulation started from random values
+could otherwise hold a reset low from the start, with no falling edge, and its flops would keep
+their start values until the first clock edge. Outputs are judged from the fourth ``clk`` edge
+in reset on, so a netlist started from random or all-ones state is not judged before the reset
+has acted. Every bench variable is set before it is used, for the same reason.
+
+The assertions in the RTL (the derotator strobes in ``beq_scalar``, the read-after-write order
+in ``beq_slot_seq``) are judged only at clock edges where the core reset is high. The core
+reset comes from a synchronizer, which can start low from a random start without an edge, so
+the flops behind it are only cleared at the first ``clk`` edge.
 
 Vectors
 -------
@@ -311,5 +318,5 @@ What the bench cannot see
 - The exact cycle in which a ``STATUS`` write meets the end of a job, and a core reset within a
   few cycles of the end of a job, are not aimed at. Both outcomes are in the interface note.
 - Unknown values. Verilator has two states, so the four-state run in Icarus covers outputs
-  left unknown after reset.
+  left unknown after reset. That run also fails on any assertion of the RTL that fires.
 - Scan. Shift is covered by the scan shift simulation, not by this bench.

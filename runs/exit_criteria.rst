@@ -26,10 +26,9 @@ them. The accumulators cover the last sweep only.
 
 The netlist run uses functional cell models that Yosys writes from the kit's typical Liberty,
 a model of its own for the clock-gating cell (the Liberty gives it as a statetable), and the
-kit's SRAM models, all in Verilator without delays. The netlist starts from random values
-(``+verilator+rand+reset+2``, seed 1), as a gate-level run does. The RTL starts from zeros, as
-the bench check of the sign-off command runs it, because an assertion in ``beq_scalar`` judges
-flops before reset and fails at 4 ns from a random start.
+kit's SRAM models, all in Verilator without delays. The RTL and the netlist both start
+from random values (``+verilator+rand+reset+2``, seed 1 unless ``--seed`` is given), as a
+gate-level run does.
 
 Results
 -------

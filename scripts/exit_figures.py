@@ -19,9 +19,6 @@ SRAMS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist")
 LIBERTY = "sg13g2_stdcell_typ_1p20V_25C.lib"
 RUNS = ("workload", "qam256")
 
-# The RTL starts from zeros, as the bench check runs it, because its assertions judge flops
-# before reset. The netlist starts from random values, as a gate-level run does.
-STARTS = {"rtl": [], "netlist": ["+verilator+rand+reset+2", "+verilator+seed+1"]}
 MER_CASE = "qam256"
 
 # The Liberty gives the gating cell as a statetable, which Yosys does not read.
@@ -95,9 +92,10 @@ def build(design, name, sources, work, threads, timeout):
     return binary, seconds
 
 
-def simulate(binary, name, test, start, period, work, timeout):
+def simulate(binary, name, test, seed, period, work, timeout):
     log = os.path.join(work, name, f"run.test={test}.log")
-    command = [binary, f"+test={test}"] + start + [f"+period_ns={period}"]
+    command = [binary, f"+test={test}", "+verilator+rand+reset+2", f"+verilator+seed+{seed}",
+               f"+period_ns={period}"]
     code, output, seconds = tool(command, log, timeout)
     lines = output.splitlines()
     run = {"log": log, "seconds": seconds, "code": code, "figures": {}, "probe": {}}
@@ -113,7 +111,8 @@ def simulate(binary, name, test, start, period, work, timeout):
         found = re.match(r"PROBE (\w+) ([0-9a-f]{8}) (\d+)\s*$", line)
         if found:
             run["probe"][found.group(1)] = (int(found.group(2), 16), int(found.group(3)))
-    failures = [line for line in lines if "BENCH FAIL" in line or "MISMATCH" in line]
+    words = ("BENCH FAIL", "MISMATCH", "Assertion failed")
+    failures = [line for line in lines if any(word in line for word in words)]
     run["failures"] = failures[:5]
     return run
 
@@ -155,6 +154,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "exit_figures"))
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--no-rtl", action="store_true", help="run the netlist alone")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random start of both benches")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool")
     parser.add_argument("--json", help="figures as JSON")
     args = parser.parse_args()
@@ -189,7 +189,7 @@ def main():
             binary, build_seconds = build(design, name, sources, args.work, args.threads, args.timeout)
             results[name] = {"build_seconds": build_seconds}
             for test in RUNS:
-                run = simulate(binary, name, test, STARTS[name], period, args.work, args.timeout)
+                run = simulate(binary, name, test, args.seed, period, args.work, args.timeout)
                 results[name][test] = run
                 print(f"{name}: +test={test} {'BENCH PASS' if run['passed'] else 'FAILED'} "
                       f"in {run['seconds']:.0f} s, {run['log']}")

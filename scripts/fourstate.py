@@ -108,6 +108,16 @@ def rtl_sources(work, patch):
     return [os.path.join(copy, name) for name in files]
 
 
+def assertion_failures(lines):
+    """Failed assertions of the design as Icarus reports them, each with its time and scope."""
+    failures = []
+    for index, line in enumerate(lines):
+        if line.startswith(("ERROR: ", "FATAL: ")):
+            where = lines[index + 1].strip() if index + 1 < len(lines) else ""
+            failures.append(f"{line.strip()} {where}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of louth_beq in Icarus.")
     parser.add_argument("--netlist", help="gate-level netlist to simulate in place of the RTL")
@@ -153,6 +163,9 @@ def main():
     for line in lines:
         if line.startswith(("UNKNOWN", "unknown data", "MISMATCH", "ID read", "released", "SUMMARY")):
             print(line)
+    failures = assertion_failures(lines)
+    for failure in failures[:5]:
+        print(f"ASSERTION {failure}")
     summary = [line for line in lines if line.startswith("SUMMARY")]
     print(f"compile {compiled - started:.1f} s, simulation {finished - compiled:.1f} s")
     if code != 0 or not summary:
@@ -169,6 +182,9 @@ def main():
         sys.exit(1)
     if int(figures["mismatches"]):
         print("FOURSTATE FAIL: the ID register read back wrong")
+        sys.exit(1)
+    if failures:
+        print(f"FOURSTATE FAIL: {len(failures)} failed assertions in the design")
         sys.exit(1)
     print("FOURSTATE PASS")
 

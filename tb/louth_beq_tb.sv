@@ -41,8 +41,10 @@ module louth_beq_tb;
   real  clk_period;
   logic clk;
   logic hclk;
-  logic rst_n;
-  logic hresetn;
+  // Both resets start high so that they fall at time 0. From a random start that already
+  // holds them low, the asynchronous resets would wait for the first clock edge.
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     clk = 1'b0;

@@ -199,8 +199,16 @@ module beq_scalar (
     end
   end
 
+  // Icarus miscounts the bits of a concatenation in $onehot0, so the strobes are named first.
+  logic [5:0] derotator_strobes;
+  assign derotator_strobes = {step[2], yf_valid, step[0], z_valid, stage_valid[1], step[1]};
+
+  // Judged out of reset only. A random start can hold rst_n low without a falling edge, and the
+  // strobe flops then keep their start values until the first clk edge.
   always_ff @(posedge clk) begin
-    assert ($onehot0({step[2], yf_valid, step[0], z_valid, stage_valid[1], step[1]}));
+    if (rst_n) begin
+      assert ($onehot0(derotator_strobes));
+    end
   end
 
   beq_derotator u_derotator (

@@ -152,14 +152,18 @@ module beq_slot_seq #(
   // READ AFTER WRITE
   // A tap group must never be read for filtering while its update is in a lane stage or waits for
   // its write-back, because the filter would then see the tap of the symbol before last.
+  // Judged out of reset only, since a random start keeps the pipeline's start values until the
+  // first clk edge.
   always_ff @(posedge clk) begin
-    if (issue_op == OP_FILTER) begin
-      assert (!(op1 == OP_UPDATE && group1 == issue_group));
-      assert (!(op2 == OP_UPDATE && group2 == issue_group));
-      assert (!(op3 == OP_UPDATE && group3 == issue_group));
-      assert (!write_select[issue_group]);
+    if (rst_n) begin
+      if (issue_op == OP_FILTER) begin
+        assert (!(op1 == OP_UPDATE && group1 == issue_group));
+        assert (!(op2 == OP_UPDATE && group2 == issue_group));
+        assert (!(op3 == OP_UPDATE && group3 == issue_group));
+        assert (!write_select[issue_group]);
+      end
+      assert (issue_update == (issue_op == OP_UPDATE));
     end
-    assert (issue_update == (issue_op == OP_UPDATE));
   end
 
 endmodule
