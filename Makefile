@@ -181,7 +181,7 @@ $(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
 
 $(STAMPS)/route-eco.sha: $(STAMPS)/route-repair.done FORCE
 	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO" \
-	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
+	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/route-eco.done: $(STAMPS)/route-eco.sha
 	$(call timed,route-extract,$(call ORFS_RUN,$(BLOCK)/route_extract.tcl,5_2_2_route_extract))
@@ -227,8 +227,8 @@ ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sha: $(STAMPS)/finish.done FORCE
-	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH,ECO" \
-	  $(BLOCK)/eco.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
+	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH" \
+	  $(BLOCK)/eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(call timed,eco,$(call ORFS_RUN,$(BLOCK)/eco.tcl,eco) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS)))
@@ -360,6 +360,17 @@ clock-routed: $(STAMPS)/eco.done
 	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report_routed.txt
 
+# Clock arrival by sink group, extracted against the clock stage's estimate, one corner a session
+.PHONY: clock-groups
+clock-groups: $(STAMPS)/eco.done
+	CLOCK_GROUPS_DB=$(ECO_RESULTS)/6_final.odb CLOCK_GROUPS_SDC=$(SDC) CLOCK_GROUPS_OUT=$(BUILD)/clock_groups FLOW_HOME=$(FLOW_HOME) \
+	  CLOCK_GROUPS_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_groups.tcl 2>&1 | tee $(BUILD)/clock_groups.txt
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/clk_port_open.tcl --database $(ECO_RESULTS)/6_final.odb \
+	  --work $(BUILD)/faults --says "no sink found" -- env CLOCK_GROUPS_DB={database} CLOCK_GROUPS_OUT=$(BUILD)/faults/clock_groups \
+	  CLOCK_GROUPS_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/clock_groups.tcl
+
 # Grid currents of the sign-off run's drop analysis against the technology LEF's limits.
 em: $(STAMPS)/eco.done
 	openroad -python -exit scripts/em_check.py $(SIGNOFF_OUT)/ir --database $(ECO_RESULTS)/6_final.odb 2>&1 | tee $(BUILD)/em_report.txt
@@ -429,6 +440,10 @@ fourstate:
 	$(PYTHON) scripts/fourstate.py
 	$(PYTHON) scripts/fourstate.py --patch $(FAULTS)/fourstate_soft_last_reset.patch \
 	  --work $(BUILD)/faults/fourstate; test $$? -eq 1
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON) scripts/fourstate.py --patch $(FAULTS)/fourstate_scalar_step_reset.patch \
+	  --work $(BUILD)/faults/fourstate_step | tee $(BUILD)/faults/fourstate_step.txt; test $$? -eq 1
+	grep "FOURSTATE FAIL: .* failed assertions" $(BUILD)/faults/fourstate_step.txt
 
 # CI: the flow through global placement, then the checks on the placed database
 ci-place: place-report place-checks early

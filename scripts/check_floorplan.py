@@ -285,11 +285,11 @@ def check_strip_cells(report, block):
     if root is None:
         report.info("strip_cells", "no clk trunk yet; judged once the clock stage has placed it")
         return
-    tap = block.findInst("clk_tap_buffer")
-    if tap is None:
-        report.check(False, "strip_cells", "clk_root_buffer stands without clk_tap_buffer")
+    centre_buffer = block.findInst("clk_centre_buffer")
+    if centre_buffer is None:
+        report.check(False, "strip_cells", "clk_root_buffer stands without clk_centre_buffer")
         return
-    turn = centre(tap.getBBox())[0] - round(STRIP_UM * dbu)
+    turn = centre(centre_buffer.getBBox())[0] - round(STRIP_UM * dbu)
     planned = [root] + [inst for inst in block.getInsts() if inst.getName().startswith("clk_trunk_buffer_")
                         and centre(inst.getBBox())[0] < turn]
     problems = []

@@ -69,7 +69,7 @@ proc restore_straps {} {
     set net [$block findNet $net_name]
     set straps [lsort -integer -index 0 [net_shapes $net TopMetal1 STRIPE]]
     if {[llength $straps] < 2} {
-      utl::error FLW 906 "$net_name has [llength $straps] TopMetal1 straps."
+      utl::error FLW 1011 "$net_name has [llength $straps] TopMetal1 straps."
     }
     set pitch {}
     foreach strap [lrange $straps 0 end-1] next [lrange $straps 1 end] {
@@ -86,7 +86,7 @@ proc restore_straps {} {
       lassign $strap x1 y1 x2 y2
       set gap [expr {[lindex $next 0] - $x1}]
       if {$gap % $pitch} {
-        utl::error FLW 907 "$net_name straps at [to_um $x1] and [to_um [lindex $next 0]] um are off the [to_um $pitch] um pitch."
+        utl::error FLW 1012 "$net_name straps at [to_um $x1] and [to_um [lindex $next 0]] um are off the [to_um $pitch] um pitch."
       }
       for {set shift $pitch} {$shift < $gap} {incr shift $pitch} {
         odb::dbSBox_create $swire $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 STRIPE
@@ -99,7 +99,7 @@ proc restore_straps {} {
         incr count
       }
     }
-    utl::info FLW 908 "$net_name: restored $count of [expr {[llength $straps] + $count}] straps."
+    utl::info FLW 1013 "$net_name: restored $count of [expr {[llength $straps] + $count}] straps."
   }
 }
 

@@ -1,5 +1,5 @@
 # ORFS sources this file inside a procedure.
-global block
+global block core capture snapshot soft west_edge east_edge mouth middle_taps
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -11,7 +11,9 @@ proc clock_net {name} {
 
 proc trunk_buffer {name input output x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] $name]
-  [$inst findITerm A] connect $input
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
   [$inst findITerm X] connect $output
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -26,45 +28,288 @@ proc trunk_buffer {name input output x y} {
 source $::env(FLOW_LIB_DIR)/channels.tcl
 remove_strip_blockage south
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked early. Their
-# clock pins are taken off clk now and joined to the built register tree (cts_repair.tcl).
-set clk_net [[$block findBTerm clk] getNet]
-set srams 0
-foreach iterm [$clk_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    $iterm disconnect
-    incr srams
+# AREAS
+# The SRAM columns cut the standard-cell area into the middle, between the capture column
+# and the soft pair, and the gaps of each column. Metal4 is blocked over the SRAMs, so a
+# clock net cannot cross a column upright. Every gap gets taps of its own, at the gap's
+# open side where the gap is closed at both ends, so that no net of the tree goes round
+# an SRAM.
+proc macro_boxes {pattern} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {![llength $boxes]} {
+    utl::error FLW 940 "No SRAM matches $pattern."
+  }
+  return [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+}
+set capture [macro_boxes *capture_mem*]
+set snapshot [macro_boxes *snapshot_mem*]
+set soft [macro_boxes *soft_mem*]
+set west_edge [tcl::mathfunc::max {*}[lmap box $capture {$box xMax}]]
+set east_edge [tcl::mathfunc::min {*}[lmap box $soft {$box xMin}]]
+set mouth [um 15]
+
+# A gap is named by its column and the number of the column's SRAMs below it.
+proc gap_of {column x y} {
+  set below 0
+  foreach box [set ::$column] {
+    if {[$box yMax] <= $y} {
+      incr below
+    }
+  }
+  return [list $column $below]
+}
+
+proc gap_span {column below} {
+  set boxes [set ::$column]
+  set bottom [expr {$below == 0 ? [$::core yMin] : [[lindex $boxes [expr {$below - 1}]] yMax]}]
+  if {$below < [llength $boxes]} {
+    set top [[lindex $boxes $below] yMin]
+  } elseif {$column eq "capture"} {
+    set top [tcl::mathfunc::min {*}[lmap box $::snapshot {$box yMin}]]
+  } else {
+    set top [$::core yMax]
+  }
+  return [list $bottom $top]
+}
+
+# TAPS
+# The middle gets a grid of CLOCK_MIDDLE_TAPS taps. The capture gaps and the soft pair's
+# channel are closed at their west or east end and get a tap at their open end. The soft
+# pair's open gaps, south and north, get a tap at the centre of their sinks.
+lassign $::env(CLOCK_MIDDLE_TAPS) columns rows
+set middle_taps {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend middle_taps [list \
+      [expr {$west_edge + ($east_edge - $west_edge) * (2 * $column + 1) / (2 * $columns)}] \
+      [expr {[$core yMin] + ([$core yMax] - [$core yMin]) * (2 * $row + 1) / (2 * $rows)}]]
   }
 }
-utl::info FLW 972 "Clock pins of $srams SRAMs taken off clk."
 
-# CLK TRUNK
+# Sinks within the mouth of a gap count as the middle's.
+proc area_of {x y} {
+  if {$x < $::west_edge - $::mouth} {
+    return [gap_of capture $x $y]
+  }
+  if {$x > $::east_edge + $::mouth} {
+    return [gap_of soft $x $y]
+  }
+  set best ""
+  set index 0
+  foreach tap $::middle_taps {
+    set distance [expr {abs($x - [lindex $tap 0]) + abs($y - [lindex $tap 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $index]
+    }
+    incr index
+  }
+  return [list middle [lindex $best 1]]
+}
+
+# An SRAM clock pin lies on the SRAM's edge, and counts as a point just outside it.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 975 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape."
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + [um 2] : [$box yMin] - [um 2]}]
+  }
+  return [list $x $y]
+}
+
+proc centre_of {items} {
+  set count [llength $items]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]
+  return [list $x $y]
+}
+
+proc tap_point {area items} {
+  lassign $area column index
+  switch $column {
+    middle {
+      return [lindex $::middle_taps $index]
+    }
+    capture {
+      lassign [gap_span capture $index] bottom top
+      return [list [expr {$::west_edge + $::mouth}] [expr {($bottom + $top) / 2}]]
+    }
+    soft {
+      if {$index > 0 && $index < [llength $::soft]} {
+        lassign [gap_span soft $index] bottom top
+        return [list [expr {$::east_edge - $::mouth}] [expr {($bottom + $top) / 2}]]
+      }
+      return [centre_of $items]
+    }
+  }
+}
+
+# Halves a group of {iterm x y} items across its longer side until no part holds more
+# than the limit.
+proc split_group {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_group [lrange $sorted $half end] $limit]]
+}
+
+# LOCAL TREES
+# Below its tap every sink passes the same three stages. The head is a clock gate for a
+# gated register, or a head buffer for a free register or an SRAM, whose delay is close to
+# the gate's. It drives a local buffer beside it, which drives one leaf buffer for each
+# cluster of at most CTS_CLUSTER_SIZE sinks. A head feeds at most CLOCK_HEAD_SINKS sinks
+# of one area, so that its sinks fall into at most CTS_CLUSTER_SIZE clusters. The tree
+# builder's trees below such heads came out two or three stages deep with fanout left to
+# split, so the local trees are placed here. Each head stands at the centre of its sinks.
+proc place_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc local_tree {head_net items index} {
+  set db [ord::get_db]
+  lassign [centre_of $items] x y
+  set local [odb::dbInst_create $::block [$db findMaster $::env(CLOCK_LOCAL_BUFFER)] clk_local_buffer_$index]
+  [$local findITerm A] connect $head_net
+  set local_net [clock_net clk_local_$index]
+  [$local findITerm X] connect $local_net
+  place_cell $local $x $y
+  set cluster 0
+  foreach items [split_group $items $::env(CTS_CLUSTER_SIZE)] {
+    set leaf [odb::dbInst_create $::block [$db findMaster $::env(CLOCK_LEAF_BUFFER)] clk_leaf_buffer_${index}_$cluster]
+    [$leaf findITerm A] connect $local_net
+    set leaf_net [clock_net clk_leaf_${index}_$cluster]
+    [$leaf findITerm X] connect $leaf_net
+    place_cell $leaf {*}[centre_of $items]
+    foreach item $items {
+      [lindex $item 0] connect $leaf_net
+    }
+    incr cluster
+  }
+  return $cluster
+}
+# A gate whose sinks lie in more than one area, or more than CLOCK_HEAD_SINKS of them, is
+# cloned, one clone a group, each with the gate's own enable and test inputs.
+set clk_net [[$block findBTerm clk] getNet]
+set limit $::env(CLOCK_HEAD_SINKS)
+set taps [dict create]
+set heads 0
+set clones 0
+set gated 0
+set locals 0
+set leaves 0
+set free_items {}
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend free_items [list $iterm {*}[pin_xy $iterm]]
+    continue
+  }
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set areas [dict create]
+  foreach load [$gate_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[[[$load getInst] getMaster] getType] ne "CORE" || ![string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+      utl::error FLW 977 "[[$load getInst] getName] behind [$inst getName] is not a register."
+    }
+    lassign [pin_xy $load] x y
+    set area [area_of $x $y]
+    if {[lindex $area 0] eq "middle"} {
+      set area middle
+    }
+    dict lappend areas $area [list $load $x $y]
+    incr gated
+  }
+  set first 1
+  dict for {area items} $areas {
+    foreach group [split_group $items $limit] {
+      if {$first} {
+        set head $inst
+        set first 0
+      } else {
+        set head [odb::dbInst_create $block [$inst getMaster] clk_gate_clone_$clones]
+        foreach name {GATE SCE} {
+          [$head findITerm $name] connect [[$inst findITerm $name] getNet]
+        }
+        set output [clock_net clk_gated_$clones]
+        [$head findITerm GCLK] connect $output
+        foreach item $group {
+          [lindex $item 0] connect $output
+        }
+        incr clones
+      }
+      set tap_area [expr {$area eq "middle" ? [area_of {*}[centre_of $group]] : $area}]
+      dict lappend taps $tap_area [list $head [llength $group] $group]
+      incr leaves [local_tree [[$head findITerm GCLK] getNet] $group $locals]
+      incr locals
+    }
+  }
+}
+
+set free 0
+set free_areas [dict create]
+foreach item $free_items {
+  dict lappend free_areas [area_of [lindex $item 1] [lindex $item 2]] $item
+}
+set head_master [[ord::get_db] findMaster $::env(CLOCK_HEAD_BUFFER)]
+dict for {area items} $free_areas {
+  foreach group [split_group $items $limit] {
+    set head [odb::dbInst_create $block $head_master clk_head_buffer_$free]
+    set output [clock_net clk_head_$free]
+    [$head findITerm X] connect $output
+    dict lappend taps $area [list $head [llength $group] $group]
+    incr leaves [local_tree $output $group $locals]
+    incr locals
+    incr free
+  }
+}
+
+# TOP TREE
 # The root buffer sits at the clk pin in the south-west corner. The trunk runs east along
-# the middle of the south strip, then north to the tap at the centre of the core, with a
-# repeater every CLOCK_TRUNK_SPACING um.
+# the middle of the south strip, then north to the centre of the middle, with a repeater
+# every CLOCK_TRUNK_SPACING um. The centre drives one buffer for each quarter of the core,
+# at the centre of its taps, and each quarter drives its tap buffers. A tap buffer drives
+# at most CTS_CLUSTER_SIZE heads, so a tap with more heads gets more buffers at the same
+# place. Every sink is therefore reached through the same number
+# of stages down to its head.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set strip_y [expr {[$core yMin] + [um 15]}]
 set start_x [expr {max([$pin_box xMin], [$core xMin] + [um 5])}]
-set tap_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set tap_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set centre_x [expr {($west_edge + $east_edge) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set spacing [um $::env(CLOCK_TRUNK_SPACING)]
 
-set sinks [lmap iterm [$clk_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set iterm
-}]
-
 set points [list [list $start_x $strip_y]]
-set east [expr {$tap_x - $start_x}]
-set north [expr {$tap_y - $strip_y}]
+set east [expr {$centre_x - $start_x}]
+set north [expr {$centre_y - $strip_y}]
 set stages [expr {max(1, int(ceil(double($east + $north) / $spacing)))}]
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set run [expr {double($east + $north) * $stage / $stages}]
   if {$run <= $east} {
     lappend points [list [expr {$start_x + int($run)}] $strip_y]
   } else {
-    lappend points [list $tap_x [expr {$strip_y + int($run - $east)}]]
+    lappend points [list $centre_x [expr {$strip_y + int($run - $east)}]]
   }
 }
 
@@ -78,175 +323,70 @@ foreach point [lrange $points 0 end-1] {
   set input $output
   incr index
 }
+set centre [clock_net clk_centre]
+lappend trunk [trunk_buffer clk_centre_buffer $input $centre $centre_x $centre_y]
 
-# TAPS
-# The registers hang on clk_tap. The clock gates get a tap of their own beside it, after
-# CLOCK_GATE_TAP_STAGES buffers, because on one net with the registers the tree builder
-# would add a stage of its own to split the two.
-set trunk_end $input
-set output [clock_net clk_tap]
-lappend trunk [trunk_buffer clk_tap_buffer $trunk_end $output $tap_x $tap_y]
-set register_pins {}
-set gate_pins {}
-foreach iterm $sinks {
-  if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_pins $iterm
-  } else {
-    lappend register_pins $iterm
-  }
-  $iterm connect $output
-}
-set input $trunk_end
-for {set stage 0} {$stage < $::env(CLOCK_GATE_TAP_STAGES)} {incr stage} {
-  set output [clock_net [expr {$stage == $::env(CLOCK_GATE_TAP_STAGES) - 1 ? "clk_gate_tap" : "clk_gate_delay_$stage"}]]
-  lappend trunk [trunk_buffer clk_gate_tap_buffer_$stage $input $output \
-    [expr {$tap_x + [um 10] * ($stage + 1)}] $tap_y]
-  set input $output
-}
-
-# The gates are few and far apart, so they are grouped by location, west to east, and
-# each group of up to CTS_CLUSTER_SIZE gates gets one buffer from clk_gate_tap. A tree
-# from the tree builder would be three levels deep and make the gated branches the
-# latest sinks of clk.
-set gate_tap $input
-set ordered [lsort -integer -index 0 [lmap iterm $gate_pins {
-  list [[[$iterm getInst] getBBox] xMin] $iterm
-}]]
-set size $::env(CTS_CLUSTER_SIZE)
-for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-  set group [lmap item [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $item 1}]
-  set x 0
-  set y 0
-  foreach iterm $group {
-    set box [[$iterm getInst] getBBox]
-    incr x [expr {[$box xMin] / [llength $group]}]
-    incr y [expr {[$box yMin] / [llength $group]}]
-  }
-  set index [expr {$first / $size}]
-  set output [clock_net clk_gate_group_$index]
-  lappend trunk [trunk_buffer clk_gate_group_buffer_$index $gate_tap $output $x $y]
-  foreach iterm $group {
-    $iterm connect $output
+# Tap buffers, each with its heads
+set cluster $::env(CTS_CLUSTER_SIZE)
+set tap_buffers {}
+set tap_index 0
+dict for {area entries} $taps {
+  lassign [tap_point $area [concat {*}[lmap entry $entries {lindex $entry 2}]]] x y
+  set entries [lsort -integer -decreasing -index 1 $entries]
+  for {set first 0} {$first < [llength $entries]} {incr first $cluster} {
+    set output [clock_net clk_tap_$tap_index]
+    set buffer [trunk_buffer clk_tap_buffer_$tap_index "" $output $x $y]
+    foreach entry [lrange $entries $first [expr {$first + $cluster - 1}]] {
+      set head [lindex $entry 0]
+      set input [expr {[string match sg13g2_*lgcp* [[$head getMaster] getName]] ? "CLK" : "A"}]
+      [$head findITerm $input] connect $output
+      place_cell $head {*}[centre_of [lindex $entry 2]]
+      incr heads
+    }
+    lappend tap_buffers [list $buffer $x $y]
+    lappend trunk $buffer
+    incr tap_index
   }
 }
 
-# Global connection skips cells marked do-not-touch, so the trunk is joined to the
+# Quarters
+set quarters [dict create]
+foreach item $tap_buffers {
+  lassign $item buffer x y
+  set name [expr {$y < $centre_y ? "south" : "north"}][expr {$x < $centre_x ? "west" : "east"}]
+  dict lappend quarters $name $item
+}
+dict for {name items} $quarters {
+  if {[llength $items] > $cluster} {
+    utl::error FLW 978 "The $name quarter has [llength $items] tap buffers, more than $cluster."
+  }
+  lassign [centre_of $items] x y
+  set output [clock_net clk_quarter_$name]
+  lappend trunk [trunk_buffer clk_quarter_buffer_$name $centre $output $x $y]
+  foreach item $items {
+    [[lindex $item 0] findITerm A] connect $output
+  }
+}
+
+# Global connection skips cells marked do-not-touch, so the top tree is joined to the
 # supplies first.
 global_connect
 foreach inst $trunk {
   $inst setDoNotTouch 1
 }
-utl::info FLW 973 "clk trunk of [llength $points] buffers over [format %.0f [to_um [expr {$east + $north}]]] um,\
-  [llength $register_pins] registers on clk_tap, [llength $gate_pins] clock gates on clk_gate_tap."
+utl::info FLW 973 "clk top tree: [llength $points] trunk buffers over [format %.0f [to_um [expr {$east + $north}]]] um,\
+  [dict size $quarters] quarters, $tap_index tap buffers at [dict size $taps] taps, $heads heads\
+  ($free head buffers, $clones gate clones), $leaves leaf buffers, [llength $free_items] free sinks\
+  and $gated gated registers."
 
 # Root to the last buffer stage on Metal4 and Metal5. The range is kept in the block, and
-# the global router gives it to the non-leaf clock nets only, so the leaf nets keep the
-# signal layers.
+# the global router gives it to the non-leaf clock nets only.
 set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 
-# SRAM BANDS
-# Metal4 is blocked over the SRAMs for routing, so a clock net cannot cross an SRAM column
-# upright, and goes round the column's open end. A tree net of the drain's gated branch
-# came out 1,988 um long for 578 um of spread, and its sinks 0.35 ns later than the clock
-# stage estimated. The sinks of a gated branch are therefore grouped into bands: one for
-# each stretch of an SRAM column between, below or above its SRAMs, and one for the open
-# core. Each band gets a buffer and a tree of its own. A column band's buffer sits at the
-# column's open side, so that its net runs clear of the SRAMs.
-set ::macros [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getBBox
-}]
-
-proc band_of {x y} {
-  set column {}
-  foreach box $::macros {
-    if {$x >= [$box xMin] && $x <= [$box xMax]} {
-      lappend column $box
-    }
-  }
-  if {![llength $column]} {
-    return open
-  }
-  set below 0
-  foreach box $column {
-    if {[$box yMax] <= $y} {
-      incr below
-    }
-  }
-  set west [tcl::mathfunc::min {*}[lmap box $column {$box xMin}]]
-  set east [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
-  return [list $west $east $below]
-}
-
-set ::band_buffers 0
-set ::band_taps 0
-proc band_nets {net} {
-  set bands [dict create]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      utl::error FLW 975 "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape."
-    }
-    dict lappend bands [band_of $x $y] [list $iterm $x $y]
-  }
-  if {[dict size $bands] < 2} {
-    return [list [$net getName]]
-  }
-  # The clock gate is too weak for the spread of the band buffers, so a trunk buffer beside
-  # it drives them.
-  set core [$::block getCoreArea]
-  set driver [$net getFirstOutput]
-  lassign [$driver getAvgXY] found x y
-  set tap [clock_net clk_band_tap_$::band_taps]
-  set root [odb::dbInst_create $::block [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)] clk_band_root_$::band_taps]
-  incr ::band_taps
-  [$root findITerm A] connect $net
-  [$root findITerm X] connect $tap
-  $root setLocation $x $y
-  $root setPlacementStatus PLACED
-  set nets {}
-  dict for {band loads} $bands {
-    set y [expr {[tcl::mathop::+ {*}[lmap item $loads {lindex $item 2}]] / [llength $loads]}]
-    if {$band eq "open"} {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $loads {lindex $item 1}]] / [llength $loads]}]
-    } else {
-      lassign $band west east
-      set x [expr {$west - [$core xMin] > [$core xMax] - $east ? $west - [um 10] : $east + [um 10]}]
-    }
-    set index $::band_buffers
-    set output [clock_net clk_band_$index]
-    set master [[ord::get_db] findMaster $::env(CLOCK_BAND_BUFFER)]
-    set buffer [odb::dbInst_create $::block $master clk_band_buffer_$index]
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    foreach item $loads {
-      [lindex $item 0] connect $output
-    }
-    lappend nets [$output getName]
-    incr ::band_buffers
-  }
-  return $nets
-}
-
 # TREE BUILDER
-# With -clk_nets the trunk is kept as built. A gated branch gets a tree only if its net is
-# listed, so every clock-gate output or band is named, and hclk gets a tree from its own port.
-set tree_nets [list clk_tap hclk]
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets {*}[band_nets $gated]
-    }
-  }
-}
-global_connect
-utl::info FLW 976 "$::band_buffers band buffers on $::band_taps gated branches."
+# With -clk_nets the tree builder builds the hclk tree only, from its own port, and leaves
+# the clk tree as built.
+set tree_nets [list hclk]
 set ::env(CTS_ARGS) [list \
   -clk_nets [join $tree_nets] \
   -sink_clustering_enable \

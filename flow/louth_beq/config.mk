@@ -67,13 +67,15 @@ export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
 # SDC_FILE is unset by the time the tree is built, so its path goes under a name of our own.
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
-export CLOCK_GATE_TAP_STAGES = 1
-export CLOCK_TRUNK_SPACING = 600
+export CLOCK_TRUNK_SPACING = 900
+# Taps of the middle, as columns and rows
+export CLOCK_MIDDLE_TAPS = 2 4
+# Sinks behind one head (a clock gate or a head buffer), and the head buffer, which should be
+# about as slow into its local buffer as an sg13g2_slgcp_1.
+export CLOCK_HEAD_SINKS = 64
+export CLOCK_HEAD_BUFFER = sg13g2_buf_2
 export CLOCK_MIN_LAYER = Metal4
 export CLOCK_MAX_LAYER = Metal5
-export CLOCK_SRAM_BUFFER = sg13g2_buf_8
-# SRAM clock pins join a register tree net within this distance (um).
-export CLOCK_JOIN_REACH = 250
 # Clock wire RC for the placement estimate, as corner, kohm and pF a micron. The tree and
 # trunk nets run on Metal4 and Metal5, whose wire in the sign-off extraction of the routed
 # database takes 0.44 ohm and 0.136 fF a micron plus 20 ohm a via cut (kit rules, nominal).
@@ -87,15 +89,17 @@ export CLOCK_LEAF_PASSES = 4
 # Masters for a slowed tree driver, fastest first.
 export CLOCK_SLOW_MASTERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 \
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+# Nets longer than this (um, pins' half perimeter) keep a driver no weaker than the master.
+export CLOCK_BALANCE_REACH = 100
+export CLOCK_LONG_NET_MASTER = sg13g2_buf_4
 # Slew allowed at slow behind a slowed driver (ns). At the clock pins it stays well inside
 # sign-off's 150 ps at typical, which reads 0.6 of slow. At the inputs of the next tree stage
 # the kit allows 2.5 ns, and that stage restores the edge.
 export CLOCK_SINK_MAX_SLEW = 0.2
 export CLOCK_STAGE_MAX_SLEW = 0.8
-# Drives the clock pins split off a net that also feeds buffers.
-export CLOCK_LEAF_BUFFER = sg13g2_buf_4
-# Drives the sinks of a gated branch in one gap of an SRAM column (clock.tcl).
-export CLOCK_BAND_BUFFER = sg13g2_buf_8
+# Local and leaf buffers below each head
+export CLOCK_LOCAL_BUFFER = sg13g2_buf_16
+export CLOCK_LEAF_BUFFER = sg13g2_buf_8
 # Drives each group of a clock net split for the fanout limit (cts_repair.tcl).
 export CLOCK_FANOUT_BUFFER = sg13g2_buf_8
 # The kit's fanout limit of 8 holds on clock nets too.
@@ -109,6 +113,9 @@ export CLOCK_SETUP_MARGIN = 0.05
 export CLOCK_HOLD_MARGIN = 0.1
 
 # ROUTING
+# Capacitance factors of sign-off's extraction at each corner, for the parasitics of the
+# route ECO and the ECO (flow/lib/parasitics.tcl).
+export SIGNOFF_CAP_FACTORS = slow 1.12 fast 0.88
 # Global routing and antenna repair run in route_global.tcl, on ORFS's loader, in place
 # of the stock step, whose antenna pass takes no ratio margin.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
@@ -141,8 +148,9 @@ export ROUTE_REPAIR_ITERATIONS = 10
 export ROUTE_ANTENNA_ROUNDS = 3
 
 # ROUTE ECO
-# Repair of slew, load, setup and hold on the extracted routed wires (route_eco.tcl). The
-# sign-off extraction read setup 0.085 ns and hold 0.014 ns worse than OpenRCX's.
+# Repair of slew, load, setup and hold on the extracted routed wires (route_eco.tcl). At
+# nominal capacitance, sign-off read setup 0.085 ns and hold 0.014 ns worse than OpenRCX's
+# extraction. OpenRCX's SPEF is now read with sign-off's factors, and the margins stay.
 export ROUTE_ECO_SETUP_MARGIN = 0.1
 export ROUTE_ECO_HOLD_MARGIN = 0.05
 export ROUTE_ECO_ITERATIONS = 10
@@ -158,10 +166,6 @@ export ECO_CAP_MARGIN = 15
 # FINISH
 # Decap cells break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-
-# ECO
-# Capacitance factors of sign-off's extraction at each corner, for the ECO's parasitics.
-export ECO_CAP_FACTORS = slow 1.12 fast 0.88
 
 # HAND-OFF VIEWS
 # The typical corner is loaded by the view sessions only.

@@ -49,10 +49,6 @@ proc pin_of {iterm} {
   return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-proc arrival {iterm} {
-  return [get_property [pin_of $iterm] arrival_max_rise]
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -60,68 +56,6 @@ proc mean {values} {
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate4sd[0-9])_} [[$inst getMaster] getName]]
 }
-
-# Register clock pins below a net, through buffers.
-proc register_pins {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
-
-proc distance {iterm x y} {
-  set box [[$iterm getInst] getBBox]
-  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-}
-
-# BAND ROOTS
-# The tree builder puts a root buffer beside the driver of each band net, which would leave
-# a trunk net a few microns long between two buffers. The band buffer drives the root
-# buffer's net itself, and the root buffer goes.
-set merged 0
-foreach net [$block getNets] {
-  if {![string match clk_band_* [$net getName]]} {
-    continue
-  }
-  set loads [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set iterm
-  }]
-  if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
-    continue
-  }
-  set root [[lindex $loads 0] getInst]
-  set below [[$root findITerm X] getNet]
-  if {$below eq "NULL"} {
-    continue
-  }
-  foreach iterm [$below getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $net
-    }
-  }
-  odb::dbInst_destroy $root
-  odb::dbNet_destroy $below
-  incr merged
-}
-utl::info FLW 979 "$merged band nets take over their root buffer's loads."
 
 # MIXED NETS
 # The tree builder leaves a few nets that drive buffers and clock pins together. The
@@ -175,127 +109,6 @@ while {[llength $pending]} {
   incr split
 }
 utl::info FLW 980 "$split clock nets that fed buffers and clock pins together were split."
-
-# REGISTER TREE
-# Nets below clk_tap through buffers, by depth, with the arrival at each net's loads.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set tree {}
-set pending [list [list [$block findNet clk_tap] 0]]
-while {[llength $pending]} {
-  lassign [lindex $pending end] net depth
-  set pending [lrange $pending 0 end-1]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lappend loads $iterm
-    set inst [$iterm getInst]
-    if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
-      lappend pending [list [[$inst findITerm X] getNet] [expr {$depth + 1}]]
-    }
-  }
-  if {[llength $loads]} {
-    lappend tree [list $net $depth $loads]
-  }
-}
-set net_arrival [dict create]
-set net_depth [dict create]
-foreach item $tree {
-  lassign $item net depth loads
-  dict set net_arrival [$net getName] [mean [lmap iterm $loads {arrival $iterm}]]
-  dict set net_depth [$net getName] $depth
-}
-set arrivals [lsort -real [lmap iterm [register_pins [$block findNet clk_tap]] {arrival $iterm}]]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-utl::info FLW 981 "Register tree: [llength $tree] nets, [llength $arrivals] registers, arrivals\
-  [format %.3f [lindex $arrivals 0]] to [format %.3f [lindex $arrivals end]] ns, median [format %.3f $target] ns."
-
-# SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own beside the pin. The delay through it is
-# measured with the buffer hung for a moment on the nearest tree net, and the buffer then
-# joins the tree net near it whose arrival brings the pin closest to the median register.
-# Only nets that feed buffers alone are taken, so that no net drives a buffer and clock
-# pins together.
-proc nearby_nets {tree x y} {
-  set ranked {}
-  foreach item $tree {
-    lassign $item net depth loads
-    set closest [tcl::mathfunc::min {*}[lmap iterm $loads {distance $iterm $x $y}]]
-    lappend ranked [list $closest $net]
-  }
-  return [lsort -integer -index 0 $ranked]
-}
-
-set joins {}
-set index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm A_CLK]
-  set box [$inst getBBox]
-  set pin_box [$pin getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set below [expr {$y - [$box yMin] < [$box yMax] - $y}]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)] clk_sram_buffer_$index]
-  $buffer setLocation $x [expr {$below ? [$box yMin] - [um 8] : [$box yMax] + [um 5]}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $pin connect $net
-  set nearby [nearby_nets $tree $x $y]
-  [$buffer findITerm A] connect [lindex $nearby 0 1]
-  lappend joins [list [$buffer findITerm A] $pin $nearby]
-  incr index
-}
-estimate_parasitics -placement
-
-set load_count [dict create]
-set feeds_pins [dict create]
-foreach item $tree {
-  lassign $item net depth loads
-  dict set load_count [$net getName] [llength $loads]
-  dict set feeds_pins [$net getName] [expr {[llength [lmap iterm $loads {
-    if {[is_buffer [$iterm getInst]]} continue
-    set iterm
-  }]] > 0}]
-}
-set reach [um $::env(CLOCK_JOIN_REACH)]
-set plan {}
-foreach join $joins {
-  lassign $join input pin nearby
-  set delay [expr {[arrival $pin] - [arrival $input]}]
-  set best ""
-  foreach item $nearby {
-    lassign $item closest net
-    if {$closest > $reach} {
-      break
-    }
-    if {[dict get $load_count [$net getName]] >= $::env(CTS_CLUSTER_SIZE)
-        || [dict get $feeds_pins [$net getName]]} {
-      continue
-    }
-    set error [expr {abs([dict get $net_arrival [$net getName]] + $delay - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $net]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 982 "No register tree net with a free load within $::env(CLOCK_JOIN_REACH) um of\
-      [[$pin getInst] getName]."
-  }
-  lassign $best error net
-  dict incr load_count [$net getName]
-  $input connect $net
-  utl::info FLW 983 "[[$pin getInst] getName] on [$net getName] (depth [dict get $net_depth [$net getName]]),\
-    [format %.3f $error] ns from the median."
-}
-global_connect
 
 # CLOCK FANOUT
 # The tree builder left the hclk root driving 32 loads and the capture clock gate's root
@@ -461,8 +274,28 @@ proc input_pins {net} {
   }]
 }
 
+# A net longer than CLOCK_BALANCE_REACH keeps a driver no weaker than CLOCK_LONG_NET_MASTER,
+# since a weak driver's delay then rests on a wire that the estimate cannot know well.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 set window $::env(CLOCK_LEAF_WINDOW)
 set masters $::env(CLOCK_SLOW_MASTERS)
+set reach [um $::env(CLOCK_BALANCE_REACH)]
+set long_floor [lsearch -exact $masters $::env(CLOCK_LONG_NET_MASTER)]
 set guard 0.02
 set original [dict create]
 for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
@@ -500,15 +333,16 @@ for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
         continue
       }
       set inst [$driver getInst]
-      if {[$inst isDoNotTouch] || [lsearch -exact [lrange $masters 0 end-1] [[$inst getMaster] getName]] < 0} {
+      set floor [expr {[net_span $net] > $reach ? $long_floor : [llength $masters] - 1}]
+      if {[$inst isDoNotTouch] || [lsearch -exact [lrange $masters 0 [expr {$floor - 1}]] [[$inst getMaster] getName]] < 0} {
         continue
       }
       set leaf [dict exists $leaves $name]
       if {$leaf && [mean_of $pins] < $latest - $window} {
         incr early
-        lappend active [list $inst $name $pins $pins $::env(CLOCK_SINK_MAX_SLEW) 1]
+        lappend active [list $inst $name $pins $pins $::env(CLOCK_SINK_MAX_SLEW) 1 $floor]
       } elseif {!$leaf && [latest_of $pins] <= $latest - 2 * $guard} {
-        lappend active [list $inst $name $pins [input_pins $net] $::env(CLOCK_STAGE_MAX_SLEW) 0]
+        lappend active [list $inst $name $pins [input_pins $net] $::env(CLOCK_STAGE_MAX_SLEW) 0 $floor]
       }
     }
     while {[llength $active]} {
@@ -525,7 +359,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
       set next {}
       set undo {}
       foreach item $active {
-        lassign $item inst name pins slew_pins slew_limit leaf
+        lassign $item inst name pins slew_pins slew_limit leaf floor
         if {[latest_of $pins] > $latest - $guard || [slew_of $slew_pins] > $slew_limit} {
           lappend undo $inst
           continue
@@ -533,7 +367,7 @@ for {set pass 1} {$pass <= $::env(CLOCK_LEAF_PASSES)} {incr pass} {
         set master [[$inst getMaster] getName]
         if {$leaf && [mean_of $pins] >= $latest - $window} {
           incr reached
-        } elseif {$master ne [lindex $masters end]} {
+        } elseif {[lsearch -exact $masters $master] < $floor} {
           lappend next $item
         }
       }
@@ -559,7 +393,7 @@ dict for {name master} $original {
   }
 }
 dict for {change count} $chosen {
-  utl::info FLW 990 "Tree balance: $count drivers from $change."
+  utl::info FLW 1010 "Tree balance: $count drivers from $change."
 }
 
 global_connect

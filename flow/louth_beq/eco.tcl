@@ -10,33 +10,9 @@ read_db $source/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# The extraction rules are nominal, and sign-off reads their capacitance times 1.12 at slow
-# and 0.88 at fast through the SPEF's C_UNIT. The ECO reads the routed SPEF with the same
-# factors: at nominal capacitance the route ECO read setup 0.47 ns better than sign-off on
-# weak drivers into long wires.
-proc scaled_spef {source target factor} {
-  set input [open $source]
-  set output [open $target w]
-  set found 0
-  while {!$found && [gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line whole unit]} {
-      set line "*C_UNIT [expr {$unit * $factor}] PF"
-      set found 1
-    }
-    puts $output $line
-  }
-  fcopy $input $output
-  close $input
-  close $output
-  if {!$found} {
-    utl::error FLW 1004 "No C_UNIT in $source."
-  }
-}
-
-foreach {corner factor} $::env(ECO_CAP_FACTORS) {
-  scaled_spef $source/6_final.spef $results/eco_$corner.spef $factor
-  read_spef -corner $corner $results/eco_$corner.spef
-}
+source $::env(FLOW_LIB_DIR)/parasitics.tcl
+file copy -force $source/6_final.spef $results/eco.spef
+read_signoff_spef $results/eco.spef
 set ::clock_tree_built 1
 read_sdc $source/6_final.sdc
 set block [ord::get_db_block]

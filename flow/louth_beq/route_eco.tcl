@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
 source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
+source $::env(FLOW_LIB_DIR)/parasitics.tcl
 load_design 5_2_route_repair.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -12,8 +13,8 @@ set results $::env(RESULTS_DIR)
 # The first full sign-off run read setup, hold, slew and load misses on the extracted
 # wires that the repairs at global route had not seen: nets that the route repair sent
 # round the SRAMs, and SRAM inputs whose hold the global routes overstated. They are
-# repaired here on OpenRCX's extraction of the routed database (route_extract.tcl), with
-# margins, since the sign-off extraction read setup 0.085 ns worse than OpenRCX on that run.
+# repaired here on OpenRCX's extraction of the routed database (route_extract.tcl), read
+# with sign-off's capacitance factors.
 proc summary {path} {
   set stream [open $path w]
   foreach corner {slow fast} {
@@ -43,7 +44,7 @@ proc cell_state {inst} {
 }
 
 set_propagated_clock [all_clocks]
-read_spef $results/5_2_route_repair.spef
+read_signoff_spef $results/5_2_route_repair.spef
 summary $reports/route_eco_before.rpt
 
 set pins_before [dict create]
@@ -166,5 +167,5 @@ orfs_write_db $results/5_2_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/5_2_route.spef
-read_spef $results/5_2_route.spef
+read_signoff_spef $results/5_2_route.spef
 summary $reports/route_eco_after.rpt

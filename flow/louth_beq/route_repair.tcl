@@ -45,7 +45,7 @@ foreach name $names {
     lappend nets $net
   }
 }
-utl::info FLW 972 "$markers markers after detailed routing, [llength $nets] signal nets to route again."
+utl::info FLW 1017 "$markers markers after detailed routing, [llength $nets] signal nets to route again."
 
 # REROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -79,7 +79,7 @@ while {[check_antennas -report_file $reports/route_repair_antennas.rpt] && $roun
     -verbose 1
   incr round
 }
-utl::info FLW 975 "$round antenna repair rounds after detailed routing."
+utl::info FLW 1018 "$round antenna repair rounds after detailed routing."
 global_connect
 
 orfs_write_db $results/5_2_route_repair.odb

@@ -75,13 +75,13 @@ proc fix_ends {chain} {
       return [concat [lreplace $chain $index $index] [list $inst]]
     }
   }
-  utl::error FLW 961 "No flop in a chain of [llength $chain] has a reset to end it."
+  utl::error FLW 1014 "No flop in a chain of [llength $chain] has a reset to end it."
 }
 
 proc port_net {name} {
   set term [$::block findBTerm $name]
   if {$term eq "NULL"} {
-    utl::error FLW 962 "Port $name is missing."
+    utl::error FLW 1015 "Port $name is missing."
   }
   return [$term getNet]
 }
@@ -116,7 +116,7 @@ proc free_output {name} {
     if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
       odb::dbInst_destroy $inst
     } else {
-      utl::error FLW 963 "$name is driven by [$inst getName], not by a tie cell."
+      utl::error FLW 1016 "$name is driven by [$inst getName], not by a tie cell."
     }
   }
   return $net

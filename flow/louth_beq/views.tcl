@@ -96,7 +96,7 @@ set underated [input_check_slacks]
 unsuppress_message STA 1010
 
 if {[lsort [dict keys $derated]] ne [lsort [dict keys $underated]]} {
-  utl::error FLW 999 "The input checks timed with the derates differ from those timed without."
+  utl::error FLW 1019 "The input checks timed with the derates differ from those timed without."
 }
 set table [open $views/derate_$corner.tsv w]
 puts $table [join {port clock check edge derated_ns underated_ns} "\t"]
