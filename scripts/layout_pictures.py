@@ -7,8 +7,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-TRUNK = re.compile(r"^(clk|clk_tap|clk_trunk_[0-9]+)$")
-TREE = re.compile(r"^clknet_(0|[0-9]+_[0-9]+_[0-9]+)_clk_tap$")
+TRUNK = re.compile(r"^(clk|clk_trunk_[0-9]+|clk_centre|clk_quarter_[a-z]+|clk_tap_[0-9]+)$")
+TREE = re.compile(r"^clk_local_[0-9]+$")
+MARK_UM = 14
 GRID_LAYERS = ("Metal5", "TopMetal1")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
@@ -21,6 +22,8 @@ STYLE = {
     "TopMetal1": (0x3fa9d8, 0x3fa9d8, 2),
     "tree": (0xf2d21b, 0xf2d21b, 2),
     "trunk": (0xff3030, 0xff3030, 3),
+    "gate": (0x30d060, 0x30d060, 1),
+    "tap": (0xffffff, 0xffffff, 1),
 }
 
 
@@ -34,6 +37,7 @@ class Definitions:
         self.stripes = {layer: [] for layer in GRID_LAYERS}
         self.wires = {"trunk": [], "tree": []}
         self.nets = {"trunk": set(), "tree": set()}
+        self.marks = {"gate": [], "tap": []}
 
 
 def macro_sizes(lef_files):
@@ -85,6 +89,12 @@ def read_def(path, sizes, widths):
             elif words[0] == "DIEAREA":
                 (x1, y1), (x2, y2) = path_points(line)
                 found.die = db.Box(x1, y1, x2, y2)
+            elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and (
+                    words[2].startswith("sg13g2_slgcp") or words[1].startswith("clk_tap_buffer_")):
+                x, y = path_points(line)[0]
+                half = round(MARK_UM * found.dbu / 2)
+                kind = "gate" if words[2].startswith("sg13g2_slgcp") else "tap"
+                found.marks[kind].append(db.Box(x - half, y - half, x + half, y + half))
             elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] in sizes:
                 x, y = path_points(line)[0]
                 width, height = (round(value * found.dbu) for value in sizes[words[2]])
@@ -125,6 +135,9 @@ def build_layout(found):
     for layer, stripes in found.stripes.items():
         for points, width in stripes:
             top.shapes(layers[layer]).insert(db.Path([db.Point(*point) for point in points], width))
+    for kind, boxes in found.marks.items():
+        for box in boxes:
+            top.shapes(layers[kind]).insert(box)
     for kind, wires in found.wires.items():
         for points, width in wires:
             top.shapes(layers[kind]).insert(db.Path([db.Point(*point) for point in points], width, width // 2,
@@ -150,7 +163,7 @@ def save(view, names, die, path, width, thin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Pictures of the routed louth_beq: grid, clock trunk and macros.")
+    parser = argparse.ArgumentParser(description="Pictures of the routed louth_beq: grid, clock tree and macros.")
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True, help="folder for the pictures")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs with the macros' sizes")
@@ -172,6 +185,8 @@ def main():
         "tree nets": len(found.nets["tree"]),
         "trunk segments": len(found.wires["trunk"]),
         "tree segments": len(found.wires["tree"]),
+        "clock gates": len(found.marks["gate"]),
+        "tap buffers": len(found.marks["tap"]),
     }
     print(", ".join(f"{count} {name}" for name, count in counts.items()))
     if found.die is None or min(counts.values()) == 0:
@@ -188,7 +203,7 @@ def main():
     die = db.DBox(found.die) * layout.dbu
     pictures = [
         ("louth_beq_grid.png", ["die", "macro", "Metal5", "TopMetal1"], 1200),
-        ("louth_beq_clock.png", ["die", "macro", "tree", "trunk"], 1200),
+        ("louth_beq_clock.png", ["die", "macro", "tree", "trunk", "gate", "tap"], 1200),
         ("louth_beq_layout.png", ["die", "macro", "Metal5", "TopMetal1", "tree", "trunk"], 640),
     ]
     for name, shown, width in pictures:

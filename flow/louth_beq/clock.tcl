@@ -242,6 +242,7 @@ foreach iterm [$clk_net getITerms] {
     incr gated
   }
   set first 1
+  set groups 0
   dict for {area items} $areas {
     foreach group [split_group $items $limit] {
       if {$first} {
@@ -263,7 +264,13 @@ foreach iterm [$clk_net getITerms] {
       dict lappend taps $tap_area [list $head [llength $group] $group]
       incr leaves [local_tree [[$head findITerm GCLK] getNet] $group $locals]
       incr locals
+      incr groups
     }
+  }
+  if {$groups > 1} {
+    set count [tcl::mathop::+ {*}[lmap {area items} $areas {llength $items}]]
+    utl::info FLW 1020 "[$inst getName]: $count registers in $groups groups, [expr {$groups - 1}] of them on\
+      clones, over [dict size $areas] areas ([join [dict keys $areas] {, }])."
   }
 }
 
