@@ -554,6 +554,44 @@ foreach corner {slow fast} {
   }
 }
 
+# TREE BY DEPTH
+# Nets by the buffer stages above them (clock gates not counted), with their drivers, the
+# sinks that they feed, their routed wire and the extracted arrival at their loads.
+set depths [dict create]
+foreach name [dict keys $net_rows] {
+  dict lappend depths [net_field $name extracted.slow stages] $name
+}
+set sinks_at [dict create]
+foreach name $leaves {
+  dict incr sinks_at [net_field [dict get $sink_net $name] extracted.slow stages]
+}
+puts ""
+puts "Tree by depth: nets, their drivers, sinks fed, routed wire and extracted arrival at their loads"
+puts [format "  %5s %5s %6s  %-19s  %-13s  %-13s  %s" depth nets sinks "Metal2/3/4/5 (um)" "slow (ns)" "fast (ns)" drivers]
+foreach depth [lsort -integer [dict keys $depths]] {
+  set masters [dict create]
+  set wire {0 0 0 0}
+  set arrivals [dict create slow {} fast {}]
+  foreach name [dict get $depths $depth] {
+    dict incr masters [string map {sg13g2_ ""} [net_field $name extracted.slow master]]
+    set wire [lmap total $wire part [split [net_field $name extracted.slow layers] /] {expr {$total + $part}}]
+    foreach corner {slow fast} {
+      foreach column {earliest latest} {
+        set value [net_field $name extracted.$corner $column]
+        if {$value ne "-"} {
+          dict lappend arrivals $corner $value
+        }
+      }
+    }
+  }
+  set spans [lmap corner {slow fast} {
+    set values [dict get $arrivals $corner]
+    expr {[llength $values] ? "[format %.3f [tcl::mathfunc::min {*}$values]]-[format %.3f [tcl::mathfunc::max {*}$values]]" : "-"}
+  }]
+  set drivers [join [lmap {master count} [lsort -stride 2 $masters] {list $count $master}] ", "]
+  puts [format "  %5d %5d %6d  %-19s  %-13s  %-13s  %s" $depth [llength [dict get $depths $depth]]     [expr {[dict exists $sinks_at $depth] ? [dict get $sinks_at $depth] : 0}] [join $wire /] {*}$spans $drivers]
+}
+
 # DETOURS
 set detours [lsort -real -decreasing -index 1 [lmap name [dict keys $net_rows] {
   list $name [expr {[net_field $name extracted.slow routed] - [net_field $name extracted.slow spread]}]

@@ -186,51 +186,56 @@ south. Every pin is fixed before global placement.
 Clocking
 ~~~~~~~~
 
-The root buffer stands at the ``clk`` pin. From there a trunk of ``sg13g2_buf_16`` repeaters
-runs east along the middle of the south strip and then north to a tap buffer at the centre of
-the core: 1,086 um east and 673 um north, 1,759 um in all. A repeater goes in at most every
-600 um (``CLOCK_TRUNK_SPACING``), which gives ceil(1,759 / 600) = 3 spans of 586 um, so the
-trunk holds four buffers with the root and the tap. On the signoff-6 parasitics at slow the
-trunk nets carry 0.03 to 0.07 ns of slew, each stage takes 0.13 to 0.17 ns with the late
-derate, and the tap buffer's output switches 0.62 ns after the clock edge at the port, under
-a quarter of the insertion limit. No run so far has used another spacing.
+The ``clk`` tree is designed down to its leaf buffers, and every sink passes the same stages:
+root, trunk repeater, centre, quarter, tap, head, local buffer and leaf buffer.
 
-Below the tap:
-
-- The 2,481 registers outside the clock gates hang on ``clk_tap``, and the tree builder
-  builds their tree from it with clusters of at most 8 sinks within 60 um and buffers every
-  300 um at most, since the kit's fanout limit of 8 holds on clock nets too.
-- The 29 clock gates hang on ``clk_gate_tap``, one buffer after the trunk end, in groups of up
-  to 8 by position with a buffer each, so that the gated branches do not become the latest
-  sinks.
-- The sinks of each gated branch are split into bands by the stretch of an SRAM column that
-  they lie in (below, between or above its SRAMs), with one band for the open core. A branch
-  with more than one band gets an ``sg13g2_buf_16`` beside its gate, which drives one
-  ``sg13g2_buf_8`` a band, and the tree builder builds a tree below each. Metal4 is blocked
-  over the SRAMs, so a tree that joined sinks across a column would go round its open end. A
-  branch with one band keeps one tree from its gate. In route-4, 26 of the 29 branches were
-  split, with 57 band buffers.
-- The SRAM clock pins are taken off ``clk`` before the tree is built, because the tree builder
-  would give them an early macro tree. Each pin then gets an ``sg13g2_buf_8`` beside it, which
-  joins the register-tree net that brings the pin closest to the median register arrival.
-  Only nets that feed buffers alone and have fewer than 8 loads are taken, and only those with
-  a load within 250 um of the pin (``CLOCK_JOIN_REACH``). A clock pin sits near the middle of
-  its macro's edge, 386 um from the nearer end of a 512x64 macro, so the reach keeps every join
-  on a net that already has loads in front of the pin's own macro, and the stage stops
-  (FLW-982) if none qualifies. In route-4 all eight joined nets of depth 7, within 0.018 ns of
-  the median.
-- Nets that drive buffers and clock pins together are split, the pins moving behind a buffer
-  of their own (40 in route-4), and nets over the fanout limit are split into groups of up to
-  8 by position (14 buffers).
+- The root buffer stands at the ``clk`` pin. A trunk of ``sg13g2_buf_16`` repeaters runs east
+  along the middle of the south strip and then north to the centre buffer, at the middle of the
+  area between the capture column and the soft pair: 1,086 um east and 673 um north, 1,759 um
+  in all. A repeater goes in at most every 900 um (``CLOCK_TRUNK_SPACING``), which gives
+  ceil(1,759 / 900) = 2 spans of 880 um, so the trunk holds the root, one repeater and the
+  centre buffer.
+- The centre drives four quarter buffers, one for each quarter of the core, at the centre of
+  that quarter's taps. Each quarter drives its tap buffers, at most 8.
+- The taps are of two kinds. The middle, 633 um wide between the capture column and the soft
+  pair, gets a grid of 2 x 4 taps (``CLOCK_MIDDLE_TAPS``), each 158 um from the middle's side
+  and 172 um from its row's edge. Every gap of an SRAM column gets a tap of its own. A gap that
+  is closed at both ends (the capture pairs' pin channels and gaps, the soft pair's channel C)
+  has its tap 15 um outside its open end, and the soft pair's open gaps, south and north of it,
+  have theirs at the centre of their sinks. A sink less than 15 um inside a gap counts as the
+  middle's. Metal4 is blocked over the SRAMs, so a net that joined sinks across a column would
+  go round its open end, and with a tap a gap no tree net does so.
+- Below its tap every sink passes one head. A gated register's head is its clock gate, and a
+  free register's or an SRAM's head is an ``sg13g2_buf_2`` (``CLOCK_HEAD_BUFFER``). A head feeds
+  at most 64 sinks of one area (``CLOCK_HEAD_SINKS``). Free sinks are split by tap, and a tap's
+  sinks are halved across their longer side until no part holds more than 64. A clock gate
+  whose registers lie in more than one area, or number more than 64, is cloned, one clone a
+  part, each with the gate's own enable and test inputs. A tap buffer drives at most 8 heads,
+  so a tap with more heads gets more tap buffers at the same place.
+- Each head stands at the centre of its sinks and drives an ``sg13g2_buf_16`` local buffer
+  beside it. The local buffer drives one ``sg13g2_buf_8`` leaf buffer for each cluster of at
+  most 8 sinks, the head's sinks halved until no cluster holds more. With 64 sinks at most,
+  three halvings always suffice, so a local buffer drives 8 leaf buffers at most.
+- The SRAM clock pins are sinks like the registers, each counted a point 2 um outside its
+  macro's pin edge.
 - The tree is then balanced by the size of its own drivers, top down, and no buffer is added.
   A driver above the leaves takes the slowest master from ``sg13g2_buf_16`` down to
   ``sg13g2_dlygate4sd2_1`` that keeps every leaf below it at least 0.02 ns ahead of the latest,
   with at most 0.8 ns of slew at the next stage. A leaf driver takes the first master that
-  brings its net within 0.25 ns of the latest, with at most 0.2 ns of slew at the clock pins.
-  In route-4 three passes slowed 215 drivers. The stage works on the placement estimate with
-  a clock wire RC of 0.70 ohm and 0.152 fF a micron at slow (0.120 fF at fast), fitted to the
-  sign-off extraction of Metal4 and Metal5 with its via stacks (``CLOCK_WIRE_RC``).
+  brings its net within 0.25 ns of the latest, with at most 0.2 ns of slew at the clock pins. A
+  driver of a net longer than 100 um (half perimeter of its pins) keeps ``sg13g2_buf_4`` or a
+  stronger master. The top tree is not resized. The stage works on the placement estimate
+  with a clock wire RC of 0.70 ohm and 0.152 fF a micron at slow (0.120 fF at fast), fitted
+  to the sign-off extraction of Metal4 and Metal5 with its via stacks (``CLOCK_WIRE_RC``).
 - ``hclk`` gets its own tree from the tree builder, from its pin on the north edge.
+
+The top tree is a two-level fan-out from the centre rather than an H-tree. An H-tree over
+the middle and the soft pair's side would put half its taps over the soft SRAMs, and one over
+the middle alone would not reach the gaps. The fan-out reaches every gap at its open end at
+the same depth. Its branch lengths are not matched. On Metal4 and Metal5 behind an
+``sg13g2_buf_16`` a branch's wire adds about 0.02 ns for every 500 um, so the difference
+between the shortest and the longest branch is left to the balance below the taps, together
+with the differences of load.
 
 Every net from the root to the inputs of the last buffer stage must run on Metal4 and Metal5
 only, apart from pin access. The flow sets that layer range for clock nets, and the global
