@@ -227,7 +227,7 @@ ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sha: $(STAMPS)/finish.done FORCE
-	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH" \
+	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH,ECO" \
 	  $(BLOCK)/eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
@@ -359,6 +359,17 @@ clock-routed: $(STAMPS)/eco.done
 	CLOCK_REPORT_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
 	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report_routed.txt
+
+# The kit's extra DRC rules, which sign-off leaves out at this size, on the ECO database: a
+# copy of the configuration with them turned on and four times the patience. Not part of
+# make signoff, since it runs for over an hour.
+.PHONY: extra-drc
+extra-drc: $(STAMPS)/eco.done
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 4$$/patience = 16/' \
+	  $(SIGNOFF_CONFIG) > $(BUILD)/louth_beq.extra.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/louth_beq.extra.toml && grep -q '^patience = 16$$' $(BUILD)/louth_beq.extra.toml
+	signoff run $(BUILD)/louth_beq.extra.toml -D build=$(BUILD) -D variant=eco --only drc -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff/extra_drc 2>&1 | tee $(BUILD)/extra_drc.txt
 
 # Clock arrival by sink group, extracted against the clock stage's estimate, one corner a session
 .PHONY: clock-groups

@@ -167,6 +167,10 @@ export ECO_CAP_MARGIN = 15
 # Decap cells break M1.b on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# ECO
+# Buffers an SRAM output whose net is within the ECO's margins of its load limit
+export ECO_MACRO_BUFFER = sg13g2_buf_4
+
 # HAND-OFF VIEWS
 # The typical corner is loaded by the view sessions only.
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)

@@ -50,9 +50,8 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Sign-off extracts again and writes its slow SPEF with 1.12 times the capacitance, so it
-# read 620.2 fF on a pin that OpenRCX here reads at 556 fF for 600. Every pin within the
-# margins of its limit counts as over it.
+# Sign-off extracts again, and its figures differ a little from OpenRCX's even with the
+# same capacitance factors. Every pin within the margins of its limit counts as over it.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_count 1000000 -digits 4 -corner slow
 set checks [sta::redirect_string_end]
@@ -90,23 +89,37 @@ foreach line [split $checks "\n"] {
   }
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
-      dict set drivers [[$candidate getInst] getName] [$candidate getInst]
+      dict set drivers [[$candidate getInst] getName]/[[$candidate getMTerm] getName] $candidate
     }
   }
 }
 if {$pins_read == 0} {
   utl::error FLW 984 "ECO: the slew and load report has no pin."
 }
+# An SRAM output cannot be upsized. Its net gets a buffer just outside the pin, which takes
+# every load (route-5 left u_capture_mem2's A_DOUT[50] at 65.02 fF for 64).
 set upsized 0
-dict for {name inst} $drivers {
+set buffered 0
+dict for {name driver} $drivers {
+  set inst [$driver getInst]
   set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lassign [$driver getAvgXY] found x y
+    set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + [um 4] : [$box yMin] - [um 4]}]
+    insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [[$driver getNet] getName] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name eco_macro_buffer_$buffered
+    utl::info FLW 1021 "ECO: $name buffered by $::env(ECO_MACRO_BUFFER)."
+    incr buffered
+    continue
+  }
   if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master whole function strength] || $strength >= 16} {
     utl::warn FLW 996 "ECO: $name ($master) drives a net over its limit and is left as it is."
     continue
   }
   set target sg13g2_${function}_[expr {$strength < 8 ? 8 : 16}]
-  replace_cell $name $target
-  utl::info FLW 997 "ECO: $name $master to $target."
+  replace_cell [$inst getName] $target
+  utl::info FLW 997 "ECO: [$inst getName] $master to $target."
   incr upsized
 }
 repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -verbose
@@ -146,7 +159,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-utl::info FLW 991 "ECO: $upsized drivers upsized, $rerouted nets routed again."
+utl::info FLW 991 "ECO: $upsized drivers upsized, $buffered SRAM outputs buffered, $rerouted nets routed again."
 
 # DETAILED ROUTE
 fenced_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
