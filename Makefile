@@ -147,8 +147,8 @@ route-repair: $(STAMPS)/route-repair.done
 route-eco: $(STAMPS)/route-eco.done
 finish: $(STAMPS)/finish.done
 
-ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl
-TRUNK_FENCE = flow/lib/trunk_fence.tcl flow/lib/units.tcl
+ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl flow/lib/trunk_guides.tcl
+TRUNK_FENCE = flow/lib/trunk_fence.tcl flow/lib/trunk_guides.tcl flow/lib/units.tcl
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
@@ -159,6 +159,7 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
 $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 	$(call timed,global-route,$(call ORFS_RUN,$(BLOCK)/route_global.tcl,5_1_grt))
 	@test -s $(RESULTS)/5_1_grt.odb
+	openroad -python -exit scripts/guide_check.py $(RESULTS)/5_1_grt.odb --report $(BUILD)/guide_report.txt
 	@touch $@
 
 $(STAMPS)/drt.sha: $(STAMPS)/grt.done FORCE
@@ -202,7 +203,14 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@touch $@
 
 # The checks on the routed database. make -k runs each after a failure of another.
-routed-checks: routed-rules routed-rule-faults routed-floorplan
+routed-checks: routed-rules routed-rule-faults routed-floorplan guide-faults
+
+# The trunk guides of the global route, with a trunk guide moved to Metal3
+.PHONY: guide-faults
+guide-faults: $(STAMPS)/grt.done
+	$(PYTHON) $(FAULTS)/expect_failure.py --fault $(FAULTS)/trunk_guide_on_metal3.tcl --database $(RESULTS)/5_1_grt.odb \
+	  --work $(BUILD)/faults --says "FAIL  trunk_guides_low" -- openroad -python -exit scripts/guide_check.py {database} \
+	  --report $(BUILD)/faults/guide_report_metal3.txt
 
 routed-rules: $(STAMPS)/eco.done
 	openroad -python -exit scripts/rule_check.py $(ECO_RESULTS)/6_final.odb --routed --report $(BUILD)/rule_report.txt

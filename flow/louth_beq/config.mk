@@ -138,7 +138,9 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # with no padding in force). The route repair checks and repairs antennas instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The clock trunk is routed again after the open route, inside Metal2 and Metal3 fences
-# around its pins (flow/lib/trunk_fence.tcl). Its markers settle by the sixth pass.
+# around its pins (flow/lib/trunk_fence.tcl). The detailed router drops it to Metal2 and
+# Metal3 near its pins whatever its guides (2,547 um on release 1.0's placement, 245 um
+# after this pass). Its markers settle by the seventh pass.
 export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route_finish.tcl
 export TRUNK_REROUTE_ITERATIONS = 8
 

@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
 source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
+source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 
 set source $::env(ECO_SOURCE)
 set results $::env(RESULTS_DIR)
@@ -159,6 +160,7 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+trunk_guides_rewrite
 utl::info FLW 991 "ECO: $upsized drivers upsized, $buffered SRAM outputs buffered, $rerouted nets routed again."
 
 # DETAILED ROUTE

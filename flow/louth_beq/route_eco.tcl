@@ -3,6 +3,7 @@ source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
 source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
 source $::env(FLOW_LIB_DIR)/parasitics.tcl
+source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 load_design 5_2_route_repair.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -147,6 +148,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 994 "Route ECO: [dict size $moved] cells new, moved or resized, $rerouted nets routed again."
 global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
+trunk_guides_rewrite
 
 # DETAILED ROUTE
 fenced_detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1

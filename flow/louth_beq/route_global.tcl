@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
+source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 load_design 4_cts.odb 4_cts.sdc
 
 set block [ord::get_db_block]
@@ -122,6 +123,8 @@ global_connect
 check_placement -verbose -report_file_name $reports/grt_check_placement.rpt
 check_antennas -report_file $reports/grt_antennas.rpt
 
+# TRUNK GUIDES
+trunk_guides_rewrite
 write_guides $results/route.guide
 orfs_write_db $results/5_1_grt.odb
 orfs_write_sdc $results/5_1_grt.sdc

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
 source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
+source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -62,6 +63,7 @@ if {[llength $nets]} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+  trunk_guides_rewrite
   fenced_detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
 }
