@@ -469,7 +469,7 @@ foreach corner {slow fast} {
     foreach item [lrange $ranked 0 5] {
       set late [at [extreme $left $run late] $run]
       set early [at [extreme $left $run early] $run]
-      lappend steps [format "%.3f without %s" [expr {$late - $early}] [lindex $item 0]]
+      lappend steps [format "%.3f, then %s is taken out" [expr {$late - $early}] [lindex $item 0]]
       set gone [dict create]
       foreach pin [dict get $members [lindex $item 0]] {
         dict set gone $pin 1
@@ -482,7 +482,7 @@ foreach corner {slow fast} {
     set late [at [extreme $left $run late] $run]
     set early [at [extreme $left $run early] $run]
     puts ""
-    puts "Skew $parasitics $corner as groups go from the $end end (ns): [format %.3f [expr {$late - $early}]] after the last"
+    puts "Skew $parasitics $corner as groups go from the $end end (ns), each line before its group is taken out: [format %.3f [expr {$late - $early}]] after the last"
     foreach step $steps {
       puts "  $step"
     }
@@ -527,11 +527,14 @@ proc error_of {name corner column} {
   }
   return [expr {$extracted - $estimate}]
 }
-set tree_pins [dict get $members "register tree"]
+# A designed tree has no register tree below clk_tap, so that pick is made only where the
+# group exists.
 foreach corner {slow fast} {
-  set picks [list latest [extreme $leaves extracted.$corner late] \
-    "latest register tree" [extreme $tree_pins extracted.$corner late] \
-    earliest [extreme $leaves extracted.$corner early]]
+  set picks [list latest [extreme $leaves extracted.$corner late]]
+  if {[dict exists $members "register tree"]} {
+    lappend picks "latest register tree" [extreme [dict get $members "register tree"] extracted.$corner late]
+  }
+  lappend picks earliest [extreme $leaves extracted.$corner early]
   foreach {title sink} $picks {
     puts ""
     puts "Path to the $title sink at $corner, $sink ([dict get $group $sink])"
