@@ -4,10 +4,18 @@ Integration notes
 These notes are for the chip team that places ``louth_beq``. The block is one flat hard macro
 in IHP SG13G2 with eight SRAM macros inside, a core clock ``clk`` of 118 MHz and an AHB clock
 ``hclk`` of 75 MHz. Its ports and registers are given in the interface note, and its floorplan,
-grid and clock structure in the physical part of the specification. The last full sign-off run
-(signoff-6) passes every check, and so does its run with the release bars. Two of our own scripts still fail on
-the same database: the clock report on ``clk`` skew at slow (0.863 ns for 0.6 ns), and the rule
-report on clock wire below Metal4 (see Open items).
+grid and clock structure in the physical part of the specification. Release 1.1 (commit d2384e8) is the current drop. Its views were written again by the
+release run (signoff-7, ``make -k signoff`` from an empty build folder), with the timing-model
+check (``MODEL PASS``, every port within 0.010 ns at slow and fast) and the abstract check
+passing. Its sign-off run passes every check, and so does its run with the release bars
+(signoff-7r). One own script still fails on it: the rule report on clock wire below Metal4
+(2,568.3 um on 200 of 248 trunk nets). Its ``clk`` skew is 0.272 ns at slow on extracted
+parasitics, and power 27.0 mW.
+
+The figures in the rest of these notes are those of release 1.0 (signoff-6, commit f8abd37)
+and were not read again on the release 1.1 views. Outline, pins, grid and constraints are the
+same by construction (the floorplan, pin and constraint files did not change); timing, power,
+clock and cell figures differ, and those of release 1.1 are in ``runs/signoff.rst``.
 
 Runs behind the figures
 -----------------------

@@ -1,6 +1,330 @@
 Scan stitching and clock trees
 ==============================
 
+Release 1.1 has a designed ``clk`` tree, built by ``flow/louth_beq/clock.tcl`` and described
+in the physical part of the specification (Clocking). This record gives the skew of release
+1.0 by sink group, which led to it, the figures of the designed tree from the release 1.1 run
+(``signoff-7``, commit d2384e8, ``make -k signoff`` from an empty build folder at 8 threads),
+and, further down, the record of release 1.0's tree and the trees before it.
+
+The tables come from ``scripts/clock_groups.tcl`` (``make clock-groups``), which reads each
+corner and each kind of parasitics in an openroad session of its own: the sign-off run's
+extracted SPEF at slow and fast, and the clock stage's own placement estimate with
+``CLOCK_WIRE_RC``. Its check is seen to fail on a database whose ``clk`` port is left open
+(``tests/faults/clk_port_open.tcl``).
+
+Skew of release 1.0 by sink group
+---------------------------------
+
+Release 1.0's database was rebuilt for this table from a clean clone of b6c9ce9 with an empty
+build folder (``make -k signoff-run`` at 8 threads). Its sign-off run gave the same 16
+recorded figures as signoff-6, so these are the signoff-6 parasitics. The clock report's
+0.863 ns at slow (0.520 ns at fast) is reproduced.
+
+The groups that set the skew, with extracted arrival at slow (earliest, latest, spread) and the
+median of extracted minus estimated arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Extracted slow (ns)
+     - Extracted fast (ns)
+     - Extracted minus estimate, slow / fast (ns)
+   * - ``clk_band_54`` of the drain's clock gate
+     - 63
+     - 2.571 to 2.595 (0.024)
+     - 1.260 to 1.270
+     - +0.460 / +0.327
+   * - ``clk_band_56`` of the drain's clock gate
+     - 57
+     - 2.581 to 2.593 (0.012)
+     - 1.267 to 1.279
+     - +0.444 / +0.324
+   * - register tree (below ``clk_tap``)
+     - 2,481
+     - 2.028 to 2.531 (0.503)
+     - 0.887 to 1.135
+     - +0.106 / +0.061
+   * - ``clk_band_55`` of the drain's clock gate
+     - 23
+     - 2.399 to 2.402
+     - 1.177 to 1.180
+     - +0.301 / +0.219
+   * - ``clk_band_53`` of the drain's clock gate
+     - 100
+     - 2.284 to 2.326
+     - 1.072 to 1.095
+     - +0.119 / +0.122
+   * - SRAM clock pins
+     - 8
+     - 2.070 to 2.210 (0.140)
+     - 0.912 to 0.993
+     - +0.030 / +0.026
+   * - ``clk_band_18`` of tap 13's clock gate (earliest sink)
+     - 
+     - from 1.731
+     - from 0.758
+     - 
+
+The register tree by its four branches below ``clk_tap`` spread 0.446 ns (below
+``clknet_2_2_0_clk_tap``, 2.085 to 2.531 ns), 0.268, 0.139 and 0.176 ns at slow.
+
+Taking groups out one at a time reads what each end costs. From the late end at slow: 0.863 ns
+with all, 0.800 ns without the drain's bands 54 and 56, 0.671 ns without the register tree as
+well, then 0.594 and 0.577 ns without the drain's bands 55 and 53, and 0.538 ns after the
+tap-10 band. From the early end: 0.863 ns with all, 0.769 ns without tap 13's
+``clk_band_18``, then 0.736, 0.670, 0.608 and 0.598 ns as the bands of taps 16, 1, 13 and 0
+go. So the 0.863 ns is set by the drain's bands behind the soft-decision SRAMs (latest,
+2.595 ns at ``u_drain.fifo_data[2][17]``), the register tree's north-western branch, and the
+early tap-bank bands (earliest, 1.731 ns at ``u_core.u_taps.g_tap[13].value[3]``). The drain's
+bands are also where the estimate was furthest off (0.44 to 0.46 ns), since their band nets go
+round the SRAMs.
+
+The nets with the largest detour (routed length against the half perimeter of their pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Routed / spread (um)
+     - Metal2 / 3 / 4 / 5 (um)
+   * - ``clk_band_tap_25`` (the drain's band buffers)
+     - ``buf_16``
+     - 3,330 / 1,764
+     - 0 / 0 / 741 / 2,589
+   * - ``clknet_7_84__leaf_clk_tap``
+     - ``buf_16``
+     - 1,821 / 846
+     - 3 / 2 / 758 / 1,059
+   * - ``clknet_7_87__leaf_clk_tap``
+     - ``buf_4``
+     - 1,319 / 446
+     - 0 / 0 / 440 / 878
+   * - ``clknet_7_92__leaf_clk_tap``
+     - ``buf_8``
+     - 1,261 / 417
+     - 0 / 1 / 392 / 868
+   * - ``clk_gate_group_3`` (to the drain's gate)
+     - ``buf_16``
+     - 2,144 / 1,424
+     - 7 / 900 / 642 / 595
+
+The designed tree
+-----------------
+
+What it changes against release 1.0, each for a cause above:
+
+- Every sink passes the same stages: root, one trunk repeater, centre, quarter, tap, head
+  (clock gate or head buffer), local ``buf_16`` and leaf ``buf_8``. Release 1.0's tree was 12
+  buffer levels deep with about 1,200 buffers; the new one has 8 buffer stages to every
+  register and SRAM pin and 1,007 clock nets from the port (tree by depth below).
+- Every gap of an SRAM column has its own tap at its open end, so no tree net joins sinks
+  across a column. The drain's gate, whose 243 registers lie in four areas (the soft pair's
+  three gaps and the middle), is cloned: 6 groups, 5 on clones (``FLW-1020`` in the clock
+  stage log). Cloning per region was chosen over a placement region, because the drain's
+  registers sit beside the soft SRAMs that they read and write. 46 clock gates in all, of
+  which 17 are clones.
+- The SRAM clock pins are sinks of their gap's tap, like registers.
+- The balance below the taps keeps ``sg13g2_buf_4`` or stronger on nets longer than 100 um
+  (``CLOCK_BALANCE_REACH``). In the release run it moved 54 drivers from ``buf_2`` (head buffers) and 4 from
+  ``buf_8`` to delay gates, 1 from ``buf_8`` to ``buf_4``, and 93 from ``buf_16`` to ``buf_8``
+  or ``buf_4`` (``FLW-1010`` in the clock stage log).
+
+A variant that cloned the tap-bank gates once for each middle tap was tried on a test run of
+commit dff32cd: the estimate's skew rose from 0.201 to 0.286 ns at slow, so it was dropped.
+
+Release 1.1 against its targets
+-------------------------------
+
+``make -k signoff`` at commit d2384e8 (signoff-7). The clock stage's estimate is the one that
+``make cts`` prints; extracted figures are the clock report on the sign-off run's SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Clock stage estimate
+     - Extracted, signoff-7
+     - Release 1.0 extracted, signoff-6
+     - Met
+   * - ``clk`` skew at slow
+     - 0.5 ns (limit 0.6)
+     - 0.201 ns
+     - 0.272 ns
+     - 0.863 ns
+     - yes
+   * - ``clk`` skew at fast
+     - 0.6 ns
+     - 0.095 ns
+     - 0.110 ns
+     - 0.520 ns
+     - yes
+   * - ``clk`` insertion at slow
+     - 2.5 ns (limit 2.7)
+     - 1.976 ns
+     - 2.030 ns
+     - 2.594 ns
+     - yes
+   * - Estimate against extraction, skew at slow
+     - within 0.05 ns
+     - 
+     - 0.071 ns apart
+     - 0.457 ns apart
+     - no
+   * - Estimate against extraction, skew at fast
+     - within 0.05 ns
+     - 
+     - 0.015 ns apart
+     - 0.301 ns apart
+     - yes
+   * - ``hclk`` skew at slow
+     - 
+     - 0.015 ns
+     - 0.025 ns
+     - 0.026 ns
+     - 
+
+The estimate misses its 0.05 ns at slow. The clock-groups table names the cause: the latest
+sinks, extracted and estimated alike, are the tap-bank gates' branches (taps 8, 9, 7 and 6,
+latest ``u_core.u_taps.g_tap[8].value[44]`` at 2.030 ns), and the tap-bank branches come out
+0.04 to 0.09 ns later than estimated (median by branch), while most other heads lie within
+0.03 ns of their estimate. Those gates' local nets are the longest of the tree: each drives
+eight leaf buffers over a half perimeter of 600 to 700 um (``clk_local_7``: 1,023 um routed
+for 652 um of spread, ``clk_local_14``: 1,130 um for 615 um), where the other heads' sinks
+are compact. On the path to the latest sink (0.063 ns later than estimated) the estimate puts
+the two trunk stages 0.065 ns later than extracted, and every stage from the quarter down
+0.010 to 0.025 ns earlier, the leaf stage 0.039 ns earlier. The earliest extracted sink is the capture
+SRAMs' read registers (``clk_head_29``, 1.758 ns, within 0.005 ns of the estimate); the
+estimate's earliest is a tap-bank branch. A head limit by span as well as by count (64
+sinks) would make those groups compact; it was not tried in this release.
+
+Tree by depth on the signoff-7 parasitics (depth is buffer stages from the port, clock gates
+not counted; the drivers are those of the nets at that depth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Nets
+     - Sinks fed
+     - Wire Metal2 / 3 / 4 / 5 (um)
+     - Arrival at the loads, slow (ns)
+     - Arrival at the loads, fast (ns)
+     - Drivers
+   * - 0
+     - 1
+     - 0
+     - 0 / 4 / 24 / 0
+     - 0.028
+     - 0.014
+     - the port
+   * - 1
+     - 1
+     - 0
+     - 0 / 0 / 0 / 887
+     - 0.186
+     - 0.088
+     - 1 ``buf_16`` (root)
+   * - 2
+     - 1
+     - 0
+     - 0 / 0 / 680 / 215
+     - 0.388
+     - 0.192
+     - 1 ``buf_16`` (repeater)
+   * - 3
+     - 1
+     - 0
+     - 0 / 4 / 701 / 1,123
+     - 0.665 to 0.679
+     - 0.323 to 0.334
+     - 1 ``buf_16`` (centre)
+   * - 4
+     - 4
+     - 0
+     - 29 / 36 / 1,666 / 1,884
+     - 0.904 to 0.946
+     - 0.429 to 0.456
+     - 4 ``buf_16`` (quarters)
+   * - 5
+     - 40
+     - 0
+     - 69 / 172 / 3,585 / 7,104
+     - 1.065 to 1.377
+     - 0.503 to 0.641
+     - 20 ``buf_16`` (taps), 20 ``slgcp_1``
+   * - 6
+     - 112
+     - 0
+     - 410 / 883 / 8,470 / 13,849
+     - 1.253 to 1.717
+     - 0.577 to 0.773
+     - 1 ``buf_4``, 25 ``buf_8``, 6 ``dlygate4sd1_1``, 54 ``dlygate4sd2_1``, 26 ``slgcp_1``
+   * - 7
+     - 242
+     - 960
+     - 10,340 / 20,971 / 25,842 / 18,375
+     - 1.598 to 1.955
+     - 0.730 to 0.867
+     - 9 ``buf_16``, 46 ``buf_4``, 187 ``buf_8``
+   * - 8
+     - 605
+     - 3,605
+     - 31,381 / 30,473 / 3,418 / 451
+     - 1.758 to 2.030
+     - 0.794 to 0.904
+     - 605 ``buf_8`` (leaf buffers)
+
+The quarter and tap branches are not matched in length: ``clk_centre`` is routed over 1,828 um
+for 1,244 um of spread, and the arrival at the quarter buffers differs by 0.014 ns at slow,
+at the tap buffers by 0.042 ns, and at the heads by 0.31 ns (loads of depths 3, 4 and 5). The balance below the taps takes up that difference.
+
+Hold cells and power against release 1.0 (signoff-7 against signoff-6, and the rebuilt
+release 1.0 database for the stage counts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Hold buffers inserted by the repair after the tree
+     - 401
+     - 244
+   * - Hold buffers at global route / route ECO / ECO
+     - 41 / 6 / 1
+     - 22 / 9 / 0
+   * - Hold cells in the final netlist (``hold*``)
+     - 573
+     - 287
+   * - Power over the workload (sign-off)
+     - 33.7 mW
+     - 27.0 mW
+   * - Hold slack, worst (sign-off)
+     - +0.025 ns
+     - +0.058 ns
+   * - Setup slack, worst (sign-off)
+     - +0.308 ns
+     - +0.160 ns
+
+Not checked
+-----------
+
+- The span of a head's sinks is not limited, and the tap-bank gates' groups are wide; this is
+  the known cause of the estimate's miss at slow (above).
+- The tree's branch lengths above the taps are not matched; the balance below the taps makes
+  up the difference.
+- Clock pin slew was not read separately; sign-off's electrical check passes at every corner.
+
+Release 1.0's tree and before
+-----------------------------
+
+What follows is the record of the trees up to release 1.0 (signoff-6), as it stood then.
+
 The clock-tree stage (``make cts``) stitches the scan chains after detailed placement, builds
 the designed ``clk`` trunk and the tree below it, hangs the SRAM clock pins on the register
 tree, balances the tree by the size of its own drivers, and repairs setup and hold at both
@@ -9,7 +333,7 @@ placement parasitics with a clock wire RC taken from the sign-off extraction, wi
 detailed route and extraction in ``build/clock_drt``.
 
 What decided the structure
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The 30 um port strip along the south and west edges was held by partial placement
   blockages. The tree builder and the legalizer read them as hard blockages, so tree buffers
@@ -32,7 +356,7 @@ What decided the structure
   mixed buffers and clock pins were split.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +424,7 @@ centre tap and the tree builder's top levels feed them instead). Fast-corner hol
 +0.097 ns, just under the 0.1 ns margin that repair aims at.
 
 Tree balance and the clock estimate
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The route-3 database failed the rule report's clock trunk item with 6,011 um below Metal4 on
 870 of 1,233 trunk nets, most of it on the short nets that the old leaf balance made. That
@@ -362,7 +686,7 @@ the bands add or keep across the soft SRAMs:
 - ``clknet_7_86__leaf_clk_tap`` (register tree) is routed over 1,040 um for 362 um.
 
 Not checked
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 - The new tree was routed by one pass of the detailed router only, with markers left, and
   not through the route repair, ECO and sign-off. Its extracted skew and trunk wire are
@@ -379,7 +703,7 @@ Not checked
   estimate.
 
 The tree on the full run (route-4, signoff-6)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The full run built the same tree from an empty build folder and took it through route repair,
 the route ECO, the ECO and sign-off. The clock stage's estimate and the clock report on the

@@ -555,3 +555,32 @@ the 20 minutes allowed, and no database with every net routed came out of it.
 Not done: a detailed route from a new global route, the route repair and the route ECO on
 the changed hook, and a marker count on a fully routed database. ``clock_trunk`` still
 fails, and the figure above was read after the trunk pass with the 4,951 nets unrouted.
+
+Trunk guides (release 1.1)
+--------------------------
+
+OpenROAD's global router gives a clock net the clock layer range only when no pin on it is a
+register clock pin, and the Liberty marks a clock gate's clock pin as one, so every net into a
+clock gate was routed on the signal layers (release 1.0's ``clk_gate_group_3``, 909.1 um
+below Metal4). ``flow/lib/trunk_guides.tcl`` now rewrites the guides of every trunk net after
+each global route, in the first one and in the incremental ones of the route repair, the route
+ECO and the ECO (``FLW-1023``, ``FLW-1024``): each guide below Metal4 is lifted two layers with
+its box, and each pin gcell keeps its own guides under a stack up to Metal5.
+``scripts/guide_check.py`` reads ``route.guide`` after the global route; its check is seen to
+fail on a guide planted on Metal3 (``tests/faults/trunk_guide_on_metal3.tcl``, 381.6 um on
+``clk_tap_17``). In the release 1.1 run (signoff-7) it reads::
+
+    PASS  trunk_guides_present: every one of 248 trunk nets has guides
+    PASS  trunk_guides_low: 0 um of guide below Metal4 outside pin gcells on 248 trunk nets
+    PASS  trunk_guides_connected: the guides of every trunk net form one piece
+
+The rule report on the routed database still finds 2,568.3 um below Metal4 outside pin
+access on 200 of 248 trunk nets, the same figure right after the detailed route with its
+fenced trunk reroute, after the route repair, after the route ECO and on the ECO database (the
+figure before the fenced reroute was not read). The detailed router leaves the guides' layer
+inside their area: on ``clk_local_14`` (321.1 um) it runs 116 um of Metal3 at y = 723 um from
+x = 1,141 to 1,257 um and on to 1,297 um, where the guide of that gcell row is on Metal5 only.
+The largest shares are on the tap-bank gates' local nets, whose eight leaf buffers lie
+600 to 700 um apart (half perimeter). A test of the guides on release 1.0's placement with the
+trunk reroute had read 244.8 um on 42 of 324 nets; on the new tree the full flow does not
+repeat that, and why was not found in this release.

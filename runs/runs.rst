@@ -240,3 +240,47 @@ is the standard-cell area in um2.
      -
      -
      - signoff.rst
+   * - signoff-6r
+     - b6c9ce9
+     - release 1.0 rebuilt from an empty build folder to its sign-off run (8 threads), for the
+       skew by sink group; the same 16 recorded figures as signoff-6
+     - +0.308
+     - 0
+     - +0.025
+     - 0
+     - 0 (main deck)
+     - 719,627
+     - cts.rst
+   * - signoff-7
+     - d2384e8
+     - release 1.1: ``make -k signoff`` from an empty build folder, synthesis to views and own
+       scripts (8 threads, 53 minutes, beside signoff-6r), SIGNOFF PASS; the rule report fails
+       on trunk wire below Metal4
+     - -0.058 (global route), +0.160
+     - 0
+     - +0.058
+     - 0
+     - 0 (main deck)
+     - 693,821
+     - signoff.rst
+   * - signoff-7r
+     - d2384e8
+     - ``signoff run --release`` on the signoff-7 database, SIGNOFF PASS (30 checks)
+     - +0.160
+     - 0
+     - +0.058
+     - 0
+     - 0 (main deck)
+     - 693,821
+     - signoff.rst
+   * - drc-extra-1
+     - d2384e8
+     - sign-off's DRC with the kit's extra rules on the signoff-7 database (``make extra-drc``,
+       4 threads, 90 minutes), passes
+     -
+     -
+     -
+     -
+     - 0 (main and extra rules)
+     -
+     - signoff.rst

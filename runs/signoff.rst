@@ -1,7 +1,8 @@
 Full sign-off runs
 ==================
 
-Seven full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, each with
+Eight full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, and release 1.0's
+sign-off run was repeated once (signoff-6r), each with
 both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 
 - signoff-1 and signoff-2 ran on the routed database of commit de1adc7 (``build/louth_beq``).
@@ -22,6 +23,78 @@ both modes (``func`` and ``shift``) at the slow, typical and fast corners.
   moved, with the same inputs), then the ECO (eco-2), the routed checks, signoff-6, the
   views (views-2) and our own scripts, among them the exit figures (exit-2). signoff-6 took
   26 minutes and wrote ``runs/signoff.csv`` of that clone.
+
+signoff-7 (release 1.1)
+-----------------------
+
+``make -k signoff NUM_CORES=8`` in a clean clone of commit d2384e8 with an empty build folder
+ran synthesis, the flow to the GDS, the ECO, the routed checks, the sign-off run (signoff-7,
+``--record``), the views and the own scripts, all at that one commit. It took 53 minutes
+(11:46 to 12:39), of which 31 minutes to the ECO database, while a rebuild of release 1.0
+(signoff-6r) ran beside it at 8 threads as well. Stage times from ``runtime.txt``: synthesis
+36 s, floorplan 14 s, placement 109 s, clock stage 74 s, global route 156 s, detailed route
+586 s, route repair 271 s, route ECO 329 s, finish 117 s, ECO 167 s. Make ended with one
+error, the rule report (below). ::
+
+    SIGNOFF PASS louth_beq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run --release`` on the same database, in its own output folder, took 10 minutes::
+
+    SIGNOFF PASS louth_beq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make extra-drc`` then ran the DRC item alone with the kit's extra rules on a copy of the
+configuration (``extra_rules = true``, patience 16), at 4 threads beside other work. It
+passed in 5,374 s (90 minutes)::
+
+    PASS  drc          3 of 3 items passed, 5374 s
+
+.. list-table:: By class, against signoff-6
+   :header-rows: 1
+
+   * - Class
+     - signoff-6 (release 1.0, f8abd37)
+     - signoff-7 (release 1.1, d2384e8)
+   * - Verdict
+     - PASS, 29 passed
+     - PASS, 29 passed (30 with ``--release``)
+   * - Setup slack
+     - +0.308 ns (func, slow)
+     - +0.160 ns (func, slow), ``soft_ready`` to ``u_drain.soft_data[11]``
+   * - Hold slack
+     - +0.025 ns (fast)
+     - +0.058 ns (fast), ``u_core.u_sweep.snapshot_index[0]`` to ``snapshot_mem1``
+   * - Power (typical, workload)
+     - 33.7 mW
+     - 27.0 mW
+   * - Cell area, synthesized cells
+     - 719,627 um2, 45,205
+     - 693,821 um2, 44,894
+   * - Wire
+     - 2,800,866 um
+     - 2,766,780 um
+   * - Hold cells in the final netlist
+     - 573
+     - 287
+   * - Rule report
+     - FAIL: 2,997.3 um below Metal4 on 202 of 324 trunk nets
+     - FAIL: 2,568.3 um below Metal4 on 200 of 248 trunk nets; reserved tracks and padding
+       pass
+   * - Clock report on the run's SPEF
+     - FAIL: ``clk`` skew 0.863 ns slow, 0.520 ns fast; insertion 2.594 ns
+     - PASS: ``clk`` skew 0.272 ns slow, 0.110 ns fast; insertion 2.030 ns slow
+   * - DRC with the kit's extra rules
+     - not run
+     - pass (drc-extra-1)
+
+The other own scripts pass on the signoff-7 database: floorplan check, EM, scan shift and
+four-state on the final netlist, the exit figures (60 cycles a symbol, MER 26.83 dB on the RTL
+and the netlist, both from a random start), the views' model and abstract checks, and the
+guide check on ``route.guide`` (0 um of guide below Metal4 outside pin gcells on 248 trunk
+nets). Synthesis maps 311 fewer cells than for release 1.0: the RTL differs only in the
+assertions of ``beq_scalar.sv`` and ``beq_slot_seq.sv``, and ABC's mapping differs across the
+design; why it shrank was not analysed. Sign-off's equivalence check passes on the netlist.
+The per-item figures (electrical, routing, LVS, IR) are in the run's output folder and were not
+copied here. ``runs/signoff.csv`` and ``runs/timing_paths.txt`` are from signoff-7.
 
 signoff-6
 ---------

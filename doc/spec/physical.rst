@@ -8,8 +8,10 @@ snapshot memories run along the north edge over the capture column. Each pair sh
 channel. The equalizer core fills the middle. The core clock enters at the south-west corner,
 where the chip's clock spine ends, and a designed trunk carries it to the centre of the core.
 
-The clock tree, grid and port strip figures in this part are those of the route-4 database,
-its ECO (eco-2) and the sign-off run on it (signoff-6). The channel traffic and read-register
+The clock tree figures in this part (Clocking) are those of release 1.1, the run of commit
+d2384e8 and its sign-off run (signoff-7). The grid and port strip figures are those of the
+route-4 database, its ECO (eco-2) and the sign-off run on it (signoff-6), and were not read
+again on release 1.1. The channel traffic and read-register
 figures are those of the earlier route-3 database and its ECO (eco-1), whose floorplan is the
 same, and were not counted again.
 
@@ -232,18 +234,21 @@ root, trunk repeater, centre, quarter, tap, head, local buffer and leaf buffer.
 The top tree is a two-level fan-out from the centre rather than an H-tree. An H-tree over
 the middle and the soft pair's side would put half its taps over the soft SRAMs, and one over
 the middle alone would not reach the gaps. The fan-out reaches every gap at its open end at
-the same depth. Its branch lengths are not matched. On Metal4 and Metal5 behind an
-``sg13g2_buf_16`` a branch's wire adds about 0.02 ns for every 500 um, so the difference
-between the shortest and the longest branch is left to the balance below the taps, together
-with the differences of load.
+the same depth. Its branch lengths are not matched. In release 1.1 (signoff-7 parasitics) the
+arrival at the quarter buffers' inputs differs by 0.014 ns at slow and at the tap buffers'
+inputs by 0.042 ns; the balance below the taps takes up that difference together with the
+differences of load (``runs/cts.rst``).
 
 Every net from the root to the inputs of the last buffer stage must run on Metal4 and Metal5
-only, apart from pin access. The flow sets that layer range for clock nets, and the global
-router applies it to clock nets without register pins. After the open detailed route, the
-trunk nets are routed again with Metal2 and Metal3 fenced off round their pins (19,797
-obstructions round 1,573 pins of 324 trunk nets in route-4). The routed eco-2 database still
-has 2,997.3 um of such wire below Metal4 on 202 of its 324 trunk nets, the longest on
-``clk_gate_group_3`` (909.1 um) and ``clknet_7_83__leaf_clk_tap`` (191.3 um).
+only, apart from pin access. The flow sets that layer range for clock nets. The global
+router applies it only to clock nets without register clock pins, and a clock gate's clock
+pin counts as one, so after every global route the flow rewrites the trunk nets' guides onto
+Metal4 and Metal5 outside their pin gcells (``flow/lib/trunk_guides.tcl``; the guide check on
+``route.guide`` reads 0 um below Metal4 on 248 trunk nets in signoff-7). After the open
+detailed route the trunk nets are routed again with Metal2 and Metal3 fenced off round their
+pins. The release 1.1 database still has 2,568.3 um of wire below Metal4 outside pin access
+on 200 of its 248 trunk nets, the longest on ``clk_local_14`` (321.1 um), where the detailed
+router runs Metal3 along a gcell row whose guide is on Metal5.
 
 The skew limit of 0.6 ns is measured over every ``clk`` sink, SRAM clock pins included, and
 is split as follows:
@@ -262,29 +267,26 @@ clocked early by design, and count for insertion.
    :header-rows: 1
 
    * - Figure
-     - Placement estimate, route-4 clock stage
-     - Extracted (signoff-6 parasitics)
+     - Placement estimate, clock stage of the release 1.1 run
+     - Extracted (signoff-7 parasitics)
    * - ``clk`` skew, slow / fast
-     - 0.406 / 0.219 ns
-     - 0.863 / 0.520 ns
+     - 0.201 / 0.095 ns
+     - 0.272 / 0.110 ns
    * - ``clk`` insertion to the latest sink, slow
-     - 2.215 ns
-     - 2.594 ns
-   * - SRAM clock pins, slow
-     -
-     - 2.070 to 2.210 ns (an STA session on the eco-2 database), inside the registers' 1.731
-       to 2.594 ns
+     - 1.976 ns
+     - 2.030 ns
+   * - ``clk`` clock-gate pins, slow
+     - 1.106 to 1.377 ns
+     - 1.098 to 1.362 ns
    * - ``hclk`` skew, slow
      - 0.015 ns
-     - 0.026 ns
+     - 0.025 ns
 
-On extracted parasitics the ``clk`` tree spreads by 0.863 ns at slow, well over the 0.6 ns
-limit, and the clock report fails on it (signoff-6). The earliest sink is the one that the
-estimate gave (``u_core.u_taps.g_tap[13].value[3]``, 1.731 ns against 1.809 ns estimated). The
-latest is again in the drain's gated branch (``u_drain.fifo_data[2][17]`` at 2.594 ns), 0.38 ns
-later than the estimate's latest sink, so the estimate missed the skew by 0.46 ns. Why the
-drain's branch comes out so late was not analysed on this database. The sign-off run's own
-clocks check passes, because it judges only the port registers against the mean arrival.
+On extracted parasitics the ``clk`` tree spreads by 0.272 ns at slow, within the 0.6 ns limit
+and the 0.5 ns target. The latest sink is a tap-bank register
+(``u_core.u_taps.g_tap[8].value[44]`` at 2.030 ns) and the earliest a capture read register
+(``u_memory_ports.cap_rd_data[20]`` at 1.758 ns). Release 1.0's tree read 0.863 ns here
+(signoff-6); its record is in ``runs/cts.rst``.
 
 Timing budgets
 ~~~~~~~~~~~~~~

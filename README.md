@@ -10,28 +10,52 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ![Routed layout: SRAMs, Metal5 and TopMetal1 grid, clk trunk from the south-west corner (red) and the upper clock tree (yellow)](doc/images/louth_beq_layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off: `signoff run` reads SIGNOFF PASS on its database, with and without
-the release bars. Two of our own scripts still fail on the same database and stand as the
-project's own rows in `signoff/pending`: the clock report on `clk` skew at slow (0.863 ns for
-0.6 ns) and the rule report on clock wire below Metal4 (2,997.3 um). The figures below come
-from one run from an empty build folder. The flow of commit 6470bf8 ran to GDS (`route-4` in
-`runs/runs.rst`). Its first sign-off run failed on setup only (signoff-6a), because the ECO
-had read the routed parasitics at nominal capacitance, so `make -k signoff` was run again in
-the same folder at commit f8abd37. That run redid the finish stage with the same inputs, then
-the ECO (`eco-2`), the full sign-off run on the ECO database (`signoff-6`, recorded in
-`runs/signoff.csv`), the hand-off views (`views-2`) and the own scripts. Release 1.0 is the
-design of commit f8abd37, and the commit that adds its records carries the tag `v1.0`. The
-integration drop and its checks are described in
-`doc/integration.rst`.
+Release 1.1 is the design of commit d2384e8, signed off: `signoff run` reads SIGNOFF PASS on
+its database, with and without the release bars (signoff-7, signoff-7r). All of its figures
+below come from one `make -k signoff NUM_CORES=8` in a clean clone of d2384e8 with an empty
+build folder, from synthesis to the views and the own scripts at that one commit. It took 53
+minutes at 8 threads, 31 of them to the ECO database, while another run of 8 threads shared
+the 15 cores (`runs/signoff.rst`). `signoff run --release` on that database took 10 minutes.
+The kit's extra DRC rules, run alone on the same database with `make extra-drc` at 4 threads,
+passed in 90 minutes.
+
+Release 1.1 replaces release 1.0's `clk` tree by a designed one (`runs/cts.rst`): `clk` skew
+0.272 ns at slow on the extracted parasitics (0.863 ns in release 1.0), hold cells 287 (573),
+power 27.0 mW (33.7 mW). Of our own scripts, one still fails on this database and stands as
+the project's own row in `signoff/pending`: the rule report, with 2,568.3 um of clock wire
+below Metal4 outside pin access on 200 of 248 trunk nets (2,997.3 um in release 1.0).
+
+Release 1.0 is the design of commit f8abd37 (signoff-6, recorded in the commits that follow
+it). No release carries a tag; each is named by its commit.
+
+![The clk tree of release 1.1: root at the south-west corner, trunk, centre, quarters and taps in red, tap buffers as white marks, clock gates in green, local trees in yellow](doc/images/louth_beq_clock.png)
+
+### Release 1.1 targets
+
+| Target | Target value | signoff-7 | Met |
+|---|---|---|---|
+| `clk` skew at slow, extracted | 0.5 ns (limit 0.6) | 0.272 ns | yes |
+| `clk` insertion at slow, extracted | 2.5 ns (limit 2.7) | 2.030 ns | yes |
+| `clk` skew at fast, extracted | 0.6 ns | 0.110 ns | yes |
+| Clock stage estimate against extraction, skew | within 0.05 ns at slow and fast | 0.071 ns apart at slow (0.201 against 0.272), 0.015 ns at fast | no at slow |
+| No driver weaker than `sg13g2_buf_4` and no delay gate on a tree net over about 100 um | by structure | held by the balance's floor (`CLOCK_BALANCE_REACH` 100 um) | yes |
+| Trunk wire below Metal4 outside pin access | 0 um | 2,568.3 um on 200 of 248 nets; guides on Metal4 and Metal5 for every trunk net (0 um below Metal4 outside pin gcells) | no |
+| Hold cells, power against signoff-6 | lower | 287 against 573, 27.0 against 33.7 mW | yes |
+| Sign-off | SIGNOFF PASS from one clean run | SIGNOFF PASS, 29 checks; 30 with `--release` | yes |
+| Extra DRC rules | one run on the 1.1 database | pass, 90 minutes at 4 threads | yes |
 
 ## Targets and measured results
 
+Rows marked signoff-7 are release 1.1's (commit d2384e8). Rows still marked signoff-6, route-4,
+eco-2, views-2 or exit-2 are release 1.0's (commit f8abd37) and were not read again for this
+table; release 1.1's sign-off passes the same checks (`runs/signoff.rst`).
+
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.308 ns over both modes and three corners, extracted parasitics | signoff-6 |
-| Hold | met at every corner | +0.025 ns worst (fast) | signoff-6 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.160 ns over both modes and three corners, extracted parasitics (+0.308 ns in release 1.0) | signoff-7 |
+| Hold | met at every corner | +0.058 ns worst (fast) | signoff-7 |
 | Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) on the RTL and on the final netlist | signoff-6, exit-2 |
 | MER | the netlist's MER equals the reference model's (512-symbol 256-QAM burst, two sweeps) | 26.83 dB on the model, the RTL and the final netlist, accumulators bit-exact (054a6000, 0002cf51) | exit-2 |
 | Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis, 47,897 placed | signoff-6 |
@@ -41,18 +65,18 @@ integration drop and its checks are described in
 | Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | signoff-6 |
 | Starting utilization | 52% | 52.0% at the floorplan, 58.7% routed | signoff-6 |
 | Outline | 1.6:1, at most 3,107,000 um2 | 2220.96 x 1398.60 um (1.59:1), 3,106,235 um2 | signoff-6 |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.863 / 0.520 ns skew at slow / fast over every clk sink, 2.594 ns insertion at slow, on extracted parasitics: skew misses (own row in `signoff/pending`) | signoff-6 (clock report) |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.272 / 0.110 ns skew at slow / fast over every clk sink, 2.030 ns insertion at slow, on extracted parasitics (clock report passes) | signoff-7 (clock report) |
 | Static IR drop | 3% per rail | 0.18% at 33.7 mW over the workload | signoff-6 |
 | EM | DC current limits of the tech LEF | every segment and via within its limit, worst Metal1 at 0.223 of it (VDD), vias at 0.061 | signoff-6 (em) |
 | Global routing | no overflow | 0 | route-4 |
 | Detailed routing | no marker | 0; the routing check finds no open or short | route-4, eco-2, signoff-6 |
 | Antennas | no violation | none | signoff-6 |
 | Slew, load, fanout | the kit's limits | within their limits at every corner (19 of 19 items) | signoff-6 |
-| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 2,997.3 um of clock wire below Metal4 outside pin access on 202 of 324 trunk nets | signoff-6 (rule report) |
+| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 2,568.3 um of clock wire below Metal4 outside pin access on 200 of 248 trunk nets (own row in `signoff/pending`) | signoff-7 (rule report) |
 | Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-6 (scan shift) |
 | Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-6 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all 13 views with a manifest; timing-model check within 10 ps at slow and fast, abstract check passes | views-2 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC (main deck) and LVS among them; with `--release`, 30 pass. The kit's extra DRC rules were not run | signoff-6 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC (main deck) and LVS among them; with `--release`, 30 pass. The DRC item with the kit's extra rules passes on the same database | signoff-7, signoff-7r, drc-extra-1 |
 
 ## What is closed and what is open
 
@@ -62,21 +86,28 @@ Closed:
   (`doc/interface.rst`), review table naming the test or run for each finding
   (`doc/design_review.rst`), bit-accurate model with its vectors and studies.
 - Full-size RTL at LANES = 1, 2 and 3, with LANES = 1 set from the first synthesis
-  (`runs/lanes.rst`). RTL freeze stands at commit 74de823, the last change to `rtl/`.
+  (`runs/lanes.rst`). RTL freeze stands at commit 74de823 for the logic. Commit 9544c91 changed only two
+  assertions (`beq_scalar.sv`, `beq_slot_seq.sv`), which are now judged out of reset, so that
+  the exit figures and the four-state bench start the RTL from a random state.
 - Testbench of twelve runs, mutants and coverage in CI. The surviving mutants were traced to
   the ports and change no output (`doc/verification.rst`).
 - Constraints for the modes `func` and `shift`.
 - The flow from RTL to GDS on the planned floorplan and an ECO on the routed database, in
-  about 80 minutes on 10 cores: the clock tree balanced by the size of its own drivers, with
-  gated branches split at the SRAM columns (`runs/cts.rst`), global routing without overflow,
+  31 minutes at 8 threads: a designed `clk` tree with a tap in every gap of the SRAM columns,
+  clock gates cloned per area, and a two-stage local tree below every head, within 0.272 ns
+  of skew at slow on extracted parasitics (`runs/cts.rst`), trunk guides on Metal4 and Metal5
+  after every global route (`runs/route.rst`), global routing without overflow,
   detailed routing without markers, repair cells kept on their loads' side of each SRAM, a
-  route ECO and an ECO that read the routed parasitics with sign-off's capacitance factors
+  route ECO and an ECO that both read the routed parasitics with sign-off's capacitance factors
   (`runs/route.rst`), the TopMetal1 grid restored between the macro columns with a rail stack
   at every strap, and the west port strip given back to placement (`runs/placement.rst`).
 - Sign-off: SIGNOFF PASS on the ECO database in both modes at three corners (`runs/signoff.rst`),
   with electrical, slack, IR, routing, antenna, DRC and LVS passing and nothing pending in
   sign-off's own checks.
+- The kit's extra DRC rules: the DRC item with them passes on the release 1.1 database
+  (`make extra-drc`, 90 minutes at 4 threads).
 - The own scripts on that database: floorplan check, clock report on extracted parasitics,
+  clock arrival by sink group (`make clock-groups`),
   EM, scan shift and four-state on the final netlist, worst timing paths
   (`runs/timing_paths.txt`), and the exit-criterion figures (`runs/exit_criteria.rst`).
 - The integration drop from the signed-off database (`make views`), with its timing-model and
@@ -84,22 +115,14 @@ Closed:
 
 Open:
 
-- The rule report fails on clock-tree wire below Metal4 outside pin access: 2,997.3 um on 202
-  of 324 trunk nets, 909.1 um of it on `clk_gate_group_3`, whose global route leaves the
-  clock layer range. Three attempts missed the 0 um target (`runs/route.rst`), and the item
-  stands in `signoff/pending` as the project's own row.
-- The clock report fails on `clk` skew: 0.863 ns at slow on the signoff-6 parasitics against
-  0.6 ns, where signoff-5's tree read 0.557 ns. The latest sinks are the drain registers behind
-  a band net that goes round the soft-decision SRAMs, and the tree balance put weak drivers on
-  tree nets of up to about 600 um. The clock stage estimated 0.41 ns, so its estimate is still
-  optimistic against extraction (`runs/cts.rst`). Setup and hold are met in sign-off with this
-  skew, and the item stands in `signoff/pending` as the project's own row.
-- The route ECO reads the routed parasitics at nominal capacitance. Only the ECO after it
-  reads sign-off's factors, so the route ECO's setup figure is optimistic.
-- The kit's extra DRC rules are left out of the sign-off runs (`[decks] extra_rules = false`,
-  as at a release of over 10,000 cells), since they ran past two hours on two tiles in
-  signoff-1. The floorplan keeps macros 8 um apart, where that run found 204 M1.b and NW.b1
-  markers between abutting SRAMs.
+- The rule report fails on clock-tree wire below Metal4 outside pin access: 2,568.3 um on 200
+  of 248 trunk nets in release 1.1 (signoff-7). Every trunk net now has Metal4 and Metal5
+  guides outside its pin gcells, and the detailed router still lays Metal3 along gcell rows
+  under Metal5 guides, most on the tap-bank gates' wide local nets (`clk_local_14`,
+  321.1 um). The item stands in `signoff/pending` as the project's own row (`runs/route.rst`).
+- The clock stage's estimate of `clk` skew is 0.071 ns short of the extraction at slow
+  (target 0.05 ns); the tap-bank gates' wide head groups come out 0.04 to 0.09 ns later than
+  estimated (`runs/cts.rst`). A head limit by span was not tried.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
   locked goal accepts through the requirement's formula.
@@ -124,8 +147,9 @@ and `signoff run --early` on the placed database.
 the checks on the routed database, runs `signoff run` in full (both modes, three corners, with
 `--record`), writes the hand-off views from the sign-off run's parasitics and checks them, and
 runs the own scripts on the run's output: clock report, EM, scan shift, four-state, the worst
-timing paths, the exit-criterion figures and the layout pictures. It takes about two and a
-half hours on 10 cores.
+timing paths, the exit-criterion figures and the layout pictures. The release 1.1 run took
+53 minutes at 8 threads (`NUM_CORES=8`, the default), 31 of them to the ECO database, with
+another 8-thread run beside it on 15 cores.
 
 Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`, `cts`,
 `scan-shift`, `global-route`, `detail-route`, `route-repair`, `route-eco` (`route` runs all four),
