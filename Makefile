@@ -135,20 +135,22 @@ scan-shift: $(STAMPS)/cts.done
 	$(PYTHON) scripts/scan_shift.py $(RESULTS)/4_cts.v --work $(BUILD)/scan_shift | tee $(REPORTS)/scan_shift.txt
 
 # ROUTING AND FINISH
-# Global routing runs route_global.tcl on ORFS's loader. Detailed routing is ORFS's step,
-# and the nets in its markers are routed again by route_repair.tcl, which writes
-# 5_2_route.odb for fill, the final report and the GDS (ORFS's steps).
-.PHONY: route global-route detail-route route-repair route-eco finish routed-checks routed-rules routed-rule-faults \
+# Global routing runs route_global.tcl on ORFS's loader. The clock trunk is then routed on
+# its own (route_trunk.tcl), and the other nets around it (route_detail.tcl). The nets in
+# the markers are routed again by route_repair.tcl, and the route ECO writes 5_2_route.odb
+# for fill, the final report and the GDS (ORFS's steps).
+.PHONY: route global-route trunk-route detail-route route-repair route-eco finish routed-checks routed-rules routed-rule-faults \
   routed-floorplan eco
 route: $(STAMPS)/route-eco.done
 global-route: $(STAMPS)/grt.done
+trunk-route: $(STAMPS)/trunk.done
 detail-route: $(STAMPS)/drt.done
 route-repair: $(STAMPS)/route-repair.done
 route-eco: $(STAMPS)/route-eco.done
 finish: $(STAMPS)/finish.done
 
 ROUTE_SCRIPTS = $(BLOCK)/route_global.tcl flow/lib/padding.tcl flow/lib/units.tcl flow/lib/trunk_guides.tcl
-TRUNK_FENCE = flow/lib/trunk_fence.tcl flow/lib/trunk_guides.tcl flow/lib/units.tcl
+TRUNK_ROUTE = flow/lib/trunk_route.tcl flow/lib/trunk_guides.tcl flow/lib/units.tcl
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2)
 
 $(STAMPS)/grt.sha: $(STAMPS)/cts.done FORCE
@@ -162,27 +164,37 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.sha
 	openroad -python -exit scripts/guide_check.py $(RESULTS)/5_1_grt.odb --report $(BUILD)/guide_report.txt
 	@touch $@
 
-$(STAMPS)/drt.sha: $(STAMPS)/grt.done FORCE
-	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,DETAILED ROUTE" \
-	  $(BLOCK)/detail_route_finish.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
+$(STAMPS)/trunk.sha: $(STAMPS)/grt.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,CLOCK TREE,DETAILED ROUTE" \
+	  $(BLOCK)/route_trunk.tcl $(TRUNK_ROUTE) -- $(FLOW_HOME)
+
+$(STAMPS)/trunk.done: $(STAMPS)/trunk.sha
+	$(call timed,trunk-route,$(call ORFS_RUN,$(BLOCK)/route_trunk.tcl,5_1_trunk))
+	@test -s $(RESULTS)/5_1_trunk.odb
+	openroad -python -exit scripts/rule_check.py $(RESULTS)/5_1_trunk.odb --report $(BUILD)/rule_report_trunk.txt
+	@touch $@
+
+$(STAMPS)/drt.sha: $(STAMPS)/trunk.done FORCE
+	@$(STAMP) $@ $(RESULTS)/5_1_trunk.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,CLOCK TREE,DETAILED ROUTE" \
+	  $(BLOCK)/route_detail.tcl $(TRUNK_ROUTE) -- $(FLOW_HOME)
 
 $(STAMPS)/drt.done: $(STAMPS)/drt.sha
-	$(call timed,detail-route,$(ORFS) do-5_2_route)
+	$(call timed,detail-route,$(call ORFS_RUN,$(BLOCK)/route_detail.tcl,5_2_route))
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	cp $(REPORTS)/5_route_drc.rpt $(REPORTS)/5_route_drc_drt.rpt
 	@touch $@
 
 $(STAMPS)/route-repair.sha: $(STAMPS)/drt.done FORCE
-	@$(STAMP) $@ $(RESULTS)/5_2_route_drt.odb $(REPORTS)/5_route_drc_drt.rpt "$(CONFIG)#SETUP,ROUTE REPAIR" \
-	  $(BLOCK)/route_repair.tcl flow/lib/padding.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
+	@$(STAMP) $@ $(RESULTS)/5_2_route_drt.odb $(REPORTS)/5_route_drc_drt.rpt "$(CONFIG)#SETUP,CLOCK TREE,DETAILED ROUTE,ROUTE REPAIR" \
+	  $(BLOCK)/route_repair.tcl flow/lib/padding.tcl $(TRUNK_ROUTE) -- $(FLOW_HOME)
 
 $(STAMPS)/route-repair.done: $(STAMPS)/route-repair.sha
 	$(call timed,route-repair,$(call ORFS_RUN,$(BLOCK)/route_repair.tcl,5_2_1_route_repair))
 	@touch $@
 
 $(STAMPS)/route-eco.sha: $(STAMPS)/route-repair.done FORCE
-	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO" \
-	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
+	@$(STAMP) $@ $(RESULTS)/5_2_route_repair.odb $(RESULTS)/5_1_grt.sdc "$(CONFIG)#SETUP,CLOCK TREE,ROUTING,DETAILED ROUTE,ROUTE REPAIR,ROUTE ECO" \
+	  $(BLOCK)/route_extract.tcl $(BLOCK)/route_eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_ROUTE) -- $(FLOW_HOME)
 
 $(STAMPS)/route-eco.done: $(STAMPS)/route-eco.sha
 	$(call timed,route-extract,$(call ORFS_RUN,$(BLOCK)/route_extract.tcl,5_2_2_route_extract))
@@ -235,8 +247,8 @@ ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sha: $(STAMPS)/finish.done FORCE
-	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,ROUTING,ROUTE REPAIR,ROUTE ECO,FINISH,ECO" \
-	  $(BLOCK)/eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_FENCE) -- $(FLOW_HOME)
+	@$(STAMP) $@ $(RESULTS)/6_final.odb "$(CONFIG)#SETUP,CLOCK TREE,ROUTING,DETAILED ROUTE,ROUTE REPAIR,ROUTE ECO,FINISH,ECO" \
+	  $(BLOCK)/eco.tcl flow/lib/padding.tcl flow/lib/parasitics.tcl $(TRUNK_ROUTE) -- $(FLOW_HOME)
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha
 	$(call timed,eco,$(call ORFS_RUN,$(BLOCK)/eco.tcl,eco) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(RESULTS)))

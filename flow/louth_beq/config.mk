@@ -134,15 +134,9 @@ export ROUTE_MACRO_REACH = 25
 # From about the twelfth pass the markers stay near 130, all Metal4 shorts at SRAM supply
 # pins, at four minutes a pass. They are left to the route repair.
 export DETAILED_ROUTE_END_ITERATION = 16
-# ORFS's antenna loop after it reruns all passes for each round (75 minutes for two rounds,
-# with no padding in force). The route repair checks and repairs antennas instead.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The clock trunk is routed again after the open route, inside Metal2 and Metal3 fences
-# around its pins (flow/lib/trunk_fence.tcl). The detailed router drops it to Metal2 and
-# Metal3 near its pins whatever its guides (2,547 um on release 1.0's placement, 245 um
-# after this pass). Its markers settle by the seventh pass.
-export POST_DETAIL_ROUTE_TCL = $(BLOCK_DIR)/detail_route_finish.tcl
-export TRUNK_REROUTE_ITERATIONS = 8
+# The clock trunk is routed first, in a pass of its own on Metal4 and Metal5, and is frozen
+# in every later pass (flow/lib/trunk_route.tcl). Its markers are gone by the fourth pass.
+export TRUNK_ROUTE_ITERATIONS = 8
 
 # ROUTE REPAIR
 # Detailed-routing passes for the nets that are routed again after the first detailed route.

@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
-source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
+source $::env(FLOW_LIB_DIR)/trunk_route.tcl
 source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 
 set source $::env(ECO_SOURCE)
@@ -164,13 +164,13 @@ trunk_guides_rewrite
 utl::info FLW 991 "ECO: $upsized drivers upsized, $buffered SRAM outputs buffered, $rerouted nets routed again."
 
 # DETAILED ROUTE
-fenced_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   set kept [placed_cells]
   repair_antennas
   legalize_new_cells $kept
-  fenced_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+  route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }
 

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
-source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
+source $::env(FLOW_LIB_DIR)/trunk_route.tcl
 source $::env(FLOW_LIB_DIR)/parasitics.tcl
 source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 load_design 5_2_route_repair.odb 5_1_grt.sdc
@@ -151,13 +151,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion_route_
 trunk_guides_rewrite
 
 # DETAILED ROUTE
-fenced_detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1
+route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/route_eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   set kept [placed_cells]
   repair_antennas
   legalize_new_cells $kept
-  fenced_detailed_route -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) \
+  route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) \
     -verbose 1
   incr round
 }

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_LIB_DIR)/padding.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
-source $::env(FLOW_LIB_DIR)/trunk_fence.tcl
+source $::env(FLOW_LIB_DIR)/trunk_route.tcl
 source $::env(FLOW_LIB_DIR)/trunk_guides.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
@@ -64,7 +64,7 @@ if {[llength $nets]} {
   }
   global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
   trunk_guides_rewrite
-  fenced_detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
+  route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
 }
 
@@ -77,7 +77,7 @@ while {[check_antennas -report_file $reports/route_repair_antennas.rpt] && $roun
   set kept [placed_cells]
   repair_antennas
   legalize_new_cells $kept
-  fenced_detailed_route -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
+  route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
   incr round
 }

@@ -1,0 +1,170 @@
+# CLOCK TRUNK
+# A clock net is trunk when a buffer stage lies anywhere downstream of it, through
+# clock gates too. scripts/rule_check.py walks the tree the same way.
+
+proc trunk_is_buffer {master} {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]
+}
+
+proc trunk_is_gate {master} {
+  return [string match *lgcp* [$master getName]]
+}
+
+proc trunk_walk {net} {
+  upvar 1 verdict verdict
+  set name [$net getName]
+  if {[info exists verdict($name)]} {
+    return $verdict($name)
+  }
+  set verdict($name) 0
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set buffer [trunk_is_buffer $master]
+    if {!$buffer && ![trunk_is_gate $master]} {
+      continue
+    }
+    set trunk [expr {$trunk || $buffer}]
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[trunk_walk [$output getNet]]} {
+          set trunk 1
+        }
+      }
+    }
+  }
+  set verdict($name) $trunk
+  return $trunk
+}
+
+proc trunk_nets {{ports {clk hclk}}} {
+  set block [ord::get_db_block]
+  array set verdict {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      trunk_walk [$bterm getNet]
+    }
+  }
+  set nets {}
+  foreach name [lsort [array names verdict]] {
+    if {$verdict($name)} {
+      lappend nets [$block findNet $name]
+    }
+  }
+  return $nets
+}
+
+# GUIDES
+proc guides_hold {nets} {
+  set held [dict create]
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides]} {
+      dict set held [$net getName] $guides
+      $net clearGuides
+    }
+  }
+  return $held
+}
+
+proc guides_restore {held} {
+  set block [ord::get_db_block]
+  dict for {name guides} $held {
+    set net [$block findNet $name]
+    foreach item $guides {
+      lassign $item layer via corners congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$corners] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+}
+
+# TRUNK PASS
+# The detailed router takes one layer range for every net, the one that set_routing_layers
+# -signal leaves in the block, and a guide is only a cost to it. The clock range is the
+# global router's alone. The trunk nets are therefore routed in a pass of their own with
+# the signal range set to the clock layers, and their pins are reached by via stacks. The
+# router routes only nets that have guides, so the guides of every other net are held
+# aside for the pass.
+proc trunk_route {nets args} {
+  if {![llength $nets]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set names {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set names [$net getName] 1
+  }
+
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $names [$net getName]]} {
+      lappend others $net
+    }
+  }
+  set held [guides_hold $others]
+  utl::info FLW 1030 "Trunk pass: [llength $nets] trunk nets on $::env(CLOCK_MIN_LAYER) to $::env(CLOCK_MAX_LAYER),\
+    guides of [dict size $held] other nets held aside."
+
+  set_routing_layers -signal $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+  set failed [catch {detailed_route -via_access_layer $::env(MIN_ROUTING_LAYER) {*}$args} message options]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+  guides_restore $held
+  return -options $options $message
+}
+
+# FROZEN TRUNK
+# A later pass in the signal range would rip up a trunk net that lies in one of its markers
+# and route it again on the lower layers. The router leaves a routed net without guides as
+# it is, so the guides of the routed trunk nets are held aside while such a pass runs.
+# Making them special nets instead stops the router with DRT-0300 at the end of the pass.
+proc trunk_freeze {nets} {
+  set frozen {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      lappend frozen $net
+    }
+  }
+  set ::trunk_frozen_guides [guides_hold $frozen]
+  return $frozen
+}
+
+proc trunk_release {} {
+  guides_restore $::trunk_frozen_guides
+  set ::trunk_frozen_guides {}
+}
+
+# ROUTE
+# Trunk nets without wire go through the trunk pass first, then every other open net is
+# routed around the frozen trunk.
+proc route_with_trunk {trunk_iterations args} {
+  set open {}
+  foreach net [trunk_nets] {
+    if {[$net getWire] eq "NULL"} {
+      lappend open $net
+    }
+  }
+  if {[llength $open]} {
+    set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+    trunk_route $open -droute_end_iter $trunk_iterations -verbose 1 -output_drc [file rootname $report]_trunk.rpt
+  }
+  trunk_freeze [trunk_nets]
+  set failed [catch {detailed_route {*}$args} message options]
+  trunk_release
+  return -options $options $message
+}
