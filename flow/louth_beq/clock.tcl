@@ -153,19 +153,19 @@ proc tap_point {area items} {
 }
 
 # Halves a group of {iterm x y} items across its longer side until no part holds more
-# than the limit.
-proc split_group {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
+# than the limit, nor spans more than the span (half perimeter, dbu) where one is given.
+proc split_group {items limit {span ""}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -index $index $items]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $limit && ($span eq "" || $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_group [lrange $sorted $half end] $limit]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_group [lrange $sorted $half end] $limit $span]]
 }
 
 # LOCAL TREES
@@ -173,7 +173,8 @@ proc split_group {items limit} {
 # gated register, or a head buffer for a free register or an SRAM, whose delay is close to
 # the gate's. It drives a local buffer beside it, which drives one leaf buffer for each
 # cluster of at most CTS_CLUSTER_SIZE sinks. A head feeds at most CLOCK_HEAD_SINKS sinks
-# of one area, so that its sinks fall into at most CTS_CLUSTER_SIZE clusters. The tree
+# of one area, so that its sinks fall into at most CTS_CLUSTER_SIZE clusters, and its
+# sinks span at most CLOCK_HEAD_SPAN um, so that the local net stays short. The tree
 # builder's trees below such heads came out two or three stages deep with fanout left to
 # split, so the local trees are placed here. Each head stands at the centre of its sinks.
 proc place_cell {inst x y} {
@@ -204,10 +205,12 @@ proc local_tree {head_net items index} {
   }
   return $cluster
 }
-# A gate whose sinks lie in more than one area, or more than CLOCK_HEAD_SINKS of them, is
-# cloned, one clone a group, each with the gate's own enable and test inputs.
+# A gate whose sinks lie in more than one area, number more than CLOCK_HEAD_SINKS or span
+# more than CLOCK_HEAD_SPAN is cloned, one clone a group, each with the gate's own enable
+# and test inputs.
 set clk_net [[$block findBTerm clk] getNet]
 set limit $::env(CLOCK_HEAD_SINKS)
+set span [um $::env(CLOCK_HEAD_SPAN)]
 set taps [dict create]
 set heads 0
 set clones 0
@@ -244,7 +247,7 @@ foreach iterm [$clk_net getITerms] {
   set first 1
   set groups 0
   dict for {area items} $areas {
-    foreach group [split_group $items $limit] {
+    foreach group [split_group $items $limit $span] {
       if {$first} {
         set head $inst
         set first 0
@@ -281,7 +284,7 @@ foreach item $free_items {
 }
 set head_master [[ord::get_db] findMaster $::env(CLOCK_HEAD_BUFFER)]
 dict for {area items} $free_areas {
-  foreach group [split_group $items $limit] {
+  foreach group [split_group $items $limit $span] {
     set head [odb::dbInst_create $block $head_master clk_head_buffer_$free]
     set output [clock_net clk_head_$free]
     [$head findITerm X] connect $output
