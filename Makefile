@@ -83,7 +83,8 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.done FORCE
 	@$(STAMP) $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
 	  $(CONFIG)#SETUP,PLACEMENT $(BLOCK)/global_place_setup.tcl $(BLOCK)/place_setup.tcl \
-	  $(BLOCK)/detail_place_setup.tcl flow/lib/padding.tcl flow/lib/channels.tcl flow/lib/units.tcl -- $(FLOW_HOME)
+	  $(BLOCK)/detail_place_setup.tcl flow/lib/padding.tcl flow/lib/channels.tcl flow/lib/units.tcl \
+	  flow/lib/port_registers.tcl -- $(FLOW_HOME)
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha
 	$(call timed,place,$(ORFS) do-place)

@@ -1,6 +1,7 @@
 source $::env(BLOCK_DIR)/place_setup.tcl
 source $::env(FLOW_LIB_DIR)/units.tcl
 source $::env(FLOW_LIB_DIR)/channels.tcl
+source $::env(FLOW_LIB_DIR)/port_registers.tcl
 
 # WEST STRIP
 # The west strip is given back to placement. Beside the sample pins it has 22 rows of
@@ -8,3 +9,9 @@ source $::env(FLOW_LIB_DIR)/channels.tcl
 # the sample paths keep over 3 ns of setup slack wherever the placer puts them. The south
 # strip keeps its blockage for the clk trunk and the test-port buffers (runs/placement.rst).
 remove_strip_blockage west
+
+# SOFT-STREAM REGISTERS
+# The soft_* output registers are held beside their pins in channel C. Left free, eight of
+# them went south of soft_mem0 to their FIFO entries, and their output and enable nets were
+# routed round the west end of the SRAM (1.7 mm for 220 um of half perimeter).
+place_port_registers $::env(REGISTERS_AT_PINS)
