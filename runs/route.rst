@@ -584,3 +584,65 @@ The largest shares are on the tap-bank gates' local nets, whose eight leaf buffe
 600 to 700 um apart (half perimeter). A test of the guides on release 1.0's placement with the
 trunk reroute had read 244.8 um on 42 of 324 nets; on the new tree the full flow does not
 repeat that, and why was not found in this release.
+
+Trunk pass (release 1.2)
+------------------------
+
+We read the cause on scratch copies of a rebuild of release 1.1 (commit b946fa8, which
+reproduced signoff-7's 2,568.3 um) and with OpenROAD's detailed router alone, at 4 threads.
+
+- The detailed router has one layer range for every net. Given ``-bottom_routing_layer``, it
+  stops with ``[ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers
+  command instead.``, and it takes the range that ``set_routing_layers -signal`` leaves in
+  the block (Metal2 to Metal5). The clock range of ``set_routing_layers -clock`` is read by
+  the global router only.
+- A guide is a cost to it, not a bound. Routed alone on the global route database with
+  every other net's guides held aside, ``clk_local_14`` follows its guides on Metal2 to
+  Metal5 (4 um of Metal3, 1,126 um in all). In the flow, among the other nets, it ran
+  321.1 um below Metal4. The trunk reroute of release 1.1 run again by itself on that
+  database (``-output_guide_coverage``) reads 43.85% coverage of ``clk_local_14``'s Metal3
+  guides and leaves 376.9 um below Metal4 on 57 trunk nets. Inside the detailed-route step,
+  after the open route, the same pass had left 2,568.3 um on 200 nets. Why the pass does
+  worse in the step's session was not found.
+
+The trunk now gets a detailed-route pass of its own (``flow/louth_beq/route_trunk.tcl``,
+``flow/lib/trunk_route.tcl``), right after the global route and before any other net has
+wire. The signal range is set to Metal4 and Metal5 for the pass, and the router reaches
+the Metal1 pins by via stacks (``-via_access_layer Metal2``). The router routes only nets
+that have guides, so the guides of every other net are held aside and put back after. Every
+later pass (the main detailed route, the route repair, the route ECO and the ECO) holds the
+routed trunk nets' guides aside in the same way, which keeps the router off them, and a trunk
+net that a stage leaves without wire is routed by the trunk pass before the other nets. The
+fenced reroute (``trunk_reroute``) and ``detail_route_finish.tcl`` are gone. The guide
+rewrite stays, since the trunk pass needs every trunk guide on Metal4 or Metal5.
+
+.. list-table:: Scratch runs on the release 1.1 rebuild's global route (4 to 6 threads)
+   :header-rows: 1
+
+   * - Run
+     - Markers by pass
+     - Trunk wire below Metal4
+   * - trunk pass, ``clk_local_14`` only
+     - 1, 0
+     - 0 um (288 um Metal4, 838 um Metal5, 9 stacks Metal1 to Metal4)
+   * - trunk pass, 248 trunk nets
+     - 323, 3, 2, 0
+     - 0 um on 248 nets
+   * - main pass after it (3 passes and the guide-tile pass), trunk not held
+     - 10,509, 1,311, 929, 63
+     - 29.2 um on ``clk_local_55``
+   * - same, trunk nets marked do-not-touch
+     - identical
+     - identical (the router ignores the mark)
+   * - same, trunk nets made special with their wire as special wiring
+     - 9,788, 1,774, 1,431, 31
+     - stops at the end with ``DRT-0300 Preferred access point is not found``
+   * - same, trunk guides held aside
+     - 11,018, 1,328, 891, 64
+     - 0 um on 248 nets, no open net
+
+Routing one trunk net again by the trunk pass into the fully routed release 1.1 database
+left 12 Metal3 and Metal4 shorts with its neighbours (``clk_local_14`` with
+``clk_leaf_27_2`` and others), because the neighbours had no guides in that pass and stayed
+put. In the flow a trunk net is routed again only where the neighbours in its markers have
+lost their wires too (the route repair) or where its own cells changed.

@@ -76,8 +76,9 @@ export CLOCK_MIDDLE_TAPS = 2 4
 # about as slow into its local buffer as an sg13g2_slgcp_1.
 export CLOCK_HEAD_SINKS = 64
 export CLOCK_HEAD_BUFFER = sg13g2_buf_2
-# Widest half perimeter of one head's sinks (um). Below 625 the northeast quarter needs 9 tap buffers.
-export CLOCK_HEAD_SPAN = 700
+# Widest half perimeter of one head's sinks (um). With the soft-stream registers at their
+# pins, 700 gives the northwest quarter 9 tap buffers, one over the fanout limit.
+export CLOCK_HEAD_SPAN = 750
 export CLOCK_MIN_LAYER = Metal4
 export CLOCK_MAX_LAYER = Metal5
 # Clock wire RC for the placement estimate, as corner, kohm and pF a micron. The tree and
