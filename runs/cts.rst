@@ -311,6 +311,58 @@ release 1.0 database for the stage counts):
      - +0.308 ns
      - +0.160 ns
 
+Compact heads (release 1.2 work)
+--------------------------------
+
+A head's sinks are now limited by span as well as by count. ``split_group`` halves a group
+across its longer side while it holds more than 64 sinks or spans more than
+``CLOCK_HEAD_SPAN`` of half perimeter, so each tap-bank gate is cloned once. On release
+1.1's placement (b946fa8 with a span of 700 um, 4 threads, not a sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Span 700 um
+   * - heads, gate clones
+     - 102, 17
+     - 129, 43
+   * - tap buffers by quarter (NW, SW, NE, SE)
+     - 7, 5, 4, 4
+     - 7, 5, 7, 4
+   * - tap-bank local nets, half perimeter
+     - 24 nets, 581 to 757 um
+     - 48 nets, 291 to 409 um
+   * - widest local net routed
+     - 1,130 um (``clk_local_14``)
+     - 801 um
+   * - ``clk`` skew at slow, estimate / route ECO extraction
+     - 0.201 / 0.273 ns
+     - 0.252 / 0.222 ns
+   * - ``clk`` skew at fast, estimate / route ECO extraction
+     - 0.095 / 0.110 ns
+     - 0.129 / 0.110 ns
+   * - insertion at slow, route ECO extraction
+     - 2.030 ns
+     - 1.961 ns
+
+The extracted figures of that build are the clock report on the route ECO's own SPEF, not
+sign-off's. The estimate comes within 0.05 ns of the extraction there (0.030 ns at slow,
+0.019 ns at fast), but mostly because the ends of the tree changed places: the tap-bank
+branches are still about 0.05 ns later than estimated (median, against 0.053 ns before),
+and they are now the early end. Their error sits in the leaf stage (+0.016 ns, long leaf
+nets of 227 um median half perimeter, two thirds on Metal2 and Metal3), the local stage
+(+0.027 ns, 41 of 50 local buffers slowed to ``sg13g2_buf_4`` by the balance) and the head
+(+0.012 ns). A span limit alone does not remove it.
+
+With the soft-stream registers held at their pins the placement changes, and a span of
+700 um gives the northwest quarter 9 tap buffers (``FLW-0978``, route-12a's first start).
+The span is 750 um: on that placement the tree has 153 heads, 64 gate clones and 7, 7, 7 and
+5 tap buffers, and its widest local net spans 599 um. The clock stage's estimate there is
+0.311 ns of skew at slow and 0.132 ns at fast, insertion 1.985 ns. Its extracted figures
+and the tree by depth wait for route-12a's sign-off.
+
 Not checked
 -----------
 

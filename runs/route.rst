@@ -646,3 +646,42 @@ left 12 Metal3 and Metal4 shorts with its neighbours (``clk_local_14`` with
 ``clk_leaf_27_2`` and others), because the neighbours had no guides in that pass and stayed
 put. In the flow a trunk net is routed again only where the neighbours in its markers have
 lost their wires too (the route repair) or where its own cells changed.
+
+The first flow run with the trunk pass (route-12a, commit 99cac82, ``make -k signoff
+NUM_CORES=8`` in a clean clone, restarted at the clock stage after ``CLOCK_HEAD_SPAN`` was
+raised) read, stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Markers by pass
+     - Trunk figures
+   * - trunk pass (230 s)
+     - 352, 9, 3, 0
+     - 355 trunk nets, 34,461 um Metal4 and 37,795 um Metal5, 0 um on Metal2 and Metal3
+   * - detailed route (877 s)
+     - 11,864, 1,511, 1,035, 54, 4, 4, 4, 0
+     - rule report on ``5_2_route_drt.odb``: ``PASS  clock_trunk: 0 um below Metal4 outside
+       pin access on 355 trunk nets``
+   * - route repair, antenna round 1
+     - 28 nets with antenna violations, 2 of them trunk nets; trunk pass on those 2: 1, 0;
+       the other nets: 1,937, 135, 126, 60, 30, 28, 28, 28
+     - 
+
+The main detailed route ends with no marker, where release 1.1's stopped near 130 after 16
+passes and left them to the route repair. The guide check passes as before (0 um of guide
+below Metal4 outside pin gcells on 355 trunk nets).
+
+The route repair's first antenna round does not converge. Its passes from the fourth on
+take 15 to over 25 minutes each on one thread, and 28 markers stay from the sixth pass on.
+We repeated the round on a copy of route-12a's detailed-route database with a marker report
+after every pass. After the second pass every one of its 126 markers has one of the 28 nets
+that the antenna repair changed on it: shorts with other signal nets, 21 with clock nets
+(``clk_local_60`` alone in 8) and 15 with SRAM obstructions on Metal3 and Metal4
+(``net18523`` with ``capture_mem2`` and ``capture_mem3``). Release 1.1's antenna round went
+from 739 markers to 0 in four passes of about a minute. There, the marker reroute ahead of
+it had run the global router's incremental mode in the same session; on route-12a no net
+was in a marker, so the antenna repair ran with no global route loaded. Whether that leaves
+the changed nets with wrong guides is being tested by wrapping the repair in an incremental
+global route with the trunk guide rewrite after it.

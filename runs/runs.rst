@@ -284,3 +284,27 @@ is the standard-cell area in um2.
      - 0 (main and extra rules)
      -
      - signoff.rst
+   * - trunk-scratch
+     - b946fa8 (rebuild)
+     - detailed-route passes alone on the rebuild's global route: trunk pass, then three main
+       passes with the trunk free, marked do-not-touch, made special, or with its guides held
+       aside (4 to 6 threads)
+     -
+     -
+     -
+     - 0
+     - 0 (trunk pass), 63 / 63 / 31 / 64 after three main passes
+     -
+     - route.rst
+   * - route-12a
+     - 99cac82
+     - clean clone, ``make -k signoff NUM_CORES=8``, restarted at the clock stage; trunk pass
+       and detailed route done, route repair's antenna round at 28 markers after eight passes
+       when recorded
+     -
+     -
+     -
+     - 0
+     - 0 after the detailed route; 28 in the route repair
+     -
+     - route.rst

@@ -209,10 +209,12 @@ root, trunk repeater, centre, quarter, tap, head, local buffer and leaf buffer.
   go round its open end, and with a tap a gap no tree net does so.
 - Below its tap every sink passes one head. A gated register's head is its clock gate, and a
   free register's or an SRAM's head is an ``sg13g2_buf_2`` (``CLOCK_HEAD_BUFFER``). A head feeds
-  at most 64 sinks of one area (``CLOCK_HEAD_SINKS``). Free sinks are split by tap, and a tap's
-  sinks are halved across their longer side until no part holds more than 64. A clock gate
-  whose registers lie in more than one area, or number more than 64, is cloned, one clone a
-  part, each with the gate's own enable and test inputs. A tap buffer drives at most 8 heads,
+  at most 64 sinks of one area (``CLOCK_HEAD_SINKS``) within 750 um of half perimeter
+  (``CLOCK_HEAD_SPAN``). Free sinks are split by tap, and a tap's sinks are halved across their
+  longer side until no part holds more than 64 or spans more than 750 um. A clock gate whose
+  registers lie in more than one area, number more than 64 or span more than 750 um is
+  cloned, one clone a part, each with the gate's own enable and test inputs. A span of 700 um
+  would give the northwest quarter 9 tap buffers. A tap buffer drives at most 8 heads,
   so a tap with more heads gets more tap buffers at the same place.
 - Each head stands at the centre of its sinks and drives an ``sg13g2_buf_16`` local buffer
   beside it. The local buffer drives one ``sg13g2_buf_8`` leaf buffer for each cluster of at
@@ -243,12 +245,12 @@ Every net from the root to the inputs of the last buffer stage must run on Metal
 only, apart from pin access. The flow sets that layer range for clock nets. The global
 router applies it only to clock nets without register clock pins, and a clock gate's clock
 pin counts as one, so after every global route the flow rewrites the trunk nets' guides onto
-Metal4 and Metal5 outside their pin gcells (``flow/lib/trunk_guides.tcl``; the guide check on
-``route.guide`` reads 0 um below Metal4 on 248 trunk nets in signoff-7). After the open
-detailed route the trunk nets are routed again with Metal2 and Metal3 fenced off round their
-pins. The release 1.1 database still has 2,568.3 um of wire below Metal4 outside pin access
-on 200 of its 248 trunk nets, the longest on ``clk_local_14`` (321.1 um), where the detailed
-router runs Metal3 along a gcell row whose guide is on Metal5.
+Metal4 and Metal5 outside their pin gcells (``flow/lib/trunk_guides.tcl``). The detailed
+router has one layer range for all nets and takes a guide as a cost only, so the trunk nets
+are detailed-routed first, in a pass of their own with the signal range set to Metal4 and
+Metal5 and their Metal1 pins reached by via stacks (``flow/louth_beq/route_trunk.tcl``).
+Every later pass holds the routed trunk nets' guides aside, which keeps the router off them
+(``flow/lib/trunk_route.tcl``, ``runs/route.rst``).
 
 The skew limit of 0.6 ns is measured over every ``clk`` sink, SRAM clock pins included, and
 is split as follows:
@@ -484,7 +486,11 @@ master whatever its obstructions, so ``route_global.tcl`` types the SRAMs CORE f
 that builds the routing grid, with Metal4 blocked over each of them. Partial placement
 blockages over the channels (20% over the capture channels and gaps, 40% over channel C, 25%
 beside the soft pair) keep the bulk of the logic out of them during global placement and are
-deleted ahead of detailed placement. Detailed routing stops after 16 passes. A route repair then
+deleted ahead of detailed placement. The registers of the ``soft_*`` ports (69, with the
+registers that ``soft_ready`` reaches on the way to them) are placed at their pins in
+channel C as FIRM cells for global placement and released ahead of detailed placement
+(``flow/lib/port_registers.tcl``), because no signal layer crosses ``soft_mem0`` north to
+south and a register placed south of it reaches its pin round the SRAM's west end. Detailed routing stops after 16 passes. A route repair then
 routes again the nets of any marker, and a route ECO repairs slew, load, setup and hold on
 OpenRCX parasitics with 30% margins on slew and load.
 

@@ -30,6 +30,23 @@ below Metal4 outside pin access on 200 of 248 trunk nets (2,997.3 um in release 
 Release 1.0 is the design of commit f8abd37 (signoff-6, recorded in the commits that follow
 it). No release carries a tag; each is named by its commit.
 
+## Main after release 1.1
+
+Main (commit 99cac82 and later) is not released. It changes three things against release
+1.1, and its first flow run (route-12a) had reached the route repair when these figures were
+written:
+
+- The clock trunk is detailed-routed first, in a pass of its own on Metal4 and Metal5, and
+  every later pass leaves it in place (`runs/route.rst`). On route-12a the rule report reads
+  0 um of trunk wire below Metal4 on all 355 trunk nets of the detailed-route database, and
+  the main detailed route ends with no marker. The route repair's antenna round then stalls
+  with 28 markers, which is open.
+- A clock head's sinks are limited by span (750 um) as well as by count (`runs/cts.rst`).
+- The registers of the `soft_*` ports are held at their pins in channel C for global
+  placement, so that none lands south of `soft_mem0` (`doc/spec/physical.rst`). Release
+  1.1's worst setup path ran from `soft_ready` to such a register. The path after the
+  change has not been read on a sign-off run.
+
 ![The clk tree of release 1.1: root at the south-west corner, trunk, centre, quarters and taps in red, tap buffers as white marks, clock gates in green, local trees in yellow](doc/images/louth_beq_clock.png)
 
 ### Release 1.1 targets
@@ -115,14 +132,19 @@ Closed:
 
 Open:
 
-- The rule report fails on clock-tree wire below Metal4 outside pin access: 2,568.3 um on 200
-  of 248 trunk nets in release 1.1 (signoff-7). Every trunk net now has Metal4 and Metal5
-  guides outside its pin gcells, and the detailed router still lays Metal3 along gcell rows
-  under Metal5 guides, most on the tap-bank gates' wide local nets (`clk_local_14`,
-  321.1 um). The item stands in `signoff/pending` as the project's own row (`runs/route.rst`).
-- The clock stage's estimate of `clk` skew is 0.071 ns short of the extraction at slow
-  (target 0.05 ns); the tap-bank gates' wide head groups come out 0.04 to 0.09 ns later than
-  estimated (`runs/cts.rst`). A head limit by span was not tried.
+- The rule report fails on clock-tree wire below Metal4 outside pin access on the release
+  1.1 database: 2,568.3 um on 200 of 248 trunk nets (signoff-7). The trunk pass on main reads
+  0 um on the detailed-route database of route-12a; that run has not reached sign-off. The
+  item stands in `signoff/pending` as the project's own row (`runs/route.rst`).
+- On main, the route repair's antenna round leaves 28 markers after eight passes of up to 25
+  minutes each (route-12a); their nets were not read yet.
+- The clock stage's estimate of `clk` skew is 0.071 ns short of the extraction at slow in
+  release 1.1 (target 0.05 ns). A head limit by span is on main; on a test build it brought
+  the estimate within 0.030 ns, but the tap-bank branches stay about 0.05 ns later than
+  estimated (`runs/cts.rst`).
+- The worst setup path of release 1.1 (`soft_ready` to `u_drain.soft_data[11]`, +0.160 ns)
+  crosses `soft_mem0` three times. Main places the soft-stream registers at their pins; the
+  path has not been read on a sign-off run since.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
   locked goal accepts through the requirement's formula.
