@@ -652,3 +652,70 @@ only its own Liberty loaded, from the functional SDC without its driving cell::
 
 The LEF abstract is 84 MB, because it keeps every shape as drawn so that the reserved Metal5
 tracks stay open.
+
+The worst setup path of release 1.1 (release 1.2 work)
+-------------------------------------------------------
+
+Release 1.1's worst setup path (+0.160 ns at slow in signoff-7) runs from ``soft_ready`` to
+``u_drain.soft_data[11]``. The global placer counts wire straight through an SRAM, and had
+split the drain across ``soft_mem0``: eight ``soft_data`` registers, ``soft_valid``,
+``soft_last`` and the FIFO counters stood south of it, their pins and the rest of channel C
+north of it. No signal layer crosses the SRAM north to south (Metal4 is blocked over it and
+Metal5 runs east and west), so on the rebuild of b946fa8 the net ``_19361_`` (220.8 um of
+half perimeter) was routed 1,776.8 um round the SRAM's west end (Metal5 649.7, Metal4 243.1,
+Metal3 867.2 um) and ``net14550`` 1,882.5 um. Repair works to the Liberty's
+``default_max_transition`` of 2.5074 ns (the SDC sets none), less 30% in the route ECO and
+15% in the ECO, so the 1.60 ns slew of the ``sg13g2_nand2_2`` on ``_19361_`` was legal and
+nothing buffered it. The path on the route ECO's extraction at slow::
+
+    6.032 v input external delay (4.200 + 1.832 mean clock)
+    0.416 0.270 0.301  7.034 ^ place14551/X (sg13g2_buf_8)
+    0.031 0.064 0.623  7.657 ^ place14545/X (sg13g2_buf_16)
+    0.325 1.597 1.103  8.760 v _60219_/Y (sg13g2_nand2_2)
+    0.004 0.250 0.530  9.290 ^ _60220_/Y (sg13g2_o21ai_1)
+    9.476 data required   0.186 slack (MET)
+
+Main now holds the 34 ``soft_*`` output registers and the 35 registers that ``soft_ready``
+reaches in one cycle beside their pins as FIRM cells during global placement
+(``flow/lib/port_registers.tcl``). Holding the output registers alone left the pop logic
+south and two crossings on the path, and adding only ``fill`` and ``read_pointer`` left a
+809 um net to ``read_last``. On one run of b946fa8 with the change (4 threads, route ECO and
+ECO, not a sign-off run), the path reads on the route ECO's extraction::
+
+    5.995 ^ input external delay
+    0.027 0.265 0.290  6.627 v _48655_/Y (sg13g2_nand2_1)
+    0.040 0.215 0.345  6.972 v place14530/X (sg13g2_buf_1)
+    0.022 0.125 0.258  7.230 v place14529/X (sg13g2_buf_1)
+    0.033 0.176 0.267  7.497 v place14521/X (sg13g2_buf_1)
+    0.011 0.262 0.279  7.776 ^ _60220_/Y (sg13g2_o21ai_1)
+    1.713 slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (route ECO extraction unless marked)
+     - b946fa8 rebuild
+     - with the change
+   * - ``_19361_`` / ``net5145`` routed
+     - 1,776.8 / 312.0 um
+     - 5.3 / 108.8 um
+   * - ``soft_data[11]`` slack at slow
+     - +0.186 ns
+     - +1.713 ns
+   * - worst path from ``soft_ready``
+     - +0.186 ns
+     - +0.52 ns (``next_symbol[2]``)
+   * - worst setup at slow
+     - +0.186 ns
+     - +0.175 ns (``u_cordic.y[13]``)
+   * - worst hold at fast, ECO database
+     - +0.058 ns
+     - +0.062 ns
+   * - routed signal wire
+     - 2,580,097 um
+     - 2,696,894 um (+4.5%)
+
+The extra wire is mostly full-cycle FIFO paths that now cross the soft pair. Sign-off was not
+run on the change; its figures wait for route-12a. On a discarded run of the same change the
+route ECO's ``move_to_load_side`` moved ``wire18592`` from south of ``soft_mem0`` to its north
+side, which took ``u_cordic.x[4]`` from +0.606 to -0.467 ns; that hazard is not handled yet.

@@ -1,9 +1,7 @@
 # PORT REGISTERS
-# The global placer counts a net's half perimeter straight through an SRAM, but no signal
-# layer crosses a strip north to south. A register whose port lies on the far side of a
-# strip from the rest of its logic is therefore cheap to the placer and costs the router a
-# detour round the strip's open end. The registers of a stream are placed beside its pins
-# and held there for global placement only.
+# The global placer counts wire straight through an SRAM, while the router must go round the
+# open end of the strip, so a port register can end up behind a strip from its pin. The
+# registers are therefore placed beside their pins and held there for global placement.
 
 # Registers of the ports that match the patterns, as a list of port and instance pairs.
 # An output port has the register that drives it, and an input port every register that

@@ -56,7 +56,7 @@ export PLACE_DENSITY = 0.50
 # cost time. Routability is judged at global route.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_setup.tcl
-# Output ports whose registers are held beside their pins for global placement
+# Ports whose registers are held beside their pins for global placement
 export REGISTERS_AT_PINS = soft_*
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_setup.tcl
 # The channel blockages steer global placement only (flow/lib/channels.tcl).

@@ -11,7 +11,8 @@ source $::env(FLOW_LIB_DIR)/port_registers.tcl
 remove_strip_blockage west
 
 # SOFT-STREAM REGISTERS
-# The soft_* output registers are held beside their pins in channel C. Left free, eight of
-# them went south of soft_mem0 to their FIFO entries, and their output and enable nets were
-# routed round the west end of the SRAM (1.7 mm for 220 um of half perimeter).
+# The soft_* output registers and every register that soft_ready reaches in one cycle are
+# held beside their pins in channel C. Left free, the drain was split across soft_mem0, and
+# the path from soft_ready went three times round the west end of the SRAM (1,777 um of
+# routed wire on one net of 221 um half perimeter).
 place_port_registers $::env(REGISTERS_AT_PINS)
