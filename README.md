@@ -144,7 +144,11 @@ Open:
   estimated (`runs/cts.rst`).
 - The worst setup path of release 1.1 (`soft_ready` to `u_drain.soft_data[11]`, +0.160 ns)
   crosses `soft_mem0` three times. Main places the soft-stream registers at their pins; the
-  path has not been read on a sign-off run since.
+  path has not been read on a sign-off run since. On a test build it read +1.713 ns on the
+  route ECO's extraction (`runs/signoff.rst`).
+- The route ECO's `move_to_load_side` can move a repair cell across an SRAM to its loads'
+  side and lengthen its input net (on a test build, `u_cordic.x[4]` went from +0.606 to
+  -0.467 ns). It is not handled yet.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
   locked goal accepts through the requirement's formula.
