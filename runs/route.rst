@@ -682,6 +682,24 @@ that the antenna repair changed on it: shorts with other signal nets, 21 with cl
 (``net18523`` with ``capture_mem2`` and ``capture_mem3``). Release 1.1's antenna round went
 from 739 markers to 0 in four passes of about a minute. There, the marker reroute ahead of
 it had run the global router's incremental mode in the same session; on route-12a no net
-was in a marker, so the antenna repair ran with no global route loaded. Whether that leaves
-the changed nets with wrong guides is being tested by wrapping the repair in an incremental
-global route with the trunk guide rewrite after it.
+was in a marker, so the antenna repair ran with no global route loaded. Two more repeats of
+the round on the same copy settle where the markers come from:
+
+.. list-table:: Antenna round repeated on route-12a's detailed-route database (6 threads)
+   :header-rows: 1
+
+   * - Repeat
+     - Markers by pass
+   * - as in the flow: diodes, trunk pass on the 2 trunk nets, main pass with the trunk frozen
+     - 1,937, 135, 126
+   * - the same inside an incremental global route with the trunk guide rewrite
+     - 1,937 (stopped)
+   * - no trunk pass and no freeze, every net's guides held aside and put back first
+     - 511, 12, 0 (5.5 minutes)
+
+The missing global route is not the cause, nor is putting the guides back. The round
+converges when the two trunk nets are routed with the other changed nets in one pass, and
+stalls when the trunk pass routes them first into the routed design and the trunk is then
+frozen. The third repeat routes those two trunk nets on the signal layers, so it is no fix.
+Routing the changed signal nets first with the two trunk nets left open, then the trunk pass,
+then a main pass to clear what it leaves, has not been tried.

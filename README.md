@@ -137,7 +137,9 @@ Open:
   0 um on the detailed-route database of route-12a; that run has not reached sign-off. The
   item stands in `signoff/pending` as the project's own row (`runs/route.rst`).
 - On main, the route repair's antenna round leaves 28 markers after eight passes of up to 25
-  minutes each (route-12a); their nets were not read yet.
+  minutes each (route-12a). Every marker is on a net that the antenna repair changed, and the
+  round converges when the trunk pass does not run first into the routed design
+  (`runs/route.rst`). The fix is not made yet, so main has no routed database that passes.
 - The clock stage's estimate of `clk` skew is 0.071 ns short of the extraction at slow in
   release 1.1 (target 0.05 ns). A head limit by span is on main; on a test build it brought
   the estimate within 0.030 ns, but the tap-bank branches stay about 0.05 ns later than
