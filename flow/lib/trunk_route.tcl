@@ -150,17 +150,51 @@ proc trunk_release {} {
 }
 
 # ROUTE
-# Trunk nets without wire go through the trunk pass first, then every other open net is
-# routed around the frozen trunk.
+# On a database with no trunk wire yet (the main detailed route), the open trunk nets go
+# through the trunk pass first and every other net is then routed around the frozen trunk.
+# On a routed database (the route repair's antenna rounds, the route ECO, the ECO), the
+# other open nets are routed first, with every trunk net's guides held aside so that the
+# router skips the open ones and keeps the routed ones; the open trunk nets then take the
+# trunk pass around them, and a last pass in the signal range, with the whole trunk frozen,
+# clears the markers that remain. Routing the open trunk nets first there left markers
+# that only the frozen trunk could clear (route record, antenna round of route-12a).
 proc route_with_trunk {trunk_iterations args} {
+  set block [ord::get_db_block]
+  set trunk [trunk_nets]
   set open {}
-  foreach net [trunk_nets] {
+  set routed 0
+  set names [dict create]
+  foreach net $trunk {
+    dict set names [$net getName] 1
     if {[$net getWire] eq "NULL"} {
       lappend open $net
+    } else {
+      incr routed
+    }
+  }
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  if {[llength $open] && $routed} {
+    set others 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![dict exists $names [$net getName]] \
+          && [$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+        incr others
+      }
+    }
+    if {$others} {
+      utl::info FLW 1031 "Signal pass: $others open signal nets routed ahead of [llength $open] open trunk nets,\
+        $routed routed trunk nets kept."
+      set held [guides_hold $trunk]
+      set signal_args $args
+      lset signal_args [expr {[lsearch -exact $args -output_drc] + 1}] [file rootname $report]_signal.rpt
+      set failed [catch {detailed_route {*}$signal_args} message options]
+      guides_restore $held
+      if {$failed} {
+        return -options $options $message
+      }
     }
   }
   if {[llength $open]} {
-    set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
     trunk_route $open -droute_end_iter $trunk_iterations -verbose 1 -output_drc [file rootname $report]_trunk.rpt
   }
   trunk_freeze [trunk_nets]
