@@ -701,5 +701,25 @@ The missing global route is not the cause, nor is putting the guides back. The r
 converges when the two trunk nets are routed with the other changed nets in one pass, and
 stalls when the trunk pass routes them first into the routed design and the trunk is then
 frozen. The third repeat routes those two trunk nets on the signal layers, so it is no fix.
-Routing the changed signal nets first with the two trunk nets left open, then the trunk pass,
-then a main pass to clear what it leaves, has not been tried.
+A fourth repeat (commit 2570e7b, 8 threads, the round exactly as ``route_repair.tcl`` runs it)
+routes the changed signal nets first with the two trunk nets left open, then the trunk pass,
+then a main pass with the whole trunk frozen:
+
+.. list-table:: Antenna round with the signal pass first (route-12a's detailed-route database, 8 threads)
+   :header-rows: 1
+
+   * - Pass
+     - Markers by pass
+   * - signal pass: 26 open signal nets, every trunk net's guides held aside (353 routed, 2 open)
+     - 271, 20, 9, 0
+   * - trunk pass on the 2 open trunk nets
+     - 5, 0
+   * - main pass, trunk frozen
+     - 0
+   * - ``check_antennas`` before and after
+     - 28 nets before (32 diodes inserted), 0 after
+
+The round took 10 min 41 s, most of it the pin access that each of the three passes
+computes again. ``route_with_trunk`` now takes this order on any database that already has
+trunk wire, and keeps the trunk pass first on a database without any (the main detailed
+route).

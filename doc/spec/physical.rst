@@ -249,7 +249,10 @@ Metal4 and Metal5 outside their pin gcells (``flow/lib/trunk_guides.tcl``). The 
 router has one layer range for all nets and takes a guide as a cost only, so the trunk nets
 are detailed-routed first, in a pass of their own with the signal range set to Metal4 and
 Metal5 and their Metal1 pins reached by via stacks (``flow/louth_beq/route_trunk.tcl``).
-Every later pass holds the routed trunk nets' guides aside, which keeps the router off them
+Every later pass holds the routed trunk nets' guides aside, which keeps the router off them.
+On a routed database a stage routes the nets that it left open in three passes: the signal
+nets first with every trunk net's guides held aside, then the open trunk nets by the trunk
+pass, then the signal range again with the whole trunk frozen to clear what remains
 (``flow/lib/trunk_route.tcl``, ``runs/route.rst``).
 
 The skew limit of 0.6 ns is measured over every ``clk`` sink, SRAM clock pins included, and
