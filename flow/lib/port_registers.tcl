@@ -101,3 +101,124 @@ proc release_port_registers {patterns} {
   }
   utl::info FLW 1044 "[expr {[llength $registers] / 2}] port registers released."
 }
+
+# CHANNEL REGISTERS
+# Registers of the units named by the patterns are held in the channel between two SRAMs
+# for global placement, east to west from the held port registers. Each goes into the row
+# nearest the held registers that it reaches in one cycle, with free sites beside it for
+# the logic between them. The channel's placement blockage keeps the placer's own cells
+# there below its limit, so that a unit whose registers are left free spreads round the
+# SRAMs (the drain's FIFO reached from y = 344 to 1,172 um on run route-13a, and its read
+# mux went round soft_mem1's west end).
+proc place_channel_registers {patterns low high spacing} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set gap [expr {round($spacing * [$block getDbUnitsPerMicron])}]
+  set y1 [[channel_macro $low] yMax]
+  set y2 [[channel_macro $high] yMin]
+  set x1 [tcl::mathfunc::max [[channel_macro $low] xMin] [[channel_macro $high] xMin]]
+
+  # Free edge of each row in the channel: west of any cell already held there.
+  set rows {}
+  set edge [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] != [$core xMax]} {
+      continue
+    }
+    lappend rows $row
+    dict set edge [$row getName] [$box xMax]
+  }
+  if {![llength $rows]} {
+    utl::error FLW 1045 "No row between $low and $high reaches the east core edge."
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      set rbox [$row getBBox]
+      if {[$box yMin] < [$rbox yMax] && [$box yMax] > [$rbox yMin]} {
+        dict set edge [$row getName] [tcl::mathfunc::min [dict get $edge [$row getName]] [$box xMin]]
+      }
+    }
+  }
+
+  set held 0
+  set registers [dict create]
+  foreach register [all_registers -cells] {
+    set inst [sta::sta_to_db_inst $register]
+    dict set registers [$inst getName] [list $inst $register]
+  }
+  foreach cell [lsort -dictionary [dict keys $registers]] {
+    lassign [dict get $registers $cell] inst register
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $cell]} {
+        set wanted 1
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    # Target height: the held registers that this one reaches in one cycle, else the middle.
+    set ys {}
+    foreach end [get_fanout -from [get_pins -of_objects $register -filter "direction == output"] -endpoints_only -only_cells -flat] {
+      set other [sta::sta_to_db_inst $end]
+      if {$other ne $inst && [$other getPlacementStatus] eq "FIRM"} {
+        set box [$other getBBox]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    set target [expr {[llength $ys] ? [tcl::mathfunc::round [expr ([join $ys +]) / double([llength $ys])]] : ($y1 + $y2) / 2}]
+
+    set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+    set best ""
+    foreach row $rows {
+      set box [$row getBBox]
+      set x [expr {[dict get $edge [$row getName]] - $width - $gap}]
+      set x [expr {$x - ($x - [$box xMin]) % $site}]
+      if {$x < $x1} {
+        continue
+      }
+      set distance [expr {abs([$box yCenter] - $target) + ([$core xMax] - $x)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_x $x
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 1046 "The channel between $low and $high is full at $cell."
+    }
+    $inst setOrient [$best getOrient]
+    $inst setLocation [expr {$best_x + $site}] [[$best getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict set edge [$best getName] $best_x
+    incr held
+  }
+  utl::info FLW 1047 "$held registers of $patterns held between $low and $high."
+  return $held
+}
+
+proc release_channel_registers {patterns} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr released
+        break
+      }
+    }
+  }
+  utl::info FLW 1048 "$released channel registers released."
+}
