@@ -723,3 +723,87 @@ The round took 10 min 41 s, most of it the pin access that each of the three pas
 computes again. ``route_with_trunk`` now takes this order on any database that already has
 trunk wire, and keeps the trunk pass first on a database without any (the main detailed
 route).
+
+Route-13a: the trunk pass on routed databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route-13a is ``make -k signoff NUM_CORES=8`` in a clean clone of commit 2570e7b with an empty
+build folder (126 minutes in all). Its trunk pass and detailed route repeat route-12a's
+exactly (352, 9, 3, 0 markers; 0 markers after the detailed route). Stage by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Passes (markers by pass)
+     - Trunk nets routed again
+   * - route repair (733 s): no marker to route again; one antenna round, 28 nets, 32 diodes
+     - signal pass 271, 20, 9, 0; trunk pass 5, 0; main pass 0; then 0 antenna violations
+     - 2 (``clk_tap_7``, ``clk_tap_14``, each given a diode)
+   * - route ECO (1,760 s): 109 cells new, moved or resized, 222 nets routed again
+     - main pass 1,778, 206, 175, 0; antenna round 1 (20 nets, 36 diodes): signal pass 467, 31,
+       11, 0, trunk pass 17, 0, main pass 0; round 2: signal pass 33, 1, 1, 0, trunk pass 7, 0,
+       main pass 0
+     - 16 in round 1, 2 in round 2
+   * - ECO (311 s): 10 drivers upsized, 3 SRAM outputs buffered, 28 nets
+     - 159, 7, 4, 0
+     - none
+
+The rule report (``scripts/rule_check.py --routed``, run on each database of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk wire below Metal4 outside pin access
+   * - ``5_2_route_drt.odb`` (detailed route)
+     - 0 um on 355 trunk nets: PASS
+   * - ``5_2_route_repair.odb`` (route repair)
+     - 27.5 um on 2 nets: ``clk_tap_7`` 15.8 um, ``clk_tap_14`` 11.7 um
+   * - ``5_2_route.odb`` (route ECO) and ``6_final.odb`` (ECO)
+     - 201.3 um on 18 nets: ``clk_split_5`` 25.9 um, ``clk_tap_6`` 19.2 um, ``clk_tap_7``
+       15.8 um, ``clk_gated_8`` 15.0 um and 14 more
+
+Only the trunk nets that a stage routes again carry the low wire; a wire comparison of every
+trunk net between the databases finds the others unchanged, so the freeze holds. The low
+wire is short: Metal2 and Metal3 pieces of 0.6 to 12.4 um that leave a pin sideways before
+the stack to Metal4, where the trunk pass, run into a routed design, finds the tracks above
+the pin taken. At ``clk_head_buffer_4``'s input (1,166.1, 757.8 um) the Metal4 tracks from
+x = 1,165.3 to 1,167.9 um carry ``clk_local_75``, ``clk_head_4`` and ``clk_local_97``
+(frozen trunk) and two signal nets, and ``clk_tap_7`` runs 7.4 um on Metal3 to a free track.
+On the antenna diode's pin the pass lays 4.4 um of Metal2. In the empty design of the first
+trunk pass the same pins were reached by straight stacks. The router keeps to its layer
+range for the trunk nets' runs but still lays planar Metal2 and Metal3 inside the guides of
+the pin gcells.
+
+Two changes to the pass were tried on the antenna round of route-12a's detailed-route
+database (the same round as route-13a's route repair) and are not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Passes (markers by pass)
+     - Low wire on ``clk_tap_7`` / ``clk_tap_14``
+   * - the wire of every signal net within 1.5 um of an open trunk net's pins, up to Metal4,
+       taken up before the trunk pass (200 nets; 8 threads)
+     - trunk pass 0; main pass 661, 25, 12, 0; 5 new antenna violations after
+     - 11.8 / 11.2 um
+   * - every other trunk net given its guides in the trunk pass, so that the pass may move
+       them on Metal4 and Metal5 (6 threads)
+     - trunk pass 5, 0; main pass 0
+     - 15.8 / 11.7 um, the same wire as the flow's
+
+Clearing the signal wire does not free the tracks that the frozen trunk holds, and with its
+guides back the rest of the trunk is never in a marker, so the router keeps its jogs.
+
+The route ECO's first antenna round took up 16 trunk nets whose pins did not change: it
+inserted 36 diodes on 20 nets and none on those 16 (their pins in the route ECO's database
+are the route repair's), and they had been frozen through the route ECO's main pass. A
+fresh session's ``check_antennas`` finds no violation on the route repair's database nor on
+the route ECO's. Why the route ECO's session reported violations there and took those nets
+up was not found; ``repair_antennas`` also inserts jumpers by default (``-diode_only`` turns
+that off), which would reroute a net without a new pin. Not tried: routing a trunk net
+again only when its own cells change, with diodes given to the trunk's loads ahead of the
+trunk pass, and trimming an open trunk net's pin-gcell guides on Metal2 and Metal3 for the
+pass.

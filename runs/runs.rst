@@ -308,3 +308,26 @@ is the standard-cell area in um2.
      - 0 after the detailed route; 28 in the route repair
      -
      - route.rst
+   * - route-13a
+     - 2570e7b
+     - clean clone, ``make -k signoff NUM_CORES=8``, 126 minutes; SIGNOFF FAIL (electrical:
+       slew 2.567 ns on a drain net round ``soft_mem1``, 28 items pass); rule report 201.3 um of
+       trunk wire below Metal4 on 18 trunk nets routed again after the detailed route
+     - +0.130
+     - 0
+     - +0.060
+     - 0
+     - 0 after every route stage
+     - 695,160
+     - route.rst, signoff.rst
+   * - antenna-round-13
+     - 2570e7b, and two trial changes not committed
+     - the route repair's antenna round on route-12a's detailed-route database: signal pass first
+       (kept), pin clearing, and the trunk free in its own pass (not kept)
+     -
+     -
+     -
+     -
+     - 0 in each
+     -
+     - route.rst

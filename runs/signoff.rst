@@ -719,3 +719,22 @@ The extra wire is mostly full-cycle FIFO paths that now cross the soft pair. Sig
 run on the change; its figures wait for route-12a. On a discarded run of the same change the
 route ECO's ``move_to_load_side`` moved ``wire18592`` from south of ``soft_mem0`` to its north
 side, which took ``u_cordic.x[4]`` from +0.606 to -0.467 ns; that hazard is not handled yet.
+
+Route-13a's sign-off (commit 2570e7b, clean clone, not a release): ``SIGNOFF FAIL``, 28 items
+pass and ``electrical`` fails on slew at slow in both modes: ``_60325_/Y`` 2.525 ns and
+``_60327_/A2`` 2.567 ns, against 2.507 ns. The net between them, ``_19458_`` (an
+``sg13g2_a21oi_2`` at y = 1,054.6 um into an ``sg13g2_o21ai_1`` at y = 699.3 um that feeds
+``u_drain.soft_data[2]``), is 1,789.7 um of wire round the west end of ``soft_mem1``. With
+its output and ``soft_ready`` registers held at the pins, the drain's FIFO was still free,
+and under channel C's 40% placement blockage it spread from y = 344 to 1,172 um, past both
+SRAMs of the soft pair; the read mux then sat beside the entries it reads. The worst setup
+path at slow is +0.130 ns, ``soft_ready`` to ``u_drain.next_symbol[8]``: 0.642 ns of it in a
+hold cell (``hold18398``, ``sg13g2_dlygate4sd3_1``) on the port's input, and 0.661 ns in two
+``sg13g2_buf_1`` repeaters and the ``sg13g2_nor2_1`` that drives them. Hold is +0.060 ns at
+fast; ``clk`` skew 0.316 ns at slow on the clock report.
+
+Commit 7f6f1d8 holds every other drain register in channel C for global placement too, east
+to west from the port registers, each in the row nearest the held registers that it reaches
+in one cycle (``place_channel_registers``); 174 are held. On that placement every drain
+register lies within x = 1,974 to 2,194 um and y = 646 to 752 um (``make place`` alone,
+4 threads).
