@@ -58,13 +58,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_setup.tcl
 # Ports whose registers are held beside their pins for global placement
 export REGISTERS_AT_PINS = soft_*
-# Registers held in channel C, east to west from those, for global placement. Left free, the
-# drain's FIFO spread from south of soft_mem0 to north of soft_mem1 under the channel's 40%
-# blockage, and one of its read-mux nets ran 1,790 um round soft_mem1 (route-13a: slew
-# 2.567 ns at slow against the 2.507 ns limit). Free sites beside each register (um) leave
-# room for the logic between them.
-export REGISTERS_IN_CHANNEL = u_drain.*
-export CHANNEL_REGISTER_SPACING = 3.84
 export PRE_RESIZE_TCL = $(BLOCK_DIR)/place_setup.tcl
 # The channel blockages steer global placement only (flow/lib/channels.tcl).
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/detail_place_setup.tcl

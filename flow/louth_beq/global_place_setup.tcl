@@ -16,9 +16,3 @@ remove_strip_blockage west
 # the path from soft_ready went three times round the west end of the SRAM (1,777 um of
 # routed wire on one net of 221 um half perimeter).
 place_port_registers $::env(REGISTERS_AT_PINS)
-
-# DRAIN REGISTERS
-# The rest of the drain's registers are held in channel C too, east to west from the port
-# registers, each in the row nearest the held registers that it reaches (its FIFO entries
-# beside the output register of their bit).
-place_channel_registers $::env(REGISTERS_IN_CHANNEL) *soft_mem0* *soft_mem1* $::env(CHANNEL_REGISTER_SPACING)
