@@ -360,14 +360,95 @@ With the soft-stream registers held at their pins the placement changes, and a s
 700 um gives the northwest quarter 9 tap buffers (``FLW-0978``, route-12a's first start).
 The span is 750 um: on that placement the tree has 153 heads, 64 gate clones and 7, 7, 7 and
 5 tap buffers, and its widest local net spans 599 um. The clock stage's estimate there is
-0.311 ns of skew at slow and 0.132 ns at fast, insertion 1.985 ns. Its extracted figures
-and the tree by depth wait for route-12a's sign-off.
+0.311 ns of skew at slow and 0.132 ns at fast, insertion 1.985 ns. On route-13a (commit 2570e7b, clean clone, not a release) the clock report on sign-off's
+parasitics reads ``clk`` skew 0.316 ns at slow and 0.159 ns at fast, insertion 1.966 ns at
+slow, against the clock stage's estimate of 0.311 and 0.132 ns: 0.005 ns apart at slow and
+0.027 ns at fast, inside the 0.05 ns target at both. Tree by depth on those parasitics
+(``make clock-groups``; depth is buffer stages from the port, clock gates not counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Nets
+     - Sinks fed
+     - Wire Metal2 / 3 / 4 / 5 (um)
+     - Arrival at the loads, slow (ns)
+     - Arrival at the loads, fast (ns)
+     - Drivers
+   * - 0
+     - 1
+     - 0
+     - 0 / 0 / 24 / 4
+     - 0.028
+     - 0.014
+     - the port
+   * - 1
+     - 1
+     - 0
+     - 0 / 0 / 0 / 887
+     - 0.186
+     - 0.089
+     - 1 ``buf_16`` (root)
+   * - 2
+     - 1
+     - 0
+     - 0 / 0 / 672 / 215
+     - 0.371
+     - 0.182
+     - 1 ``buf_16`` (repeater)
+   * - 3
+     - 1
+     - 0
+     - 0 / 0 / 617 / 967
+     - 0.620 to 0.634
+     - 0.296 to 0.307
+     - 1 ``buf_16`` (centre)
+   * - 4
+     - 4
+     - 0
+     - 0 / 0 / 1,715 / 1,862
+     - 0.861 to 0.934
+     - 0.403 to 0.455
+     - 4 ``buf_16`` (quarters)
+   * - 5
+     - 88
+     - 0
+     - 40 / 100 / 4,819 / 8,578
+     - 1.025 to 1.337
+     - 0.474 to 0.621
+     - 26 ``buf_16`` (taps), 62 ``slgcp_1``
+   * - 6
+     - 162
+     - 0
+     - 14 / 25 / 13,411 / 10,401
+     - 1.221 to 1.691
+     - 0.561 to 0.758
+     - 1 ``buf_2``, 50 ``buf_4``, 4 ``buf_8``, 6 ``dlygate4sd1_1``, 70 ``dlygate4sd2_1``, 31 ``slgcp_1``
+   * - 7
+     - 285
+     - 1,071
+     - 13,048 / 24,385 / 25,926 / 16,037
+     - 1.575 to 1.935
+     - 0.707 to 0.851
+     - 1 ``buf_1``, 4 ``buf_16``, 2 ``buf_2``, 79 ``buf_4``, 187 ``buf_8``, 6 ``dlygate4sd1_1``, 6 ``dlygate4sd2_1``
+   * - 8
+     - 604
+     - 3,494
+     - 29,817 / 29,451 / 2,110 / 144
+     - 1.752 to 1.966
+     - 0.778 to 0.896
+     - 604 ``buf_8`` (leaf buffers)
+
+The widest local net now spans 413 um (``clk_local_133``, 685 um routed); in release 1.1
+``clk_local_14`` spanned 615 um and was routed over 1,130 um.
 
 Not checked
 -----------
 
-- The span of a head's sinks is not limited, and the tap-bank gates' groups are wide; this is
-  the known cause of the estimate's miss at slow (above).
+- Release 1.1: the span of a head's sinks is not limited, and the tap-bank gates' groups are
+  wide; this is the known cause of the estimate's miss at slow (above). Main limits the span;
+  its figures come from route-13a, which is not a release.
 - The tree's branch lengths above the taps are not matched; the balance below the taps makes
   up the difference.
 - Clock pin slew was not read separately; sign-off's electrical check passes at every corner.

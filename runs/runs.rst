@@ -331,3 +331,16 @@ is the standard-cell area in um2.
      - 0 in each
      -
      - route.rst
+   * - route-13b
+     - 7f6f1d8
+     - clean clone, ``make -k signoff NUM_CORES=8`` with the drain's registers held in channel C;
+       stopped at global routing (overflow 3,008 at channel C's east end); the same placement
+       change with 16 um and 30 um of free space beside each register (4 threads, to global
+       routing): still overflowing after 23 extra passes, and ``FLW-0978`` at the clock stage
+     -
+     -
+     -
+     - 3,008
+     -
+     -
+     - signoff.rst

@@ -733,8 +733,14 @@ hold cell (``hold18398``, ``sg13g2_dlygate4sd3_1``) on the port's input, and 0.6
 ``sg13g2_buf_1`` repeaters and the ``sg13g2_nor2_1`` that drives them. Hold is +0.060 ns at
 fast; ``clk`` skew 0.316 ns at slow on the clock report.
 
-Commit 7f6f1d8 holds every other drain register in channel C for global placement too, east
+Commit 7f6f1d8 held every other drain register in channel C for global placement too, east
 to west from the port registers, each in the row nearest the held registers that it reaches
-in one cycle (``place_channel_registers``); 174 are held. On that placement every drain
-register lies within x = 1,974 to 2,194 um and y = 646 to 752 um (``make place`` alone,
-4 threads).
+in one cycle, with 3.84 um of free sites beside each; 174 were held. On that placement every
+drain register lay within x = 1,974 to 2,194 um and y = 646 to 752 um (``make place`` alone,
+4 threads). Its flow run (route-13b, clean clone, 8 threads) stopped at global routing with
+an overflow of 3,008 (Metal2 24, Metal3 378, Metal4 1,990, Metal5 616), against none on
+route-13a; the overflowed gcells lie at channel C's east end (x = 1,800 to 2,200 um) and over
+the soft pair beside it. A free space of 16 um beside each register still overflowed after
+23 of the global router's extra passes, and one of 30 um moved the clock tree's southwest
+quarter to 9 tap buffers (``FLW-0978``), so the change was reverted (commit c339485). The
+drain net round ``soft_mem1`` and the worst setup path from ``soft_ready`` are open.

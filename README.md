@@ -32,20 +32,30 @@ it). No release carries a tag; each is named by its commit.
 
 ## Main after release 1.1
 
-Main (commit 99cac82 and later) is not released. It changes three things against release
-1.1, and its first flow run (route-12a) had reached the route repair when these figures were
-written:
+Main (commit c339485 and later) is not released. Its flow is that of commit 2570e7b, whose
+full run from a clean clone (route-13a, `make -k signoff NUM_CORES=8`, 126 minutes) ends in
+SIGNOFF FAIL. It changes four things against release 1.1:
 
 - The clock trunk is detailed-routed first, in a pass of its own on Metal4 and Metal5, and
-  every later pass leaves it in place (`runs/route.rst`). On route-12a the rule report reads
-  0 um of trunk wire below Metal4 on all 355 trunk nets of the detailed-route database, and
-  the main detailed route ends with no marker. The route repair's antenna round then stalls
-  with 28 markers, which is open.
+  every later pass leaves it in place (`runs/route.rst`). On a routed database a stage routes
+  its open signal nets first, then the open trunk nets by the trunk pass, then clears what
+  remains with the trunk frozen; every antenna round of route-13a converges so. The rule
+  report reads 0 um of trunk wire below Metal4 on the detailed-route database, but 201.3 um on
+  18 trunk nets after the route ECO and the ECO: the trunk nets that the antenna rounds route
+  again reach their pins by Metal2 and Metal3 jogs of up to 12.4 um in the routed design.
 - A clock head's sinks are limited by span (750 um) as well as by count (`runs/cts.rst`).
+  On route-13a's sign-off parasitics `clk` skew is 0.316 ns at slow and 0.159 ns at fast,
+  insertion 1.966 ns, and the clock stage's estimate (0.311 and 0.132 ns) is within 0.005 ns
+  at slow and 0.027 ns at fast.
 - The registers of the `soft_*` ports are held at their pins in channel C for global
   placement, so that none lands south of `soft_mem0` (`doc/spec/physical.rst`). Release
-  1.1's worst setup path ran from `soft_ready` to such a register. The path after the
-  change has not been read on a sign-off run.
+  1.1's path from `soft_ready` to `u_drain.soft_data[11]` no longer crosses the SRAM; the
+  worst setup path on route-13a is +0.130 ns, from `soft_ready` to
+  `u_drain.next_symbol[8]`, with a 0.642 ns hold cell on the port's input (`runs/signoff.rst`).
+- Route-13a's sign-off fails on slew only: the drain's FIFO, still free, spread past both
+  SRAMs of the soft pair, and one read-mux net runs 1,789.7 um round `soft_mem1` (2.567 ns
+  against 2.507 ns at slow). Holding the whole drain in channel C overflowed global routing
+  (route-13b) and was reverted.
 
 ![The clk tree of release 1.1: root at the south-west corner, trunk, centre, quarters and taps in red, tap buffers as white marks, clock gates in green, local trees in yellow](doc/images/louth_beq_clock.png)
 
@@ -133,21 +143,24 @@ Closed:
 Open:
 
 - The rule report fails on clock-tree wire below Metal4 outside pin access on the release
-  1.1 database: 2,568.3 um on 200 of 248 trunk nets (signoff-7). The trunk pass on main reads
-  0 um on the detailed-route database of route-12a; that run has not reached sign-off. The
-  item stands in `signoff/pending` as the project's own row (`runs/route.rst`).
-- On main, the route repair's antenna round leaves 28 markers after eight passes of up to 25
-  minutes each (route-12a). Every marker is on a net that the antenna repair changed, and the
-  round converges when the trunk pass does not run first into the routed design
-  (`runs/route.rst`). The fix is not made yet, so main has no routed database that passes.
+  1.1 database: 2,568.3 um on 200 of 248 trunk nets (signoff-7). On main's flow it reads 0 um
+  after the detailed route and 201.3 um on 18 of 355 trunk nets after the route ECO and the
+  ECO (route-13a): the trunk nets that antenna rounds route again into the routed design
+  reach their pins by jogs on Metal2 and Metal3. Two changes to the trunk pass did not remove
+  them (`runs/route.rst`). The route ECO's antenna round took up 16 trunk nets whose pins had
+  not changed, for reasons not found. The item stands in `signoff/pending` as the project's
+  own row.
+- Main's flow ends in SIGNOFF FAIL on route-13a: `electrical` fails on the slew of one drain
+  read-mux net routed 1,789.7 um round `soft_mem1` (2.567 ns against 2.507 ns at slow). The
+  drain's FIFO spreads across the soft pair; holding it in channel C overflowed global
+  routing (`runs/signoff.rst`).
+- Worst setup on route-13a is +0.130 ns at slow (`soft_ready` to `u_drain.next_symbol[8]`),
+  below release 1.1's +0.160 ns; 0.642 ns of the path is a hold cell on the port's input.
+  Hold is +0.060 ns at fast.
 - The clock stage's estimate of `clk` skew is 0.071 ns short of the extraction at slow in
-  release 1.1 (target 0.05 ns). A head limit by span is on main; on a test build it brought
-  the estimate within 0.030 ns, but the tap-bank branches stay about 0.05 ns later than
-  estimated (`runs/cts.rst`).
-- The worst setup path of release 1.1 (`soft_ready` to `u_drain.soft_data[11]`, +0.160 ns)
-  crosses `soft_mem0` three times. Main places the soft-stream registers at their pins; the
-  path has not been read on a sign-off run since. On a test build it read +1.713 ns on the
-  route ECO's extraction (`runs/signoff.rst`).
+  release 1.1 (target 0.05 ns). With the head span limit on main, route-13a's estimate is
+  within 0.005 ns at slow and 0.027 ns at fast of its sign-off extraction; that run is not
+  a release.
 - The route ECO's `move_to_load_side` can move a repair cell across an SRAM to its loads'
   side and lengthen its input net (on a test build, `u_cordic.x[4]` went from +0.606 to
   -0.467 ns). It is not handled yet.
