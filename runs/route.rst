@@ -801,9 +801,15 @@ The route ECO's first antenna round took up 16 trunk nets whose pins did not cha
 inserted 36 diodes on 20 nets and none on those 16 (their pins in the route ECO's database
 are the route repair's), and they had been frozen through the route ECO's main pass. A
 fresh session's ``check_antennas`` finds no violation on the route repair's database nor on
-the route ECO's. Why the route ECO's session reported violations there and took those nets
-up was not found; ``repair_antennas`` also inserts jumpers by default (``-diode_only`` turns
-that off), which would reroute a net without a new pin. Not tried: routing a trunk net
-again only when its own cells change, with diodes given to the trunk's loads ahead of the
-trunk pass, and trimming an open trunk net's pin-gcell guides on Metal2 and Metal3 for the
-pass.
+the route ECO's. A probe repeated the route ECO on route-13a's route-repair database up to
+its first antenna check (``check_antennas -verbose``, 4 threads): the 20 violating nets are
+none of them trunk nets. Eleven of the 23 violating pins are the ``GATE`` and ``SCE`` pins
+of clock-gate clones (``clk_gate_clone_17``, ``_27``, ``_30``, ``_32``, ``_36``, ``_41``,
+``_43``, ``_49`` and ``_8``), on nets that the route ECO's repair had just made. The trunk
+nets taken up are the ``clk_tap``, ``clk_split`` and ``clk_gated`` nets at the same gates'
+clock pins, beside which the diodes went. How ``repair_antennas`` chooses the nets whose
+wire it takes up was not read; ``-diode_only`` was not tried.
+Not tried: diodes on the clock gates' enable
+pins and on the trunk's loads ahead of the trunk pass, so that later antenna rounds leave the
+trunk alone; routing a trunk net again only when its own cells change; and trimming an open
+trunk net's pin-gcell guides on Metal2 and Metal3 for the pass.

@@ -148,7 +148,7 @@ Open:
   ECO (route-13a): the trunk nets that antenna rounds route again into the routed design
   reach their pins by jogs on Metal2 and Metal3. Two changes to the trunk pass did not remove
   them (`runs/route.rst`). The route ECO's antenna round took up 16 trunk nets whose pins had
-  not changed, for reasons not found. The item stands in `signoff/pending` as the project's
+  not changed, beside diodes that it gave to the enable pins of their clock gates. The item stands in `signoff/pending` as the project's
   own row.
 - Main's flow ends in SIGNOFF FAIL on route-13a: `electrical` fails on the slew of one drain
   read-mux net routed 1,789.7 um round `soft_mem1` (2.567 ns against 2.507 ns at slow). The
