@@ -336,7 +336,7 @@ is the standard-cell area in um2.
      - clean clone, ``make -k signoff NUM_CORES=8`` with the drain's registers held in channel C;
        stopped at global routing (overflow 3,008 at channel C's east end); the same placement
        change with 16 um and 30 um of free space beside each register (4 threads, to global
-       routing): still overflowing after 23 extra passes, and ``FLW-0978`` at the clock stage
+       routing): overflow 1,924 at 16 um, and ``FLW-0978`` at the clock stage at 30 um
      -
      -
      -

@@ -740,7 +740,7 @@ drain register lay within x = 1,974 to 2,194 um and y = 646 to 752 um (``make pl
 4 threads). Its flow run (route-13b, clean clone, 8 threads) stopped at global routing with
 an overflow of 3,008 (Metal2 24, Metal3 378, Metal4 1,990, Metal5 616), against none on
 route-13a; the overflowed gcells lie at channel C's east end (x = 1,800 to 2,200 um) and over
-the soft pair beside it. A free space of 16 um beside each register still overflowed after
-23 of the global router's extra passes, and one of 30 um moved the clock tree's southwest
+the soft pair beside it. With 16 um of free space beside each register global routing still
+ended with an overflow of 1,924 (1,461 on Metal4; 4 threads), and one of 30 um moved the clock tree's southwest
 quarter to 9 tap buffers (``FLW-0978``), so the change was reverted (commit c339485). The
 drain net round ``soft_mem1`` and the worst setup path from ``soft_ready`` are open.
