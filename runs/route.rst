@@ -807,8 +807,10 @@ none of them trunk nets. Eleven of the 23 violating pins are the ``GATE`` and ``
 of clock-gate clones (``clk_gate_clone_17``, ``_27``, ``_30``, ``_32``, ``_36``, ``_41``,
 ``_43``, ``_49`` and ``_8``), on nets that the route ECO's repair had just made. The trunk
 nets taken up are the ``clk_tap``, ``clk_split`` and ``clk_gated`` nets at the same gates'
-clock pins, beside which the diodes went. How ``repair_antennas`` chooses the nets whose
-wire it takes up was not read; ``-diode_only`` was not tried.
+clock pins, beside which the diodes went. The same repeat with ``repair_antennas -diode_only`` (6 threads,
+stopped after the round's signal pass) inserted the same 36 diodes and took up the same 60
+signal and 16 trunk nets, so jumpers are not the cause. How ``repair_antennas`` chooses the
+nets whose wire it takes up was not read.
 Not tried: diodes on the clock gates' enable
 pins and on the trunk's loads ahead of the trunk pass, so that later antenna rounds leave the
 trunk alone; routing a trunk net again only when its own cells change; and trimming an open
