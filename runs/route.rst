@@ -811,6 +811,12 @@ clock pins, beside which the diodes went. The same repeat with ``repair_antennas
 stopped after the round's signal pass) inserted the same 36 diodes and took up the same 60
 signal and 16 trunk nets, so jumpers are not the cause. How ``repair_antennas`` chooses the
 nets whose wire it takes up was not read.
+
+A larger ratio margin for the antenna repair at global routing (50 in place of 30 in
+``route_global.tcl``, a clean clone of d7b72a0 at 6 threads, stopped after the trunk pass)
+found and repaired the same violations: 143, 83, then 156 diodes, 6 and 2 more, as with 30.
+The margin gives the detailed route no more room, so it does not keep later antenna rounds
+off the trunk.
 Not tried: diodes on the clock gates' enable
 pins and on the trunk's loads ahead of the trunk pass, so that later antenna rounds leave the
 trunk alone; routing a trunk net again only when its own cells change; and trimming an open
