@@ -344,3 +344,15 @@ is the standard-cell area in um2.
      -
      -
      - signoff.rst
+   * - antenna-probes-13
+     - 2570e7b and d7b72a0
+     - route-13a's route ECO repeated up to its first antenna check (4 threads) and with
+       ``repair_antennas -diode_only`` (6 threads, stopped); a clean clone with an antenna
+       ratio margin of 50 at global routing (6 threads, stopped after the trunk pass)
+     -
+     -
+     -
+     -
+     -
+     -
+     - route.rst
