@@ -437,10 +437,13 @@ exit-figures-fault:
 	grep "FAIL  netlist: MER accumulators" $(BUILD)/faults/exit_figures.txt
 
 # LAYOUT PICTURES
-# Grid, clk trunk and macros of the ECO database, drawn from its DEF
+# Grid, clk trunk and macros of the ECO database, drawn from its DEF, and the trunk by layer
 pictures: $(STAMPS)/eco.done
+	mkdir -p $(BUILD)/pictures
+	openroad -python -exit scripts/trunk_wires.py $(ECO_RESULTS)/6_final.odb --out $(BUILD)/pictures/trunk_wires.tsv
 	$(PYTHON) scripts/layout_pictures.py $(ECO_RESULTS)/6_final.def --out $(BUILD)/pictures \
-	  --tech-lef $(call orfs_value,TECH_LEF) --lef $(call orfs_value,ADDITIONAL_LEFS)
+	  --tech-lef $(call orfs_value,TECH_LEF) --lef $(call orfs_value,ADDITIONAL_LEFS) \
+	  --trunk-wires $(BUILD)/pictures/trunk_wires.tsv
 
 # LANES
 # One synthesis for each value, for the cell counts only

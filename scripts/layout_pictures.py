@@ -24,7 +24,11 @@ STYLE = {
     "trunk": (0xff3030, 0xff3030, 3),
     "gate": (0x30d060, 0x30d060, 1),
     "tap": (0xffffff, 0xffffff, 1),
+    "trunk Metal4": (0x3f8fff, 0x3f8fff, 2),
+    "trunk Metal5": (0xff3030, 0xff3030, 2),
+    "trunk below Metal4": (0x40ff40, 0x40ff40, 2),
 }
+TRUNK_LAYERS = ("Metal4", "Metal5")
 
 
 class Definitions:
@@ -124,7 +128,23 @@ def read_def(path, sizes, widths):
     return found
 
 
-def build_layout(found):
+def read_trunk_wires(path, dbu):
+    """Boxes of the trunk wire by layer class; a segment below Metal4 also gets a mark."""
+    wires = {"trunk Metal4": [], "trunk Metal5": [], "trunk below Metal4": []}
+    with open(path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream][1:]
+    for net, layer, *box in rows:
+        x1, y1, x2, y2 = (round(float(value) * dbu) for value in box)
+        if layer in TRUNK_LAYERS:
+            wires[f"trunk {layer}"].append(db.Box(x1, y1, x2, y2))
+        else:
+            half = round(MARK_UM * dbu / 2)
+            x, y = (x1 + x2) // 2, (y1 + y2) // 2
+            wires["trunk below Metal4"] += [db.Box(x1, y1, x2, y2), db.Box(x - half, y - half, x + half, y + half)]
+    return wires
+
+
+def build_layout(found, trunk_wires):
     layout = db.Layout()
     layout.dbu = 1.0 / found.dbu
     top = layout.create_cell("louth_beq")
@@ -142,6 +162,9 @@ def build_layout(found):
         for points, width in wires:
             top.shapes(layers[kind]).insert(db.Path([db.Point(*point) for point in points], width, width // 2,
                                                     width // 2))
+    for name, boxes in trunk_wires.items():
+        for box in boxes:
+            top.shapes(layers[name]).insert(box)
     return layout
 
 
@@ -168,9 +191,10 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the pictures")
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs with the macros' sizes")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--trunk-wires", required=True, help="TSV of the trunk's wire segments (trunk_wires.py)")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.tech_lef] + args.lef:
+    for path in [args.def_file, args.tech_lef, args.trunk_wires] + args.lef:
         if not os.path.isfile(path):
             sys.exit(f"PICTURES ERROR: {path} is missing")
     os.makedirs(args.out, exist_ok=True)
@@ -192,7 +216,12 @@ def main():
     if found.die is None or min(counts.values()) == 0:
         sys.exit("PICTURES ERROR: the DEF lacks a die area, macros, straps or clock wires")
 
-    layout = build_layout(found)
+    trunk_wires = read_trunk_wires(args.trunk_wires, found.dbu)
+    print(", ".join(f"{len(boxes)} {name} boxes" for name, boxes in trunk_wires.items()))
+    if not trunk_wires["trunk Metal4"] or not trunk_wires["trunk Metal5"]:
+        sys.exit("PICTURES ERROR: the trunk wire list has no Metal4 or no Metal5 segment")
+
+    layout = build_layout(found, trunk_wires)
     shapes = os.path.join(args.out, "louth_beq_pictures.oas")
     layout.write(shapes)
     view = lay.LayoutView()
@@ -205,6 +234,7 @@ def main():
         ("louth_beq_grid.png", ["die", "macro", "Metal5", "TopMetal1"], 1200),
         ("louth_beq_clock.png", ["die", "macro", "tree", "trunk", "gate", "tap"], 1200),
         ("louth_beq_layout.png", ["die", "macro", "Metal5", "TopMetal1", "tree", "trunk"], 640),
+        ("louth_beq_trunk_layers.png", ["die", "macro", "trunk Metal4", "trunk Metal5", "trunk below Metal4"], 1200),
     ]
     for name, shown, width in pictures:
         save(view, shown, die, os.path.join(args.out, name), width, width < 1000)

@@ -171,6 +171,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # ECO
 # Buffers an SRAM output whose net is within the ECO's margins of its load limit
 export ECO_MACRO_BUFFER = sg13g2_buf_4
+# Buffers a logic cell's output in the same case
+export ECO_DRIVER_BUFFER = sg13g2_buf_8
+# Timing repair on the final extraction. On route-13a the ECO started at +0.126 ns of setup
+# and +0.047 ns of hold, and sign-off read +0.130 and +0.060 ns, against the release's floors
+# of +0.160 and +0.058 ns.
+export ECO_SETUP_MARGIN = 0.3
+export ECO_HOLD_MARGIN = 0.08
 
 # HAND-OFF VIEWS
 # The typical corner is loaded by the view sessions only.

@@ -114,7 +114,17 @@ dict for {name driver} $drivers {
     incr buffered
     continue
   }
-  if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master whole function strength] || $strength >= 16} {
+  # A logic cell gets a buffer at its output, which takes every load (an sg13g2_a21oi_2 drove
+  # 1,790 um round soft_mem1 at 2.567 ns of slew on route-13a).
+  if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master whole function strength]} {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net [[$driver getNet] getName] \
+      -location [list [to_um $x] [to_um $y]] -buffer_name eco_driver_buffer_$buffered
+    utl::info FLW 1022 "ECO: $name ($master) buffered by $::env(ECO_DRIVER_BUFFER)."
+    incr buffered
+    continue
+  }
+  if {$strength >= 16} {
     utl::warn FLW 996 "ECO: $name ($master) drives a net over its limit and is left as it is."
     continue
   }
@@ -123,8 +133,8 @@ dict for {name driver} $drivers {
   utl::info FLW 997 "ECO: [$inst getName] $master to $target."
   incr upsized
 }
-repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only the edited cells move.
 set kept [dict create]
@@ -161,7 +171,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 trunk_guides_rewrite
-utl::info FLW 991 "ECO: $upsized drivers upsized, $buffered SRAM outputs buffered, $rerouted nets routed again."
+utl::info FLW 991 "ECO: $upsized drivers upsized, $buffered outputs buffered, $rerouted nets routed again."
 
 # DETAILED ROUTE
 route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
