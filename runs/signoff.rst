@@ -90,9 +90,10 @@ The other own scripts pass on the signoff-7 database: floorplan check, EM, scan 
 four-state on the final netlist, the exit figures (60 cycles a symbol, MER 26.83 dB on the RTL
 and the netlist, both from a random start), the views' model and abstract checks, and the
 guide check on ``route.guide`` (0 um of guide below Metal4 outside pin gcells on 248 trunk
-nets). Synthesis maps 311 fewer cells than for release 1.0: the RTL differs only in the
-assertions of ``beq_scalar.sv`` and ``beq_slot_seq.sv``, and ABC's mapping differs across the
-design; why it shrank was not analysed. Sign-off's equivalence check passes on the netlist.
+nets). Synthesis maps 311 fewer cells than for release 1.0 from the same logic: an unused
+wire added beside the assertions renumbers the anonymous nets of ``beq_scalar``, and ABC maps
+the same gates from a different order (``runs/synthesis.rst``). Sign-off's equivalence check
+passes on the netlist.
 The per-item figures (electrical, routing, LVS, IR) are in the run's output folder and were not
 copied here. ``runs/signoff.csv`` and ``runs/timing_paths.txt`` are from signoff-7.
 

@@ -202,3 +202,35 @@ proc route_with_trunk {trunk_iterations args} {
   trunk_release
   return -options $options $message
 }
+
+# ANTENNA REPAIR
+# After a detailed route in the same session, repair_antennas also takes up the wire of
+# nets beside the diodes that it inserts, which it does not in a fresh session (16 trunk
+# nets at the clock pins of clock-gate clones on route-13a's route ECO). The routed trunk
+# nets that are not in the antenna report are therefore detached from their wire for the
+# repair and the diodes' legalization, and attached again after.
+proc trunk_repair_antennas {report kept} {
+  set violating [dict create]
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line whole name]} {
+      dict set violating $name 1
+    }
+  }
+  close $stream
+  set held {}
+  foreach net [trunk_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![dict exists $violating [$net getName]]} {
+      $wire detach
+      lappend held $net $wire
+    }
+  }
+  utl::info FLW 1045 "Antenna repair: [dict size $violating] nets in violation,\
+    [expr {[llength $held] / 2}] routed trunk nets held aside."
+  repair_antennas
+  legalize_new_cells $kept
+  foreach {net wire} $held {
+    $wire attach $net
+  }
+}

@@ -177,9 +177,7 @@ utl::info FLW 991 "ECO: $upsized drivers upsized, $buffered outputs buffered, $r
 route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 set round 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  set kept [placed_cells]
-  repair_antennas
-  legalize_new_cells $kept
+  trunk_repair_antennas $::env(REPORTS_DIR)/eco_antennas.rpt [placed_cells]
   route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
   incr round
 }

@@ -154,9 +154,7 @@ trunk_guides_rewrite
 route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) -verbose 1
 set round 0
 while {[check_antennas -report_file $reports/route_eco_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  set kept [placed_cells]
-  repair_antennas
-  legalize_new_cells $kept
+  trunk_repair_antennas $reports/route_eco_antennas.rpt [placed_cells]
   route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_eco_drc.rpt -droute_end_iter $::env(ROUTE_ECO_ITERATIONS) \
     -verbose 1
   incr round

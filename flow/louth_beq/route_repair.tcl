@@ -74,9 +74,7 @@ if {[llength $nets]} {
 set round 0
 while {[check_antennas -report_file $reports/route_repair_antennas.rpt] && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   # The repair places its diodes against padded cells (three on the last routed database).
-  set kept [placed_cells]
-  repair_antennas
-  legalize_new_cells $kept
+  trunk_repair_antennas $reports/route_repair_antennas.rpt [placed_cells]
   route_with_trunk $::env(TRUNK_ROUTE_ITERATIONS) -output_drc $reports/5_route_repair_drc.rpt -droute_end_iter $::env(ROUTE_REPAIR_ITERATIONS) \
     -verbose 1
   incr round
