@@ -4,23 +4,22 @@ Integration notes
 These notes are for the chip team that places ``louth_beq``. The block is one flat hard macro
 in IHP SG13G2 with eight SRAM macros inside, a core clock ``clk`` of 118 MHz and an AHB clock
 ``hclk`` of 75 MHz. Its ports and registers are given in the interface note, and its floorplan,
-grid and clock structure in the physical part of the specification. Release 1.1 (commit d2384e8) is the current drop. Its views were written again by the
-release run (signoff-7, ``make -k signoff`` from an empty build folder), with the timing-model
-check (``MODEL PASS``, every port within 0.010 ns at slow and fast) and the abstract check
-passing. Its sign-off run passes every check, and so does its run with the release bars
-(signoff-7r). One own script still fails on it: the rule report on clock wire below Metal4
-(2,568.3 um on 200 of 248 trunk nets). Its ``clk`` skew is 0.272 ns at slow on extracted
-parasitics, and power 27.0 mW.
+grid and clock structure in the physical part of the specification.
 
-The figures in the rest of these notes are those of release 1.0 (signoff-6, commit f8abd37)
-and were not read again on the release 1.1 views. Outline, pins, grid and constraints are the
-same by construction (the floorplan, pin and constraint files did not change); timing, power,
-clock and cell figures differ, and those of release 1.1 are in ``runs/signoff.rst``.
+Release 1.2 (commit 8d46710) is the current drop. It was built by one release run, route-14,
+which ran ``make -k signoff`` in a clean clone with an empty build folder, from synthesis
+through the ECO to the hand-off views. Its sign-off run (signoff-8) gives SIGNOFF PASS with 29
+checks passing. The views pass the timing-model check (``MODEL PASS``, every port within
+0.002 ns at slow and fast) and the abstract check. The floorplan check, scan shift, four-state
+run, exit figures, clock report and EM check pass as well. One own script fails: the rule
+report finds 27.5 um of clock trunk wire below Metal4 on 2 of the 355 trunk nets. The run with
+the release bars on the same database (signoff-8r) gives SIGNOFF PASS with 30 checks.
 
 Runs behind the figures
 -----------------------
 
-Every figure below names the run that made it, as listed in ``runs/runs.rst``.
+Every figure below names the run that made it, as listed in ``runs/runs.rst``, and is release
+1.2's unless it is marked as history of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -29,24 +28,33 @@ Every figure below names the run that made it, as listed in ``runs/runs.rst``.
      - Commit
      - What it is
      - Results
-   * - route-4
-     - 6470bf8
-     - the flow from RTL to GDS, from an empty build folder
-     - ``build/louth_beq``, variant ``base``
-   * - eco-2
-     - f8abd37
-     - the ECO on the route-4 database with sign-off's capacitance factors (13 drivers
-       upsized, 1 hold buffer), and the rule report and floorplan check on it
-     - ``build/louth_beq``, variant ``eco``, the database that these notes describe
-   * - signoff-6
-     - f8abd37
-     - full sign-off run on the eco-2 database, and the own scripts on its parasitics and
-       grid currents (clock report, EM)
+   * - route-14
+     - 8d46710
+     - the release run, ``make -k signoff NUM_CORES=8`` in a clean clone: synthesis to GDS, the
+       ECO, the rule report and floorplan check on the ECO database, signoff-8, the hand-off
+       views with their checks, and the own scripts
+     - ``build/louth_beq``, variant ``eco``, the database that these notes describe, and
+       ``build/louth_beq/views``
+   * - signoff-8
+     - 8d46710
+     - full sign-off run inside route-14 on its ECO database, and route-14's own scripts on its
+       parasitics and grid currents (clock report, EM)
      - ``build/louth_beq/signoff/full``
-   * - views-2
+   * - signoff-8r
+     - 8d46710
+     - ``signoff run --release`` on the same database
+     - ``build/signoff/release``
+   * - eco-2, signoff-6
      - f8abd37
-     - hand-off views of the eco-2 database with the signoff-6 parasitics
-     - ``build/louth_beq/views``
+     - release 1.0's ECO database and its sign-off run, kept only for the release 1.0 figures
+       that these notes quote as history
+     - not part of this drop
+   * - eco-1, signoff-5
+     - 9603039
+     - an ECO database from before release 1.0 and its sign-off run, kept because the OpenRCX
+       comparison of the views, the SRAM read-register distances and the models' transition
+       figures were measured only there
+     - not part of this drop
 
 Outline and pins
 ----------------
@@ -59,21 +67,22 @@ Outline and pins
      - Run
    * - Die
      - 2,220.96 x 1,398.60 um, origin at (0, 0), 3.106 mm\ :sup:`2`
-     - signoff-6
+     - signoff-8
    * - Core
      - (9.6, 11.34) to (2,211.36, 1,387.26) um, 364 rows of 3.78 um
-     - signoff-6
+     - route-14 (floorplan log)
    * - Aspect ratio
      - die 1.588:1, core 1.600:1
-     - eco-2 (floorplan check)
+     - route-14 (floorplan check)
    * - Utilization
-     - 52.0% at the floorplan, 58.7% placed and routed
-     - eco-2 (floorplan check)
+     - 51.9% at the floorplan, 58.0% placed and routed (57.95% in the sign-off run)
+     - route-14 (floorplan check), signoff-8
    * - Layers of the block
      - signals on Metal2 to Metal5, supply pins on TopMetal1, nothing on TopVia2 or TopMetal2
-     - signoff-6 (routing), eco-2 (floorplan check)
+     - signoff-8 (routing), route-14 (floorplan check)
 
 Pins sit on the die edge. Those on Metal3 are 0.72 x 0.2 um and those on Metal2 0.2 x 0.72 um.
+The stretches below are between pin centres, as the ECO database's DEF places them.
 
 .. list-table::
    :header-rows: 1
@@ -86,37 +95,38 @@ Pins sit on the die edge. Those on Metal3 are 0.72 x 0.2 um and those on Metal2 
    * - West
      - Metal3
      - ``samp_valid``, ``samp_ready``, ``samp_data[31:0]`` (34)
-     - y = 533.7 to 617.7, between the two capture memory pairs
-     - eco-2
+     - y = 533.82 to 617.82, between the two capture memory pairs
+     - route-14 (DEF)
    * - East
      - Metal3
      - ``soft_valid``, ``soft_ready``, ``soft_data[31:0]``, ``soft_last`` (35)
-     - y = 643.3 to 760.1, at the soft memory channel
-     - eco-2
+     - y = 643.44 to 760.20, at the soft memory channel
+     - route-14 (DEF)
    * - North
      - Metal2
      - ``ahb_*``, ``irq``, ``hclk``, ``hresetn`` (90)
-     - x = 873.5 to 1,403.4
-     - eco-2
+     - x = 873.60 to 1,403.52
+     - route-14 (DEF)
    * - South, at the west corner
      - Metal2
      - ``clk``, ``rst_n``
-     - x = 24.4 and 34.5
-     - eco-2
+     - x = 24.48 and 34.56
+     - route-14 (DEF)
    * - South
      - Metal2
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18)
-     - x = 69.6 to 409.3
-     - eco-2
+     - x = 69.60 to 409.44
+     - route-14 (DEF)
    * - Whole die
      - TopMetal1
      - ``VDD``, ``VSS`` (see Supplies and grid)
      - full height
-     - eco-2
+     - route-14 (DEF)
 
-The clock enters at the south-west corner, where the chip's clock spine ends. The sample
-interface faces the decimator, which abuts on the west. The soft-decision stream drives the
-statistics block across the die, so its outputs are registered and given a 4.2 ns budget.
+The floorplan check of route-14 finds all 179 signal ports on their planned sides. The clock
+enters at the south-west corner, where the chip's clock spine ends. The sample interface faces
+the decimator, which abuts on the west. The soft-decision stream drives the statistics block
+across the die, so its outputs are registered and given a 4.2 ns budget.
 
 Clocks
 ------
@@ -152,51 +162,57 @@ port registers within 0.5 ns of the mean in the functional mode.
      - Fast
      - Run
    * - ``clk`` mean arrival at the registers
-     - 2.054
-     - 1.310
-     - 0.887
-     - signoff-6
+     - 1.736
+     - 1.121
+     - 0.769
+     - signoff-8
    * - ``clk`` earliest / latest sink
-     - 1.731 / 2.594
+     - 1.645 / 1.958
      -
-     - 0.758 / 1.279
-     - signoff-6 (clock report)
+     - 0.735 / 0.890
+     - signoff-8 (clock report)
    * - ``clk`` skew, every sink
-     - 0.863
+     - 0.313
      -
-     - 0.520
-     - signoff-6 (clock report)
+     - 0.155
+     - signoff-8 (clock report)
    * - ``clk`` port registers, largest distance from the mean
-     - 0.389
-     - 0.350
-     - 0.304
-     - signoff-6
+     - 0.106
+     - 0.080
+     - 0.062
+     - signoff-8
    * - ``hclk`` mean arrival at the registers
-     - 0.562
-     - 0.358
-     - 0.239
-     - signoff-6
+     - 0.586
+     - 0.373
+     - 0.248
+     - signoff-8
    * - ``hclk`` earliest / latest sink
-     - 0.590 / 0.616
+     - 0.616 / 0.643
      -
-     - 0.252 / 0.265
-     - signoff-6 (clock report)
+     - 0.258 / 0.274
+     - signoff-8 (clock report)
    * - ``hclk`` port registers, largest distance from the mean
-     - 0.012
-     - 0.009
+     - 0.014
+     - 0.007
      - 0.008
-     - signoff-6
+     - signoff-8
 
-The ``clk`` skew at slow is over its 0.6 ns limit, and the clock report fails (see Open
-items). The sign-off run's clocks check passes, since it judges the port registers only. The
-worst clock-pin slew is 77.7 ps at typical against 150 ps (signoff-6). The clock gates' own
-pins are left out of the skew, since they are clocked early by design.
+The ``clk`` skew is inside its 0.6 ns limit at both corners, and the clock report passes
+(``CLOCK PASS``). The skew is taken over 4,565 sinks, registers and SRAM clock pins together.
+The latest sink at both corners is ``u_drain.read_symbol[5]``, and insertion at slow is
+1.958 ns, 0.742 ns inside the 2.7 ns limit. The clock stage estimated 0.311 ns of skew at slow
+and 0.132 ns at fast on placement parasitics (route-14), close to the extracted figures. The
+worst clock-pin slew is 125.9 ps at typical against 150 ps (signoff-8). The pins of the 93
+clock gates are left out of the skew, since they are clocked early by design.
+
+Release 1.0 missed the skew limit, with 0.863 ns at slow (signoff-6), so its clock report
+failed.
 
 Port budgets and loads
 ----------------------
 
 These are the budgets and loads of ``flow/constraints/louth_beq.func.sdc`` and
-``louth_beq.shift.sdc`` at commit f8abd37, as signoff-6 read them.
+``louth_beq.shift.sdc`` at commit 8d46710, as signoff-8 read them.
 
 .. list-table::
    :header-rows: 1
@@ -245,17 +261,23 @@ fabric releases it on an ``hclk`` edge. The mode is set by ``scan_en`` and ``tes
      - Value
      - Run
    * - Setup slack, worst over both modes and three corners
-     - +0.308 ns (func, slow, register to register)
-     - signoff-6
+     - +0.324 ns (func, slow, SRAM read from ``u_snapshot_mem0`` ``A_DOUT[0]`` to its
+       ``rdata_q[0]``)
+     - signoff-8
    * - Hold slack, worst
-     - +0.025 ns (fast, from ``scan_in[6]`` into a scan flop)
-     - signoff-6
+     - +0.069 ns (fast, from ``scan_in[1]`` into the scan input of
+       ``u_core.u_sample_line.sample[220]``)
+     - signoff-8
    * - Output setup slack, worst
-     - +2.153 ns (func, slow, ``scan_out[0]``)
-     - signoff-6
+     - +2.259 ns (func, slow, ``scan_out[1]``)
+     - signoff-8
    * - Output hold slack, worst
-     - +0.200 ns (fast, ``ahb_hrdata[7]``)
-     - signoff-6
+     - +0.197 ns (fast, ``soft_data[27]``)
+     - signoff-8
+
+The views, which time the inputs without the SDC's driving cell, read 0.065 ns of hold at fast
+on the same ``scan_in[1]`` path (route-14). Release 1.0 kept only 0.025 ns of hold at fast, on
+``scan_in[6]`` into a scan flop (signoff-6).
 
 Supplies and grid
 -----------------
@@ -267,18 +289,20 @@ Supplies and grid
      - Value
      - Run
    * - Supply pins
-     - TopMetal1 straps 2.2 um wide over the full die height, 29 on VDD and 29 on VSS
-     - eco-2
+     - TopMetal1 straps 2.2 um wide over the full die height, 29 on VDD and 29 on VSS, each
+       given as three pin shapes (87 a net)
+     - route-14 (DEF)
    * - Strap centres
      - VSS at x = 47.4 + 75.6 k um, VDD at x = 85.2 + 75.6 k um (k = 0 to 28)
-     - eco-2
+     - route-14 (DEF)
    * - Inside the block
      - 184 Metal5 straps 0.9 um wide across the SRAMs, feeding their Metal4 supply pins, and
-       6,790 rail stacks that join every Metal1 rail to every TopMetal1 strap of its net
-     - route-4 (grid log), eco-2 (rule report)
+       6,790 rail stacks (3,360 on VDD, 3,430 on VSS) that join every Metal1 rail to every
+       TopMetal1 strap of its net
+     - route-14 (grid log, DEF, rule report)
    * - Power over the workload
-     - 33.7 mW at typical (16.0 mW of it in the clock network)
-     - signoff-6
+     - 27.6 mW at typical (9.86 mW of it in the clock network)
+     - signoff-8
 
 The chip connects to the straps from TopMetal2, which belongs to the chip and carries nothing of
 the block's.
@@ -295,30 +319,30 @@ IR drop and electromigration
      - Limit
      - Run
    * - Static IR drop over the workload, every strap at the supply
-     - 0.18% (2.16 mV)
-     - 0.14% (1.71 mV)
+     - 0.166% (1.99 mV)
+     - 0.130% (1.56 mV)
      - 3% (36 mV)
-     - signoff-6
+     - signoff-8
    * - Worst DC current, Metal1
-     - 0.223 of the limit
-     - 0.153 of the limit
+     - 0.175 of the limit
+     - 0.131 of the limit
      - 1
-     - signoff-6 (EM)
+     - signoff-8 (EM)
    * - Worst DC current, Via1 to Via4
-     - 0.060
-     - 0.046
+     - 0.055
+     - 0.040
      - 1
-     - signoff-6 (EM)
+     - signoff-8 (EM)
    * - Worst DC current, TopVia1
-     - 0.035
-     - 0.026
+     - 0.031
+     - 0.023
      - 1
-     - signoff-6 (EM)
+     - signoff-8 (EM)
    * - Worst DC current, Metal4, Metal5, TopMetal1
      - under 0.002
      - under 0.001
      - 1
-     - signoff-6 (EM)
+     - signoff-8 (EM)
 
 The drop is the block's own, with every TopMetal1 pin shape held at the supply. The chip's
 drop from its supply to the straps adds to it, so the chip must feed every strap and keep its
@@ -329,11 +353,11 @@ Reserved Metal5 tracks
 ----------------------
 
 Every fourth Metal5 track across the whole die is the chip's. Metal5 is horizontal with a
-pitch of 0.42 um and offset 0 from the die origin, so the 833 reserved tracks lie at
-y = 0, 1.68, 3.36 um and so on. The block has no shape on Metal5 within 0.31 um of a reserved
-centreline, or 0.34 um for shapes at least 0.39 um wide with a parallel run of 1 um or more,
-which leaves room for a 0.2 um chip wire at the tech LEF's spacing. The rule report checks
-this on the routed database (see Rule report).
+pitch of 0.42 um and offset 0 from the die origin (3,329 tracks), so the 833 reserved tracks
+lie at y = 0, 1.68, 3.36 um and so on (route-14, floorplan check). The block has no shape on
+Metal5 within 0.31 um of a reserved centreline, or 0.34 um for shapes at least 0.39 um wide
+with a parallel run of 1 um or more, which leaves room for a 0.2 um chip wire at the tech
+LEF's spacing. The rule report checks this on the routed database (see Rule report).
 
 Density
 -------
@@ -355,31 +379,31 @@ the rest.
    * - Metal1
      - 7.2%
      - 35%
-     - eco-2 (rule report)
+     - route-14 (rule report)
    * - Metal2
-     - 4.4%
+     - 4.5%
      - 35%
-     - eco-2 (rule report)
+     - route-14 (rule report)
    * - Metal3
-     - 7.7%
+     - 7.9%
      - 35%
-     - eco-2 (rule report)
+     - route-14 (rule report)
    * - Metal4
-     - 3.7%
+     - 3.6%
      - 35%
-     - eco-2 (rule report)
+     - route-14 (rule report)
    * - Metal5
-     - 6.3%
+     - 6.6%
      - 35%
-     - eco-2 (rule report)
+     - route-14 (rule report)
    * - TopMetal1
      - 5.7%
      - 25%
-     - eco-2 (rule report)
+     - route-14 (rule report)
    * - TopMetal2
      - 0
      - 25%
-     - eco-2 (floorplan check)
+     - route-14 (floorplan check)
 
 The densities are wire and strap area over the die area, with via landings left out, as the
 rule report gives them.
@@ -398,21 +422,22 @@ The manufacturability rules are judged by ``scripts/rule_check.py`` on the route
      - Run
    * - ``clock_trunk``
      - FAIL
-     - 2,997.3 um of clock wire below Metal4 outside pin access on 202 of 324 trunk nets
-     - eco-2 (rule report)
+     - 27.5 um of clock wire below Metal4 outside pin access on 2 of 355 trunk nets
+       (``clk_tap_7`` 15.8 um, ``clk_tap_14`` 11.7 um)
+     - route-14 (rule report)
    * - ``reserved_tracks``
      - PASS
-     - 0 Metal5 shapes in the keep-out, counting 184 special wires, 34,433 via landings and
-       5,091 routed wires
-     - eco-2 (rule report)
+     - 0 Metal5 shapes in the keep-out, counting 184 special wires, 35,393 via landings and
+       5,713 routed wires
+     - route-14 (rule report)
    * - ``padding``
      - PASS
-     - 6,069 cells with five or more signal pins keep one free site on each side
-     - eco-2 (rule report)
+     - 6,129 cells with five or more signal pins keep one free site on each side
+     - route-14 (rule report)
    * - ``density_*``
      - reported
      - see Density
-     - eco-2 (rule report)
+     - route-14 (rule report)
 
 Sign-off state
 --------------
@@ -424,61 +449,61 @@ Sign-off state
      - Result
      - Run
    * - Verdict
-     - SIGNOFF PASS, 29 checks pass; with the release bars (``--release``) 30 pass
-     - signoff-6
+     - SIGNOFF PASS, 29 checks pass
+     - signoff-8
+   * - Verdict with the release bars (``--release``)
+     - SIGNOFF PASS, 30 checks pass with ``record`` among them, on the database with the same
+       sha256 as signoff-8
+     - signoff-8r
    * - Routing
-     - no open, no short, 0 router violations
-     - signoff-6
+     - no open on 47,815 signal nets, no short, 0 router violations
+     - signoff-8
    * - DRC
      - main deck (590 rules) clean, the kit's extra rules not run, SRAM interiors not checked
-     - signoff-6
+     - signoff-8
    * - LVS
      - clean, SRAMs as black boxes
-     - signoff-6
+     - signoff-8
    * - Antennas
      - no net over a rule
-     - signoff-6
+     - signoff-8
    * - Electrical
      - no slew, load or fanout over its limit at any corner
-     - signoff-6
+     - signoff-8
 
 Open items
 ----------
 
-- Clock skew: on the signoff-6 parasitics the ``clk`` sinks spread over 0.863 ns at slow
-  (1.731 to 2.594 ns), against the 0.6 ns limit, and 0.520 ns at fast. The clock report fails.
-  The latest sinks are in the drain's gated branch (``u_drain.fifo_data[2][17]``). The clock
-  stage estimated 0.406 ns on route-4. Insertion at slow is 2.594 ns, inside the 2.7 ns limit
-  by 0.106 ns. The sign-off run passes, because its clocks check judges the port registers
-  against their mean arrival only.
-- The rule report fails ``clock_trunk`` (eco-2, above): 2,997.3 um of trunk wire below Metal4
-  on 202 of 324 trunk nets, the longest pieces on ``clk_gate_group_3`` (909.1 um) and
-  ``clknet_7_83__leaf_clk_tap`` (191.3 um), after the trunk nets were routed again inside
-  their fences.
+- The rule report fails ``clock_trunk`` (route-14, above). The 27.5 um lie on ``clk_tap_7``
+  and ``clk_tap_14``. On route-14's trunk-route database the same script finds 0 um on all 355
+  trunk nets, and the guide report finds no guide below Metal4 outside pin gcells. Run again on
+  route-14's intermediate databases, it finds 0 um after detailed routing and the same 27.5 um
+  on the same two nets after the route repair stage, so the pieces are added there. Release 1.0
+  had 2,997.3 um on 202 of 324 trunk nets (eco-2).
 - The kit's extra DRC rules are left out of the sign-off runs (``[decks] extra_rules =
   false``), since they ran past two hours on two tiles in signoff-1. That run's marker file
   showed 204 M1.b and NW.b1 markers where the two snapshot SRAMs abutted, which the main deck
-  does not find. The floorplan now keeps macros 8 um apart.
-- Hold at the fast corner keeps only 0.025 ns (signoff-6), on ``scan_in[6]`` into a scan flop.
-  The views, which time the inputs without the SDC's driving cell, read 0.021 ns on the same
-  path (views-2).
-- The port registers are not in a strip. The south strip holds the trunk's south leg and the
-  16 test-port buffers and is 1.2% filled, and the west strip was given back to placement and
-  is 12.3% filled (eco-2, floorplan check).
-- The SRAM read registers are not placed beside their pins: the first load of a read net lies
-  a median of 11 to 43 um from the pin edge and up to 73 um (eco-1 database, not counted
-  again on eco-2). The read paths kept 0.45 ns or more of setup slack at slow on the eco-1
-  database with the signoff-5 parasitics.
+  does not find. The floorplan now keeps every two macros at least 8 um apart (route-14,
+  floorplan check).
+- The port registers are not in a strip. The south strip holds the 2 trunk buffers of the
+  south leg and the 16 test-port buffers and is 1.3% filled, and the west strip was given back
+  to placement and is 11.5% filled (route-14, floorplan check).
+- The SRAM read registers are not placed beside their pins. On the eco-1 database the first
+  load of a read net lay a median of 11 to 43 um from the pin edge and up to 73 um. These
+  distances were not measured again on route-14. The worst setup path of signoff-8 is such a
+  read, from ``A_DOUT[0]`` of ``u_snapshot_mem0`` through three buffers to its ``rdata_q[0]``,
+  with 0.324 ns of slack at slow.
 - The IR drop assumes every strap at the supply, and no drop from the chip's grid was
   analysed.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles
-  (``FIGURE cycles_per_symbol 60`` in signoff-6), which the locked goal accepts through the
-  requirement's formula.
+  (``FIGURE cycles_per_symbol 60`` in signoff-8, and on the RTL and the netlist in route-14's
+  exit figures), which the locked goal accepts through the requirement's formula.
 - 256-QAM does not converge blind on the strong late echoes of the design review's first case
   (``runs/model_study.rst``), so the backward-sweep benefit is shown on 16- and 64-QAM only.
-- The locked limits plan 64,000 cells where the requirements estimate about 32,000. This only
-  loosens the size bar and fails nothing, so it has no pending row.
+- The locked limits plan 64,000 cells where the requirements estimate about 32,000, and
+  signoff-8 counts 35,713 logic cells. This only loosens the size bar and fails nothing, so it
+  has no pending row.
 
 Hand-off views
 --------------
@@ -524,7 +549,9 @@ The sign-off run's parasitics are taken only when its ``report.json`` lists the 
 the same sha256. They carry the sign-off via resistances and the RC of each corner (the
 capacitance is scaled by 1.12 at slow and 0.88 at fast). Otherwise each corner is extracted
 with the platform's OpenRCX rules, which hold one process corner, so those three files differ
-only in name. The manifest says which was taken.
+only in name. The manifest says which was taken. On route-14 it names commit 8d46710, the
+signoff-8 parasitics, and one tracked file changed against the commit, ``runs/signoff.csv``,
+which the sign-off run writes with ``--record`` before the views are made.
 
 .. list-table:: Worst slack of the views (ns)
    :header-rows: 1
@@ -532,21 +559,24 @@ only in name. The manifest says which was taken.
    * - Parasitics
      - Setup, slow
      - Hold, fast
-   * - sign-off run, eco-2 (views-2)
-     - +0.308
-     - +0.021
-   * - sign-off run, eco-1
+   * - sign-off run, route-14 (signoff-8 parasitics)
+     - +0.324
+     - +0.065
+   * - sign-off run, eco-1 (signoff-5 parasitics)
      - +0.171
      - +0.033
    * - OpenRCX, platform rules, eco-1
      - +0.455
      - +0.053
 
-With the sign-off run's parasitics the views give its own figures, while OpenRCX reads slow
-setup 0.28 ns better.
+With the sign-off run's parasitics the views give its own setup figure, and hold differs by
+the driving cell that the views leave out. OpenRCX was not run on release 1.2, since the
+signoff-8 parasitics matched the database. On eco-1 it read slow setup 0.28 ns better than the
+sign-off parasitics of the same database.
 
-The rule report is copied only if it names the same database and is newer than it. It still
-fails on clock-tree wire below Metal4, which is an open item of the block.
+The rule report is copied only if it names the same database and is newer than it. The copy
+of route-14 fails on 27.5 um of clock trunk wire below Metal4, which is an open item of the
+block.
 
 The timing models do not carry the driving cell of the block's SDC, since the model writer
 would count its delay into every arc of the clock port. The supply pins appear in the models
@@ -579,7 +609,8 @@ there. A slower edge at the chip lengthens the first stages behind the port, and
 share grows by 5% of that. At slow, a 0.15 ns transition on the inputs or on the clock port
 moves the share by up to 4 ps, and on both by up to 8 ps. The scalar itself ignores the up
 to 0.09 ns by which the same transition moves the slack, so the correction's own error is
-small beside the writer's.
+small beside the writer's. These transition figures were measured on the eco-1 views and not
+again on route-14.
 
 The writer also gives ``hresetn`` a hold arc against ``clk``. The SDC sets the hold of that
 crossing false, so there is no derated figure for it, and the arc is left as written.
@@ -587,8 +618,9 @@ crossing false, so there is no derated figure for it, and the arc is left as wri
 -ignore_clock_latency``, so their setup arcs take only the data path's share. The clock
 latency arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) are delays and stay
 underated, like the output arcs. A chip that also derates cell checks (``-cell_check``)
-would derate the moved arcs a second time. The largest moves are 0.266 ns at slow and
-0.105 ns at fast (setup of ``samp_valid``), and the check below gives them by port group.
+would derate the moved arcs a second time. On route-14, 316 constraints were moved in each
+model. The largest moves are 0.250 ns at slow and 0.102 ns at fast (setup of ``samp_valid``),
+and the table below gives them by port group.
 
 Checks of the views
 -------------------
@@ -607,38 +639,39 @@ untimed in one view and timed in the other fails, and so does a group without a 
 The tolerance is 10 ps on the worst slack of every port. The model is a table of the same
 timer's delays, so the only legitimate differences are the interpolation of its load table
 and rounding, which stay within 3 ps here. 10 ps is a fifth of the 0.05 ns hold uncertainty
-and under half of the block's worst hold slack at fast (0.025 ns in signoff-6), so an error
-that passes it cannot take away the hold margin that the block keeps.
+and about a seventh of the block's worst hold slack at fast (0.069 ns in signoff-8), so an
+error that passes it cannot take away the hold margin that the block keeps.
 
 The planted fault makes the fast model's clock-to-output of ``soft_data[5]`` 25 ps faster.
-The check reports it at fast setup and hold (27 and 24 ps apart).
+On route-14 the check reports it at fast setup and hold (27 and 24 ps apart).
 
-The table below was measured on the eco-1 database. On the signed-off eco-2 database
-(views-2) the check passed again at slow and fast, with every input within 0.001 ns and every
-output within 0.002 ns. On both, the output arcs agree within 3 ps as the writer gives them. The input
-checks as written are optimistic at every port, by the derate's share. Once moved, they agree
-within 0.01 ps, which is the rounding of the Liberty values, and the check passes.
+The table below is route-14's. The moves are read from the view sessions' measurements
+(``derate_slow.tsv``, ``derate_fast.tsv``) and the differences from the model check, which
+passed at slow and fast. The model as written was not timed against the netlist on release
+1.2. Because the moved model agrees with the netlist, the input checks as written are
+optimistic at every port by the move, which is the derate's share. Once moved, they agree
+within 0.04 ps. The output arcs are not moved and agree within 3 ps as the writer gives them.
 
-.. list-table:: Largest difference of the model from the netlist, by port group (ns)
+.. list-table:: Largest constraint move and largest difference of the moved model from the netlist, by port group (ns, route-14)
    :header-rows: 1
 
    * - Group
      - Check
-     - Slow, as written
-     - Slow, moved
-     - Fast, as written
-     - Fast, moved
+     - Slow, move
+     - Slow, model against netlist
+     - Fast, move
+     - Fast, model against netlist
    * - ``samp_`` inputs
      - setup
-     - 0.266
+     - 0.250
      - 0.000
-     - 0.105
+     - 0.102
      - 0.000
    * -
      - hold
-     - 0.131
+     - 0.140
      - 0.000
-     - 0.057
+     - 0.058
      - 0.000
    * - ``soft_ready``
      - setup
@@ -648,45 +681,45 @@ within 0.01 ps, which is the rounding of the Liberty values, and the check passe
      - 0.000
    * -
      - hold
-     - 0.150
+     - 0.134
      - 0.000
-     - 0.068
+     - 0.058
      - 0.000
    * - ``soft_`` outputs
      - setup
-     - 0.003
-     - 0.003
-     - 0.003
-     - 0.003
+     - none
+     - 0.002
+     - none
+     - 0.002
    * -
      - hold
+     - none
      - 0.002
-     - 0.002
-     - 0.002
+     - none
      - 0.002
    * - ``ahb_`` inputs
      - setup
-     - 0.158
+     - 0.161
      - 0.000
-     - 0.063
+     - 0.064
      - 0.000
    * -
      - hold
-     - 0.054
+     - 0.071
      - 0.000
-     - 0.022
+     - 0.029
      - 0.000
    * - ``ahb_`` outputs
      - setup
-     - 0.003
-     - 0.003
-     - 0.003
-     - 0.003
+     - none
+     - 0.002
+     - none
+     - 0.002
    * -
      - hold
+     - none
      - 0.002
-     - 0.002
-     - 0.002
+     - none
      - 0.002
 
 The moved checks agree this closely because the correction and the check time the same
@@ -707,7 +740,7 @@ with KLayout, and requires the following:
 - obstructions stand on Metal1 to Metal5 and TopMetal1 only, and TopMetal2 holds no shape in
   either view
 
-On the eco-2 database (views-2) it passes: 181 pins (110 shapes on Metal2, 69 on Metal3 and
-174 on TopMetal1 for VDD and VSS) and 11,798 Metal5 obstructions clear of the tracks. Its two planted
-faults are ``samp_valid`` moved two Metal3 tracks up the west edge, and a Metal5 obstruction
-0.2 um wide on the reserved track at y = 168.00 um, and it fails each.
+On route-14 it passes: 181 pins (110 shapes on Metal2, 69 on Metal3 and 174 on TopMetal1 for
+VDD and VSS) and 12,365 Metal5 obstructions clear of the tracks. Its two planted faults are
+``samp_valid`` moved two Metal3 tracks up the west edge (y = 533.72 to 534.56 um), and a
+Metal5 obstruction 0.2 um wide on the reserved track at y = 168.00 um, and it fails each.

@@ -443,12 +443,67 @@ slow, against the clock stage's estimate of 0.311 and 0.132 ns: 0.005 ns apart a
 The widest local net now spans 413 um (``clk_local_133``, 685 um routed); in release 1.1
 ``clk_local_14`` spanned 615 um and was routed over 1,130 um.
 
+Release 1.2 (route-14, commit 8d46710) has the same clock stage: its placement and clock-stage
+databases are byte-identical to route-13a's, so the estimate is again 0.311 ns of skew at slow
+and 0.132 ns at fast. On signoff-8's parasitics the clock report reads 0.313 ns at slow and
+0.155 ns at fast, insertion 1.958 ns at slow (earliest sink 1.645 ns), so the estimate is
+0.002 ns from the extraction at slow and 0.023 ns at fast. Every target of the release is met:
+skew within 0.5 ns at slow and 0.6 ns at fast, insertion within 2.5 ns, estimate within
+0.05 ns. The tree by depth on those parasitics (``make clock-groups``) differs from route-13a's
+in the wire of depths 5 and 7 only, where the route ECO and the ECO no longer route trunk nets
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Nets
+     - Sinks fed
+     - Wire Metal2 / 3 / 4 / 5 (um)
+     - Arrival at the loads, slow (ns)
+     - Arrival at the loads, fast (ns)
+   * - 0 to 4
+     - 8
+     - 0
+     - as route-13a
+     - 0.028 to 0.937
+     - 0.014 to 0.456
+   * - 5
+     - 88
+     - 0
+     - 9 / 20 / 4,849 / 8,652
+     - 1.025 to 1.341
+     - 0.474 to 0.622
+   * - 6
+     - 162
+     - 0
+     - 0 / 0 / 13,427 / 10,429
+     - 1.221 to 1.696
+     - 0.561 to 0.760
+   * - 7
+     - 285
+     - 1,071
+     - 13,017 / 24,381 / 25,953 / 16,041
+     - 1.575 to 1.939
+     - 0.707 to 0.852
+   * - 8
+     - 604
+     - 3,494
+     - 29,817 / 29,451 / 2,110 / 144
+     - 1.752 to 1.958
+     - 0.778 to 0.890
+
+The Metal2 and Metal3 wire of depth 5 (9 and 20 um) is on ``clk_tap_7`` and ``clk_tap_14``,
+the two trunk nets that the route repair routes again round their diodes (``runs/route.rst``).
+The Metal2 and Metal3 wire of depths 7 and 8 is on nets that drive sinks only, which the
+trunk rule does not cover.
+
 Not checked
 -----------
 
 - Release 1.1: the span of a head's sinks is not limited, and the tap-bank gates' groups are
-  wide; this is the known cause of the estimate's miss at slow (above). Main limits the span;
-  its figures come from route-13a, which is not a release.
+  wide; this is the known cause of the estimate's miss at slow (above). Release 1.2 limits
+  the span.
 - The tree's branch lengths above the taps are not matched; the balance below the taps makes
   up the difference.
 - Clock pin slew was not read separately; sign-off's electrical check passes at every corner.

@@ -123,6 +123,21 @@ off. The figures are those of eco-1, bit for bit:
    netlist: MER 26.83 dB (signal 054a6000, error 0002cf51)
    EXIT FIGURES PASS
 
+Release 1.2 (route-14)
+----------------------
+
+``make -k signoff`` of release 1.2 ran the script on the route-14 ECO netlist (commit 8d46710)
+in 168 s at 8 threads. The figures are again those of eco-1, bit for bit:
+
+.. code-block:: text
+
+   rtl: FIGURE cycles_per_symbol 60, FIGURE lanes 1, slot at 1 lanes 60
+   netlist: FIGURE cycles_per_symbol 60, FIGURE lanes 1, slot at 1 lanes 60
+   netlist: 61585 cycles from the last sample to the first soft decision for 1024 symbols, 60.14 a symbol
+   rtl: MER 26.83 dB (signal 054a6000, error 0002cf51)
+   netlist: MER 26.83 dB (signal 054a6000, error 0002cf51)
+   EXIT FIGURES PASS
+
 Planted fault
 -------------
 

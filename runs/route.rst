@@ -821,3 +821,59 @@ Not tried: diodes on the clock gates' enable
 pins and on the trunk's loads ahead of the trunk pass, so that later antenna rounds leave the
 trunk alone; routing a trunk net again only when its own cells change; and trimming an open
 trunk net's pin-gcell guides on Metal2 and Metal3 for the pass.
+
+Antenna rounds in the session of a detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk nets that route-13a's route ECO routed again were taken up by ``repair_antennas``
+only because it ran in the session of a detailed route. We repeated the route ECO's first
+antenna round on its database from just before that round (route-13a, saved by the probe of
+the last section) in five ways, at 2 to 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Nets without wire after ``repair_antennas`` and the diodes' legalization
+     - Rule report after the round
+   * - fresh session, no global route loaded
+     - no trunk net (signal nets not counted)
+     - 27.5 um on ``clk_tap_7`` and ``clk_tap_14``, the route repair's; 0 markers, no open
+       net, 2 antenna violations left for the next round
+   * - the same with two sites of padding on every clock cell
+     - no trunk net (signal nets not counted)
+     - not routed
+   * - fresh session with the route ECO's global route loaded (``global_route
+       -start_incremental`` and ``-end_incremental``)
+     - the 20 nets in violation, no trunk net
+     - not routed
+   * - the same with ``grt::clear_route_guides`` before the repair, counted before the
+       legalization
+     - the 20 nets in violation, no trunk net
+     - not routed
+   * - one ``route_with_trunk`` call in the session first, as in the route ECO
+     - 76 nets, 16 of them trunk (``clk_gated_8``, ``_10``, ``_17``, ``_27``, ``_30``,
+       ``_36``, ``_41``, ``_43``, ``_49``, ``clk_local_15``, ``_61``, ``_64``,
+       ``clk_split_5``, ``clk_tap_11``, ``_12``, ``_13``)
+     - not routed
+   * - the same, with the routed trunk nets that are not in the antenna report detached from
+       their wire (``dbWire detach``) for ``repair_antennas`` and the legalization, and
+       attached again after (commit 8d46710)
+     - the 20 nets in violation, no trunk net; 355 trunk nets routed after every round
+     - 27.5 um on ``clk_tap_7`` and ``clk_tap_14``; antenna rounds of 20, 1, then 0
+       violations; 0 markers after each round; no open net
+
+The route repair, the route ECO and the ECO now run their antenna rounds so
+(``trunk_repair_antennas`` in ``flow/lib/trunk_route.tcl``). A trunk net that is itself in
+violation is still repaired and routed again by the trunk pass.
+
+The 27.5 um left on ``clk_tap_7`` and ``clk_tap_14`` is of that kind. Both nets violate the
+antenna rule on the trunk stage's own database (``check_antennas`` on route-13a's
+``5_1_trunk.odb``: 2 nets, these two), so the route repair gives them diodes and the trunk
+pass reaches the diodes inside a routed design. Repairing them in the trunk stage did not
+work. A second trunk pass after ``repair_antennas``, for the two nets beside the routed trunk
+or for the whole trunk with every trunk wire removed, in the same session or in a fresh one,
+stops with ``DRT-1231`` (no access point) on the same 51 signal pins (``_75515_/A1``,
+``u_drain.fifo_data[0][6]``'s ``SCD`` and others), none of them on a trunk net. The first
+trunk pass of the stage meets no such error. Why the router finds no access to those pins
+after the diodes are placed was not found.

@@ -356,3 +356,60 @@ is the standard-cell area in um2.
      -
      -
      - route.rst
+   * - syn-10a to syn-11
+     - f8abd37 and d2384e8, and edits of them not committed
+     - synthesis only, one or two threads, fresh clones and empty build folders
+     -
+     -
+     -
+     -
+     -
+     -
+     - synthesis.rst
+   * - eco-14
+     - a82e3fc
+     - the ECO alone on route-13a's route-ECO database (4 threads), then ``signoff run --only
+       slack,electrical,clocks``: all three pass, setup +0.324, hold +0.069 (fast)
+     - 0.324
+     - 0
+     - 0.069
+     -
+     - 0
+     -
+     - signoff.rst
+   * - antenna-probes-14
+     - 8d46710 and trial scripts not committed
+     - the route ECO's first antenna round repeated on route-13a's database in five sessions
+       (2 to 6 threads), and the trunk stage with its own antenna repair (6 threads, stopped on
+       ``DRT-1231``)
+     -
+     -
+     -
+     -
+     - 0 after each routed round
+     -
+     - route.rst
+   * - route-14 (signoff-8)
+     - 8d46710
+     - release 1.2: ``make -k signoff NUM_CORES=8`` in a clean clone with an empty build folder,
+       synthesis to views and own scripts, 124 minutes (76 to the ECO database); SIGNOFF PASS
+       (29 checks); the rule report fails on 27.5 um of trunk wire below Metal4 on 2 nets;
+       ``make lanes`` and ``make clock-groups`` after it in the same clone
+     - +0.324
+     - 0
+     - +0.069
+     - 0
+     - 0 after every route stage
+     - 695,605
+     - signoff.rst, route.rst, cts.rst
+   * - signoff-8r
+     - 8d46710
+     - ``signoff run --release`` on the route-14 database (6 threads, 21 minutes), SIGNOFF PASS
+       (30 checks)
+     - +0.324
+     - 0
+     - +0.069
+     - 0
+     - 0 (main deck)
+     - 695,605
+     - signoff.rst

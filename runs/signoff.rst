@@ -1,7 +1,7 @@
 Full sign-off runs
 ==================
 
-Eight full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, and release 1.0's
+Nine full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, and release 1.0's
 sign-off run was repeated once (signoff-6r), each with
 both modes (``func`` and ``shift``) at the slow, typical and fast corners.
 
@@ -23,6 +23,122 @@ both modes (``func`` and ``shift``) at the slow, typical and fast corners.
   moved, with the same inputs), then the ECO (eco-2), the routed checks, signoff-6, the
   views (views-2) and our own scripts, among them the exit figures (exit-2). signoff-6 took
   26 minutes and wrote ``runs/signoff.csv`` of that clone.
+
+signoff-8 (release 1.2)
+-----------------------
+
+``make -k signoff NUM_CORES=8`` in a clean clone of commit 8d46710 with an empty build folder
+(route-14) ran synthesis, the flow to the GDS, the ECO, the routed checks, the sign-off run
+(signoff-8, ``--record``), the views and the own scripts, all at that one commit. It started at
+05:55 and reached the ECO database at 07:11 (76 minutes). Probes of 2 to 6 threads ran beside
+it for its first 30 minutes. Stage times from ``runtime.txt``: synthesis 70 s, floorplan 28 s,
+placement 257 s, clock stage 179 s, global route 462 s, trunk pass 233 s, detailed route
+849 s, route repair 1,017 s, route ECO 745 s, finish 237 s, ECO 412 s. Its placement and
+clock-stage databases are byte-identical to route-13a's, and so is its synthesized netlist.
+Make ended with one error, the rule report (below). ::
+
+    SIGNOFF PASS louth_beq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run --release`` on the same database, in its own output folder, took 21 minutes at
+6 threads::
+
+    SIGNOFF PASS louth_beq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
+The design changes against route-13a are in the ECO and in the antenna rounds:
+
+- The ECO buffers a logic cell whose net is within its margins of the slew or load limit, as
+  it already did for an SRAM output. On route-14 it gave ``_60325_`` (``sg13g2_a21oi_2``,
+  1,790 um round ``soft_mem1``, 2.585 ns of slew on OpenRCX) and ``_60050_`` an
+  ``sg13g2_buf_8`` each. sign-off's worst slew at slow is now 0.440 ns on
+  ``soft_mem1``'s ``A_DIN[24]`` (limit 0.595 ns).
+- The ECO repairs setup to a margin of 0.3 ns and hold to 0.08 ns on the final extraction.
+  It started at +0.180 ns of setup and +0.047 ns of hold and ended, on sign-off's
+  extraction, at +0.324 and +0.069 ns.
+- Every antenna round holds the routed trunk nets that are not in violation aside while
+  ``repair_antennas`` and the diodes' legalization run (``runs/route.rst``). The route ECO's
+  round (22 nets in violation) took up no trunk net.
+
+.. list-table:: By class, against signoff-7
+   :header-rows: 1
+
+   * - Class
+     - signoff-7 (release 1.1, d2384e8)
+     - signoff-8 (release 1.2, 8d46710)
+   * - Verdict
+     - PASS, 29 passed (30 with ``--release``)
+     - PASS, 29 passed (30 with ``--release``)
+   * - Setup slack
+     - +0.160 ns (func, slow), ``soft_ready`` to ``u_drain.soft_data[11]``
+     - +0.324 ns (func, slow), ``snapshot_mem0``'s ``A_DOUT[0]`` to its ``rdata_q[0]``;
+       ``soft_ready``'s worst is +0.381 ns, to ``u_drain.soft_data[27]``
+   * - Hold slack
+     - +0.058 ns (fast), ``u_core.u_sweep.snapshot_index[0]`` to ``snapshot_mem1``
+     - +0.069 ns (fast), ``scan_in[1]`` to ``u_core.u_sample_line.sample[220]`` (``SCD``)
+   * - Power (typical, workload)
+     - 27.0 mW
+     - 27.6 mW
+   * - Cell area, synthesized cells
+     - 693,821 um2, 44,894
+     - 695,605 um2, 44,894
+   * - Wire
+     - 2,766,780 um
+     - 2,885,610 um
+   * - Hold cells in the final netlist
+     - 287
+     - 282
+   * - Rule report
+     - FAIL: 2,568.3 um below Metal4 on 200 of 248 trunk nets; reserved tracks and padding
+       pass
+     - FAIL: 27.5 um below Metal4 on 2 of 355 trunk nets (``clk_tap_7`` 15.8 um,
+       ``clk_tap_14`` 11.7 um); reserved tracks and padding pass
+   * - Clock report on the run's SPEF
+     - PASS: ``clk`` skew 0.272 ns slow, 0.110 ns fast; insertion 2.030 ns slow
+     - PASS: ``clk`` skew 0.313 ns slow, 0.155 ns fast; insertion 1.958 ns slow
+   * - Clock stage's estimate of ``clk`` skew against the extraction
+     - 0.201 against 0.272 ns at slow (0.071 ns apart)
+     - 0.311 against 0.313 ns at slow, 0.132 against 0.155 ns at fast (0.002 and 0.023 ns apart)
+   * - IR drop, worst rail
+     - pass, figure not copied from the run (0.18% in signoff-6)
+     - 0.166% (VDD, 1.99 mV)
+   * - Worst slew at slow
+     - pass, figure not copied from the run
+     - 0.440 ns of 0.595 ns (``soft_mem1`` ``A_DIN[24]``)
+
+The worst setup path of ``soft_ready``, before and after (func, slow, sign-off's extraction;
+the paths in full are in ``runs/timing_paths.txt`` for route-14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Path and slack
+     - What sets it
+   * - signoff-7 (release 1.1)
+     - ``soft_ready`` to ``u_drain.soft_data[11]``, +0.160 ns, the block's worst
+     - ``_60219_`` (``sg13g2_nand2_2``) drives one load through 325 fF at 1.60 ns of slew,
+       1.10 ns of the path: the drain's output register was placed south of ``soft_mem0``, far
+       from its port
+   * - route-13a
+     - ``soft_ready`` to ``u_drain.next_symbol[8]``, +0.130 ns, the block's worst
+     - the ``soft_*`` registers sit at their pins, so no net crosses ``soft_mem0``; a
+       0.642 ns hold cell (``hold18398``, ``dlygate4sd3_1``) on the port's input and small
+       gates (``nand2_1``, ``nor2_1``, ``buf_1``) behind it
+   * - route-14 (release 1.2)
+     - ``soft_ready`` to ``u_drain.soft_data[27]``, +0.381 ns; the block's worst is +0.324 ns
+       (``snapshot_mem0`` to its ``rdata_q[0]``)
+     - the same hold cell (0.669 ns) and a chain of seven placement buffers. The ECO started
+       at +0.180 ns on ``u_drain.next_symbol[2]``, and its repair to 0.3 ns of margin (5 cells
+       resized, 1 pin swap) took ``next_symbol[8]`` to +0.480 ns
+
+The rule report on each database of route-14 (``scripts/rule_check.py``): 0 um on the trunk
+stage's and the detailed route's databases, 27.5 um on 2 nets on the route repair's, the
+route ECO's and the ECO's. The two nets are the ones that break the antenna rule on their own
+after the trunk pass (``runs/route.rst``). The guide check on ``route.guide`` passes (0 um of
+guide below Metal4 outside pin gcells on 355 trunk nets), and the planted faults of both
+checks were caught in the run: an unrouted trunk net and a gate net moved to Metal2 (rule
+report, 227.7 um on 3 nets with the second) and a trunk guide on Metal3 (guide check,
+252.0 um on ``clk_centre``).
 
 signoff-7 (release 1.1)
 -----------------------

@@ -10,100 +10,80 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ![Routed layout: SRAMs, Metal5 and TopMetal1 grid, clk trunk from the south-west corner (red) and the upper clock tree (yellow)](doc/images/louth_beq_layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design of commit d2384e8, signed off: `signoff run` reads SIGNOFF PASS on
-its database, with and without the release bars (signoff-7, signoff-7r). All of its figures
-below come from one `make -k signoff NUM_CORES=8` in a clean clone of d2384e8 with an empty
-build folder, from synthesis to the views and the own scripts at that one commit. It took 53
-minutes at 8 threads, 31 of them to the ECO database, while another run of 8 threads shared
-the 15 cores (`runs/signoff.rst`). `signoff run --release` on that database took 10 minutes.
-The kit's extra DRC rules, run alone on the same database with `make extra-drc` at 4 threads,
-passed in 90 minutes.
+Release 1.2 is the design of commit 8d46710, signed off: `signoff run` reads SIGNOFF PASS on
+its database (signoff-8), and again with the release bars (signoff-8r, 30 checks). All of its figures below
+come from one `make -k signoff NUM_CORES=8` in a clean clone of 8d46710 with an empty build
+folder (route-14), from synthesis to the views and the own scripts at that one commit. It took
+124 minutes at 8 threads, 76 of them to the ECO database (`runs/signoff.rst`). Make ended with
+one error, the rule report. `signoff run --release` on that database took 21 minutes at 6
+threads. The kit's extra DRC rules have not been judged on the release 1.2 database yet
+(release 1.1 passed them in 90 minutes at 4 threads).
 
-Release 1.1 replaces release 1.0's `clk` tree by a designed one (`runs/cts.rst`): `clk` skew
-0.272 ns at slow on the extracted parasitics (0.863 ns in release 1.0), hold cells 287 (573),
-power 27.0 mW (33.7 mW). Of our own scripts, one still fails on this database and stands as
-the project's own row in `signoff/pending`: the rule report, with 2,568.3 um of clock wire
-below Metal4 outside pin access on 200 of 248 trunk nets (2,997.3 um in release 1.0).
+Against release 1.1 (commit d2384e8):
 
-Release 1.0 is the design of commit f8abd37 (signoff-6, recorded in the commits that follow
-it). No release carries a tag; each is named by its commit.
-
-## Main after release 1.1
-
-Main (commit c339485 and later) is not released. Its flow is that of commit 2570e7b, whose
-full run from a clean clone (route-13a, `make -k signoff NUM_CORES=8`, 126 minutes) ends in
-SIGNOFF FAIL. It changes four things against release 1.1:
-
-- The clock trunk is detailed-routed first, in a pass of its own on Metal4 and Metal5, and
-  every later pass leaves it in place (`runs/route.rst`). On a routed database a stage routes
-  its open signal nets first, then the open trunk nets by the trunk pass, then clears what
-  remains with the trunk frozen; every antenna round of route-13a converges so. The rule
-  report reads 0 um of trunk wire below Metal4 on the detailed-route database, but 201.3 um on
-  18 trunk nets after the route ECO and the ECO: the trunk nets that the antenna rounds route
-  again reach their pins by Metal2 and Metal3 jogs of up to 12.4 um in the routed design.
+- The clock trunk is detailed-routed first, in a pass of its own with the router's range set
+  to Metal4 and Metal5, and every later pass and antenna repair leaves it in place
+  (`runs/route.rst`). The rule report reads 27.5 um of clock wire below Metal4 outside pin
+  access on 2 of 355 trunk nets (`clk_tap_7`, `clk_tap_14`), against 2,568.3 um on 200 of
+  248. Those two nets break the antenna rule on their own after the trunk pass and are routed
+  again round their diodes inside the routed design. The item stays in `signoff/pending` as
+  the project's own row.
 - A clock head's sinks are limited by span (750 um) as well as by count (`runs/cts.rst`).
-  On route-13a's sign-off parasitics `clk` skew is 0.316 ns at slow and 0.159 ns at fast,
-  insertion 1.966 ns, and the clock stage's estimate (0.311 and 0.132 ns) is within 0.005 ns
-  at slow and 0.027 ns at fast.
+  `clk` skew is 0.313 ns at slow and 0.155 ns at fast on sign-off's parasitics, insertion
+  1.958 ns, and the clock stage's estimate is within 0.002 ns at slow and 0.023 ns at fast.
 - The registers of the `soft_*` ports are held at their pins in channel C for global
-  placement, so that none lands south of `soft_mem0` (`doc/spec/physical.rst`). Release
-  1.1's path from `soft_ready` to `u_drain.soft_data[11]` no longer crosses the SRAM; the
-  worst setup path on route-13a is +0.130 ns, from `soft_ready` to
-  `u_drain.next_symbol[8]`, with a 0.642 ns hold cell on the port's input (`runs/signoff.rst`).
-- Route-13a's sign-off fails on slew only: the drain's FIFO, still free, spread past both
-  SRAMs of the soft pair, and one read-mux net runs 1,789.7 um round `soft_mem1` (2.567 ns
-  against 2.507 ns at slow). Holding the whole drain in channel C overflowed global routing
-  (route-13b) and was reverted.
+  placement. Release 1.1's worst path, from `soft_ready` to `u_drain.soft_data[11]`
+  (+0.160 ns), no longer crosses `soft_mem0`, and `soft_ready`'s worst path is now +0.381 ns.
+- The ECO buffers a logic cell that drives a net near its slew or load limit, and repairs
+  setup to 0.3 ns and hold to 0.08 ns of margin on the final extraction. Worst setup is
+  +0.324 ns at slow, hold +0.069 ns at fast.
+- Synthesis repeats exactly on the same RTL. Release 1.1's 311 fewer cells than release 1.0
+  come from ABC's input order, not from the logic (`runs/synthesis.rst`).
 
-![The clk tree of release 1.1: root at the south-west corner, trunk, centre, quarters and taps in red, tap buffers as white marks, clock gates in green, local trees in yellow](doc/images/louth_beq_clock.png)
+![The clk trunk of release 1.2 by layer: Metal4 in blue, Metal5 in red, wire below Metal4 in green with a mark (pin access included); root at the south-west corner](doc/images/louth_beq_trunk_layers.png)
 
-### Release 1.1 targets
+![The clk tree of release 1.2: root at the south-west corner, trunk, centre, quarters and taps in red, tap buffers as white marks, clock gates in green, local trees in yellow](doc/images/louth_beq_clock.png)
 
-| Target | Target value | signoff-7 | Met |
-|---|---|---|---|
-| `clk` skew at slow, extracted | 0.5 ns (limit 0.6) | 0.272 ns | yes |
-| `clk` insertion at slow, extracted | 2.5 ns (limit 2.7) | 2.030 ns | yes |
-| `clk` skew at fast, extracted | 0.6 ns | 0.110 ns | yes |
-| Clock stage estimate against extraction, skew | within 0.05 ns at slow and fast | 0.071 ns apart at slow (0.201 against 0.272), 0.015 ns at fast | no at slow |
-| No driver weaker than `sg13g2_buf_4` and no delay gate on a tree net over about 100 um | by structure | held by the balance's floor (`CLOCK_BALANCE_REACH` 100 um) | yes |
-| Trunk wire below Metal4 outside pin access | 0 um | 2,568.3 um on 200 of 248 nets; guides on Metal4 and Metal5 for every trunk net (0 um below Metal4 outside pin gcells) | no |
-| Hold cells, power against signoff-6 | lower | 287 against 573, 27.0 against 33.7 mW | yes |
-| Sign-off | SIGNOFF PASS from one clean run | SIGNOFF PASS, 29 checks; 30 with `--release` | yes |
-| Extra DRC rules | one run on the 1.1 database | pass, 90 minutes at 4 threads | yes |
+## Release 1.1 and 1.0
+
+Release 1.1 is the design of commit d2384e8 (signoff-7, SIGNOFF PASS with and without the
+release bars). Its rule report read 2,568.3 um of clock wire below Metal4 on 200 of 248 trunk
+nets, and its clock stage's skew estimate was 0.071 ns short of the extraction at slow.
+Release 1.0 is the design of commit f8abd37 (signoff-6). No release carries a tag; each is
+named by its commit.
 
 ## Targets and measured results
 
-Rows marked signoff-7 are release 1.1's (commit d2384e8). Rows still marked signoff-6, route-4,
-eco-2, views-2 or exit-2 are release 1.0's (commit f8abd37) and were not read again for this
-table; release 1.1's sign-off passes the same checks (`runs/signoff.rst`).
+Every row is from release 1.2's run: route-14 for the flow and the own scripts, signoff-8 for
+`signoff run` in full, signoff-8r for the run with the release bars.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.160 ns over both modes and three corners, extracted parasitics (+0.308 ns in release 1.0) | signoff-7 |
-| Hold | met at every corner | +0.058 ns worst (fast) | signoff-7 |
-| Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) on the RTL and on the final netlist | signoff-6, exit-2 |
-| MER | the netlist's MER equals the reference model's (512-symbol 256-QAM burst, two sweeps) | 26.83 dB on the model, the RTL and the final netlist, accumulators bit-exact (054a6000, 0002cf51) | exit-2 |
-| Size | about 32,000 cells | 36,023 logic cells, 45,205 in all after synthesis, 47,897 placed | signoff-6 |
-| LANES | 1 to 3, nearest 32,000 cells | 1 (35,190 / 41,756 / 50,112 logic cells at 1 / 2 / 3) | lanes |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-6 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff-6 |
-| Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | signoff-6 |
-| Starting utilization | 52% | 52.0% at the floorplan, 58.7% routed | signoff-6 |
-| Outline | 1.6:1, at most 3,107,000 um2 | 2220.96 x 1398.60 um (1.59:1), 3,106,235 um2 | signoff-6 |
-| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.272 / 0.110 ns skew at slow / fast over every clk sink, 2.030 ns insertion at slow, on extracted parasitics (clock report passes) | signoff-7 (clock report) |
-| Static IR drop | 3% per rail | 0.18% at 33.7 mW over the workload | signoff-6 |
-| EM | DC current limits of the tech LEF | every segment and via within its limit, worst Metal1 at 0.223 of it (VDD), vias at 0.061 | signoff-6 (em) |
-| Global routing | no overflow | 0 | route-4 |
-| Detailed routing | no marker | 0; the routing check finds no open or short | route-4, eco-2, signoff-6 |
-| Antennas | no violation | none | signoff-6 |
-| Slew, load, fanout | the kit's limits | within their limits at every corner (19 of 19 items) | signoff-6 |
-| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 2,568.3 um of clock wire below Metal4 outside pin access on 200 of 248 trunk nets (own row in `signoff/pending`) | signoff-7 (rule report) |
-| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | signoff-6 (scan shift) |
-| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, signoff-6 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all 13 views with a manifest; timing-model check within 10 ps at slow and fast, abstract check passes | views-2 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC (main deck) and LVS among them; with `--release`, 30 pass. The DRC item with the kit's extra rules passes on the same database | signoff-7, signoff-7r, drc-extra-1 |
+| Core clock | 118 MHz (8.474 ns) at slow, 1.08 V, 125 C | setup WNS +0.324 ns over both modes and three corners, extracted parasitics (+0.160 ns in release 1.1) | signoff-8 |
+| Hold | met at every corner | +0.069 ns worst (fast) | signoff-8 |
+| Throughput | 2 x ceil(24/LANES) + 12 cycles a symbol | 60 cycles at LANES = 1 (`FIGURE cycles_per_symbol 60`) on the RTL bench and on the RTL and final netlist of the exit figures | signoff-8, route-14 |
+| MER | the netlist's MER equals the reference model's (512-symbol 256-QAM burst, two sweeps) | 26.83 dB on the model, the RTL and the final netlist, accumulators bit-exact (054a6000, 0002cf51) | route-14 |
+| Size | about 32,000 cells | 35,713 logic cells, 44,894 in all after synthesis, 47,515 placed | signoff-8 |
+| LANES | 1 to 3, nearest 32,000 cells | 1 (35,713 / 41,940 / 51,086 logic cells at 1 / 2 / 3) | route-14 (`make lanes`) |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-8 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff-8 |
+| Coverage | 90% of lines and branches | 98.0% lines, 97.4% branches | signoff-8 |
+| Starting utilization | 52% | 51.9% at the floorplan, 58.0% routed | route-14, signoff-8 |
+| Outline | 1.6:1, at most 3,107,000 um2 | 2220.96 x 1398.60 um (1.59:1), 3,106,235 um2 | signoff-8 |
+| Skew, insertion delay | 0.6 ns, 2.7 ns | 0.313 / 0.155 ns skew at slow / fast over every clk sink, 1.958 ns insertion at slow, on extracted parasitics (clock report passes) | route-14 (clock report) |
+| Static IR drop | 3% per rail | 0.17% (VDD, 1.99 mV) at 27.6 mW over the workload | signoff-8 |
+| EM | DC current limits of the tech LEF | every segment and via within its limit, worst Metal1 at 0.175 of it (VDD) | route-14 (em) |
+| Global routing | no overflow | 0 | route-14 |
+| Detailed routing | no marker | 0; the routing check finds no open or short | route-14, signoff-8 |
+| Antennas | no violation | none | signoff-8 |
+| Slew, load, fanout | the kit's limits | within their limits at every corner (19 of 19 items); worst slew at slow 0.440 of 0.595 ns | signoff-8 |
+| Manufacturability rules | zero trunk wire below Metal4, zero shapes on reserved tracks, padding kept | reserved tracks clean, padding kept; 27.5 um of clock wire below Metal4 outside pin access on 2 of 355 trunk nets (own row in `signoff/pending`) | route-14 (rule report) |
+| Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | route-14 (scan shift) |
+| Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, route-14 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all views with a manifest; timing-model check within 0.002 ns at slow and fast, abstract check passes | route-14 |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC (main deck) and LVS among them; with `--release`, 30 pass. The extra DRC rules are not yet judged on this database | signoff-8, signoff-8r |
 
 ## What is closed and what is open
 
@@ -115,24 +95,27 @@ Closed:
 - Full-size RTL at LANES = 1, 2 and 3, with LANES = 1 set from the first synthesis
   (`runs/lanes.rst`). RTL freeze stands at commit 74de823 for the logic. Commit 9544c91 changed only two
   assertions (`beq_scalar.sv`, `beq_slot_seq.sv`), which are now judged out of reset, so that
-  the exit figures and the four-state bench start the RTL from a random state.
+  the exit figures and the four-state bench start the RTL from a random state. Synthesis of
+  the same RTL repeats byte for byte (`runs/synthesis.rst`).
 - Testbench of twelve runs, mutants and coverage in CI. The surviving mutants were traced to
   the ports and change no output (`doc/verification.rst`).
 - Constraints for the modes `func` and `shift`.
 - The flow from RTL to GDS on the planned floorplan and an ECO on the routed database, in
-  31 minutes at 8 threads: a designed `clk` tree with a tap in every gap of the SRAM columns,
-  clock gates cloned per area, and a two-stage local tree below every head, within 0.272 ns
-  of skew at slow on extracted parasitics (`runs/cts.rst`), trunk guides on Metal4 and Metal5
-  after every global route (`runs/route.rst`), global routing without overflow,
-  detailed routing without markers, repair cells kept on their loads' side of each SRAM, a
-  route ECO and an ECO that both read the routed parasitics with sign-off's capacitance factors
-  (`runs/route.rst`), the TopMetal1 grid restored between the macro columns with a rail stack
+  76 minutes at 8 threads: a designed `clk` tree with a tap in every gap of the SRAM columns,
+  clock gates cloned per area, and a two-stage local tree below every head of limited span,
+  within 0.313 ns of skew at slow on extracted parasitics (`runs/cts.rst`), trunk guides on
+  Metal4 and Metal5 after every global route, the trunk detailed-routed first on Metal4 and
+  Metal5 and kept through every later pass (`runs/route.rst`), global routing without
+  overflow, detailed routing without markers, repair cells kept on their loads' side of each
+  SRAM, a route ECO and an ECO that both read the routed parasitics with sign-off's
+  capacitance factors, the TopMetal1 grid restored between the macro columns with a rail stack
   at every strap, and the west port strip given back to placement (`runs/placement.rst`).
 - Sign-off: SIGNOFF PASS on the ECO database in both modes at three corners (`runs/signoff.rst`),
   with electrical, slack, IR, routing, antenna, DRC and LVS passing and nothing pending in
   sign-off's own checks.
-- The kit's extra DRC rules: the DRC item with them passes on the release 1.1 database
-  (`make extra-drc`, 90 minutes at 4 threads).
+- The clock targets of release 1.1 and 1.2 on the release run's parasitics: skew within
+  0.5 ns at slow and 0.6 ns at fast, insertion within 2.5 ns, and the clock stage's estimate
+  within 0.05 ns of the extraction at slow and at fast.
 - The own scripts on that database: floorplan check, clock report on extracted parasitics,
   clock arrival by sink group (`make clock-groups`),
   EM, scan shift and four-state on the final netlist, worst timing paths
@@ -142,28 +125,20 @@ Closed:
 
 Open:
 
-- The rule report fails on clock-tree wire below Metal4 outside pin access on the release
-  1.1 database: 2,568.3 um on 200 of 248 trunk nets (signoff-7). On main's flow it reads 0 um
-  after the detailed route and 201.3 um on 18 of 355 trunk nets after the route ECO and the
-  ECO (route-13a): the trunk nets that antenna rounds route again into the routed design
-  reach their pins by jogs on Metal2 and Metal3. Two changes to the trunk pass did not remove
-  them (`runs/route.rst`). The route ECO's antenna round took up 16 trunk nets whose pins had
-  not changed, beside diodes that it gave to the enable pins of their clock gates. The item stands in `signoff/pending` as the project's
-  own row.
-- Main's flow ends in SIGNOFF FAIL on route-13a: `electrical` fails on the slew of one drain
-  read-mux net routed 1,789.7 um round `soft_mem1` (2.567 ns against 2.507 ns at slow). The
-  drain's FIFO spreads across the soft pair; holding it in channel C overflowed global
-  routing (`runs/signoff.rst`).
-- Worst setup on route-13a is +0.130 ns at slow (`soft_ready` to `u_drain.next_symbol[8]`),
-  below release 1.1's +0.160 ns; 0.642 ns of the path is a hold cell on the port's input.
-  Hold is +0.060 ns at fast.
-- The clock stage's estimate of `clk` skew is 0.071 ns short of the extraction at slow in
-  release 1.1 (target 0.05 ns). With the head span limit on main, route-13a's estimate is
-  within 0.005 ns at slow and 0.027 ns at fast of its sign-off extraction; that run is not
-  a release.
+- The rule report fails on clock-tree wire below Metal4 outside pin access: 27.5 um on
+  `clk_tap_7` and `clk_tap_14` (route-14). Both break the antenna rule after the trunk pass,
+  so the route repair gives them diodes and the trunk pass, run again into the routed design,
+  reaches the diodes by Metal2 and Metal3 jogs. Repairing them in the trunk stage stopped the
+  router on `DRT-1231` at 51 signal pins (`runs/route.rst`). The item stands in
+  `signoff/pending` as the project's own row.
+- The drain's FIFO registers are still free under channel C's blockage and spread across the
+  soft pair. One read-mux net runs 1,790 um round `soft_mem1`, and the ECO now buffers it
+  (2.585 ns of slew before). Holding the drain in channel C overflowed global routing
+  (route-13b), so the cause is not removed.
 - The route ECO's `move_to_load_side` can move a repair cell across an SRAM to its loads'
   side and lengthen its input net (on a test build, `u_cordic.x[4]` went from +0.606 to
-  -0.467 ns). It is not handled yet.
+  -0.467 ns). Route-14's route ECO moved four cells so, and whether their input nets grew
+  was not measured. Sign-off's slack check passes on that database.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
   locked goal accepts through the requirement's formula.
@@ -188,9 +163,8 @@ and `signoff run --early` on the placed database.
 the checks on the routed database, runs `signoff run` in full (both modes, three corners, with
 `--record`), writes the hand-off views from the sign-off run's parasitics and checks them, and
 runs the own scripts on the run's output: clock report, EM, scan shift, four-state, the worst
-timing paths, the exit-criterion figures and the layout pictures. The release 1.1 run took
-53 minutes at 8 threads (`NUM_CORES=8`, the default), 31 of them to the ECO database, with
-another 8-thread run beside it on 15 cores.
+timing paths, the exit-criterion figures and the layout pictures. The release 1.2 run took
+124 minutes at 8 threads (`NUM_CORES=8`, the default), 76 of them to the ECO database.
 
 Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`, `cts`,
 `scan-shift`, `global-route`, `detail-route`, `route-repair`, `route-eco` (`route` runs all four),
