@@ -52,8 +52,7 @@ Every figure below names the run that made it, as listed in ``runs/runs.rst``, a
    * - eco-1, signoff-5
      - 9603039
      - an ECO database from before release 1.0 and its sign-off run, kept because the OpenRCX
-       comparison of the views, the SRAM read-register distances and the models' transition
-       figures were measured only there
+       comparison of the views and the SRAM read-register distances were measured only there
      - not part of this drop
 
 Outline and pins
@@ -609,8 +608,8 @@ there. A slower edge at the chip lengthens the first stages behind the port, and
 share grows by 5% of that. At slow, a 0.15 ns transition on the inputs or on the clock port
 moves the share by up to 4 ps, and on both by up to 8 ps. The scalar itself ignores the up
 to 0.09 ns by which the same transition moves the slack, so the correction's own error is
-small beside the writer's. These transition figures were measured on the eco-1 views and not
-again on route-14.
+small beside the writer's. These transition figures come from the views of an earlier drop
+and were not read again on route-14.
 
 The writer also gives ``hresetn`` a hold arc against ``clk``. The SDC sets the hold of that
 crossing false, so there is no derated figure for it, and the arc is left as written.
