@@ -139,7 +139,7 @@ Open:
   side and lengthen its input net (on a test build, `u_cordic.x[4]` went from +0.606 to
   -0.467 ns). Route-14's route ECO moved four cells so. Their input nets did grow (that of
   `wire18782` from about 57 to 256 um), but at slow their inputs keep +6.68 to +6.80 ns of setup slack on
-  signoff-8's parasitics (one is unconstrained), so no path of this release is near a miss.
+  signoff-8's parasitics (one is unconstrained), so none of their paths is near a miss.
   The move itself still does not weigh the input net.
 - The requirements' exit criterion on throughput is written for two lanes (one symbol per 36
   cycles). With the one lane that the cell count selects, the slot is 60 cycles, which the
