@@ -8,10 +8,10 @@ snapshot memories run along the north edge over the capture column. Each pair sh
 channel. The equalizer core fills the middle. The core clock enters at the south-west corner,
 where the chip's clock spine ends, and a designed trunk carries it to the centre of the core.
 
-The clock tree figures in this part (Clocking) are those of release 1.1, the run of commit
-d2384e8 and its sign-off run (signoff-7). The grid and port strip figures are those of the
-route-4 database, its ECO (eco-2) and the sign-off run on it (signoff-6), and were not read
-again on release 1.1. The channel traffic and read-register
+The clock tree figures in this part (Clocking) are those of release 1.2, the run of commit
+8d46710 (route-14) and its sign-off run (signoff-8). The grid and port strip figures are those
+of the route-4 database, its ECO (eco-2) and the sign-off run on it (signoff-6), and were not
+read again for this part; the integration notes give release 1.2's. The channel traffic and read-register
 figures are those of the earlier route-3 database and its ECO (eco-1), whose floorplan is the
 same, and were not counted again.
 
@@ -272,26 +272,27 @@ clocked early by design, and count for insertion.
    :header-rows: 1
 
    * - Figure
-     - Placement estimate, clock stage of the release 1.1 run
-     - Extracted (signoff-7 parasitics)
+     - Placement estimate, clock stage of the release 1.2 run
+     - Extracted (signoff-8 parasitics)
    * - ``clk`` skew, slow / fast
-     - 0.201 / 0.095 ns
-     - 0.272 / 0.110 ns
+     - 0.311 / 0.132 ns
+     - 0.313 / 0.155 ns
    * - ``clk`` insertion to the latest sink, slow
-     - 1.976 ns
-     - 2.030 ns
+     - 1.985 ns
+     - 1.958 ns
    * - ``clk`` clock-gate pins, slow
-     - 1.106 to 1.377 ns
-     - 1.098 to 1.362 ns
+     - 1.098 to 1.426 ns
+     - 1.041 to 1.378 ns
    * - ``hclk`` skew, slow
-     - 0.015 ns
-     - 0.025 ns
+     - 0.024 ns
+     - 0.027 ns
 
-On extracted parasitics the ``clk`` tree spreads by 0.272 ns at slow, within the 0.6 ns limit
-and the 0.5 ns target. The latest sink is a tap-bank register
-(``u_core.u_taps.g_tap[8].value[44]`` at 2.030 ns) and the earliest a capture read register
-(``u_memory_ports.cap_rd_data[20]`` at 1.758 ns). Release 1.0's tree read 0.863 ns here
-(signoff-6); its record is in ``runs/cts.rst``.
+On extracted parasitics the ``clk`` tree spreads by 0.313 ns at slow, within the 0.6 ns limit
+and the 0.5 ns target. The latest sink is a drain output register
+(``u_drain.read_symbol[5]`` at 1.958 ns) and the earliest a CORDIC register of the phase
+detector (``u_core.u_scalar.u_detector.u_cordic.y[15]`` at 1.645 ns). Release 1.1's tree read
+0.272 ns, with an estimate 0.071 ns short at slow, before a head's sinks were limited by span,
+and release 1.0's read 0.863 ns (signoff-6); their records are in ``runs/cts.rst``.
 
 Timing budgets
 ~~~~~~~~~~~~~~
