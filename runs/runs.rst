@@ -413,3 +413,15 @@ is the standard-cell area in um2.
      - 0 (main deck)
      - 695,605
      - signoff.rst
+   * - drc-extra-2
+     - 8d46710
+     - sign-off's DRC with the kit's extra rules on the route-14 database (``make extra-drc``,
+       4 threads); no verdict when recorded: front, back, wells and five of seven tiles
+       finished without a marker, two tiles still running after 99 minutes
+     -
+     -
+     -
+     -
+     - no marker in the finished parts
+     -
+     - signoff.rst

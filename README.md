@@ -18,8 +18,10 @@ come from one `make -k signoff NUM_CORES=8` in a clean clone of 8d46710 with an 
 folder (route-14), from synthesis to the views and the own scripts at that one commit. It took
 124 minutes at 8 threads, 76 of them to the ECO database (`runs/signoff.rst`). Make ended with
 one error, the rule report. `signoff run --release` on that database took 21 minutes at 6
-threads. The kit's extra DRC rules have not been judged on the release 1.2 database yet
-(release 1.1 passed them in 90 minutes at 4 threads).
+threads. The kit's extra DRC rules (`make extra-drc`, 4 threads, started after the run) had
+no verdict when this was written: after 100 minutes five of its seven extra-rule tiles and
+its front, back and well decks had finished without a marker, and two tiles were still running.
+Release 1.1 passed them in 90 minutes.
 
 Against release 1.1 (commit d2384e8):
 
@@ -83,7 +85,7 @@ Every row is from release 1.2's run: route-14 for the flow and the own scripts, 
 | Scan | every chain shifts | 8 chains (7 x 651 on clk, 156 on hclk) shift on the final netlist | route-14 (scan shift) |
 | Four-state | no control output unknown after reset | 0 unknown on the RTL and on the final netlist | make test, route-14 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all views with a manifest; timing-model check within 0.002 ns at slow and fast, abstract check passes | route-14 |
-| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC (main deck) and LVS among them; with `--release`, 30 pass. The extra DRC rules are not yet judged on this database | signoff-8, signoff-8r |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC (main deck) and LVS among them; with `--release`, 30 pass. The extra DRC rules have no verdict yet on this database (no marker in the parts that finished) | signoff-8, signoff-8r |
 
 ## What is closed and what is open
 
