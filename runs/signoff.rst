@@ -44,6 +44,10 @@ Make ended with one error, the rule report (below). ::
 
     SIGNOFF PASS louth_beq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+``make extra-drc`` was started on the same database at 4 threads after the run (08:07). At
+09:46 the front, back and well decks and five of the seven extra-rule tiles had finished with
+no marker, and tiles 0 and 4 were still running after 99 minutes, so the item has no verdict
+in this record.
 
 The design changes against route-13a are in the ECO and in the antenna rounds:
 
