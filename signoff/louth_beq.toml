@@ -61,11 +61,11 @@ modes = ["func"]
 reason = "the core reset is asserted asynchronously and released through a synchronizer on clk"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["hresetn"]
-to = ["u_crossings.u_host_reset_sync.stage1", "u_crossings.u_host_reset_sync.stage2"]
+to = ["u_crossings.u_host_reset_sync.stage1"]
 modes = ["func"]
-reason = "the core ends of the handshakes see a copy of the AHB reset, asserted at once and released through a synchronizer on clk"
+reason = "the core ends of the handshakes see a copy of the AHB reset through a two-flop synchronizer on clk, so it asserts and releases them only on clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -86,7 +86,7 @@ reason = "the window address is held from the request until the acknowledge and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_scalar.u_mer.signal_sum", "u_core.u_scalar.u_mer.error_sum", "u_core.u_scalar.u_loop.phase", "u_core.u_scalar.u_loop.freq", "u_memory_ports.window_data"]
-reason = "results are static while the synchronized busy is 0 and are read only then; window data is held from the acknowledge until the request falls and is taken on the synchronized acknowledge"
+reason = "results are static while the synchronized busy is 0 and are read only then, and a result read ends with ERROR when CORE_RESET is seen in the two cycles after the word is taken, so a word that a core reset cleared is never returned; window data has no reset and is held from the acknowledge until the request falls, and is taken on the synchronized acknowledge"
 
 # DECKS
 # The kit's extra rules are left out, as a release of over 10,000 cells leaves them out:

@@ -94,7 +94,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
 # The clocks are unrelated, so the hold check of a crossing compares arbitrary edges.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# hresetn also resets the core ends of the handshakes, through a reset synchronizer on clk.
-# That path crosses into clk after the port's own hclk budget, so it gets the crossing bound
-# on top of that budget.
+# hresetn also reaches the core ends of the handshakes, through a two-flop synchronizer on
+# clk. That path crosses into clk after the port's own hclk budget, so it gets the crossing
+# bound on top of that budget.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {0.5 * $hclk_period + $crossing_bound}]

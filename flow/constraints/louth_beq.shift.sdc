@@ -18,8 +18,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-# Shift mode: every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its switch to every scan-enable pin and clock-gate test enable is
+# timed here against its port budget, beside the shift paths (scan_en 1) and the capture
+# paths (scan_en 0) at the shift period.
 # Shift mode: the reset synchronizers are bypassed, so the tester drives the resets directly.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -75,7 +76,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $crossing_bound
 # The clocks are unrelated, so the hold check of a crossing compares arbitrary edges.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# hresetn also resets the core ends of the handshakes, through a reset synchronizer on clk.
-# That path crosses into clk after the port's own hclk budget, so it gets the crossing bound
-# on top of that budget.
+# hresetn also reaches the core ends of the handshakes, through a two-flop synchronizer on
+# clk. That path crosses into clk after the port's own hclk budget, so it gets the crossing
+# bound on top of that budget.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {$hclk_budget + $crossing_bound}]

@@ -77,7 +77,9 @@ module beq_ahb_slave #(
     READ_WAIT,
     CTRL_WAIT,
     WINDOW,
-    ERROR_FIRST
+    ERROR_FIRST,
+    RESULT_WAIT,
+    RESULT_CHECK
   } bus_phase_t;
 
   bus_phase_t phase;
@@ -100,8 +102,11 @@ module beq_ahb_slave #(
   logic       done_seen;
   logic [2:0] host_settle;
   logic       done_event;
+  logic       lost_pending;
   logic       lost_event;
   logic       results_valid;
+  logic       is_result;
+  logic       result_met;
 
   logic       write_pending;
   logic [9:0] write_word;
@@ -159,14 +164,38 @@ module beq_ahb_slave #(
       write_pending <= 1'b0;
       write_word    <= 10'd0;
       read_word     <= 10'd0;
+      result_met    <= 1'b0;
     end else begin
       write_pending <= 1'b0;
 
       case (phase)
         READ_WAIT: begin
-          ahb_hrdata    <= read_value;
-          ahb_hreadyout <= 1'b1;
-          phase         <= READY;
+          ahb_hrdata <= read_value;
+          if (is_result) begin
+            result_met <= core_reset;
+            phase      <= RESULT_WAIT;
+          end else begin
+            ahb_hreadyout <= 1'b1;
+            phase         <= READY;
+          end
+        end
+
+        // A result word was taken at the last edge. A core reset that cleared the results
+        // before that edge has reached the CORE_RESET register by the next one, so the read
+        // ends one cycle after that with ERROR, and never with a cleared or mixed word.
+        RESULT_WAIT: begin
+          result_met <= result_met || core_reset;
+          phase      <= RESULT_CHECK;
+        end
+
+        RESULT_CHECK: begin
+          if (result_met || core_reset) begin
+            ahb_hresp <= 1'b1;
+            phase     <= ERROR_FIRST;
+          end else begin
+            ahb_hreadyout <= 1'b1;
+            phase         <= READY;
+          end
         end
 
         // CTRL takes one wait state because only the write data says whether START is set.
@@ -282,8 +311,10 @@ module beq_ahb_slave #(
 
   // START REQUEST
   // The request is a level that is dropped in the cycle the synchronized core busy is seen,
-  // so BUSY never falls in between. A core reset withdraws it.
-  assign busy = start_request || core_busy;
+  // so BUSY never falls in between. A core reset withdraws it. BUSY is also held for the
+  // cycle in which a fall of core busy under a core reset has not yet set LOST, so a STATUS
+  // read never shows BUSY 0 before that LOST.
+  assign busy = start_request || core_busy || lost_pending;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -316,9 +347,9 @@ module beq_ahb_slave #(
     end
   end
 
-  assign done_event = job_done && !done_seen && !host_settle[0];
-  assign lost_event = (start_request && core_reset)
-                   || (busy_seen && !core_busy && (core_reset || core_reset_late) && !host_settle[0]);
+  assign done_event   = job_done && !done_seen && !host_settle[0];
+  assign lost_pending = busy_seen && !core_busy && (core_reset || core_reset_late) && !host_settle[0];
+  assign lost_event   = (start_request && core_reset) || lost_pending;
 
   // STATUS
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -344,8 +375,12 @@ module beq_ahb_slave #(
   end
 
   // READ DATA
-  // Results are taken only while the core is idle and out of reset, when they are stable.
+  // Results are taken only while the core is idle and out of reset, when they are stable. A
+  // result read that a core reset meets ends with ERROR (RESULT_CHECK).
   assign results_valid = !busy && !core_reset;
+  assign is_result     = (read_word == ADDR_MER_SIGNAL)
+                      || (read_word == ADDR_MER_ERROR)
+                      || (read_word == ADDR_CARRIER);
 
   always_comb begin
     read_value = 32'd0;

@@ -34,7 +34,12 @@ module beq_crossings (
     .sync_rst_n  (core_rst_n)
   );
 
-  beq_reset_sync u_host_reset_sync (
+  // The AHB reset reaches the core ends of the handshakes only on clk edges, so the registers
+  // that load from them and are cleared by the core reset alone (job control, the memory
+  // ports' window registers) never see them change between edges.
+  beq_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_host_reset_sync (
     .clk         (clk),
     .async_rst_n (hresetn),
     .test_mode   (test_mode),

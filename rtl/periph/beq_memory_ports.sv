@@ -221,15 +221,19 @@ module beq_memory_ports (
       window_select[0]  <= 2'd0;
       window_select[1]  <= 2'd0;
       window_data_valid <= 1'b0;
-      window_data       <= 32'd0;
     end else begin
       window_valid      <= {window_valid[0], window_grant};
       window_select[0]  <= {window_blank, window_word[0]};
       window_select[1]  <= window_select[0];
       window_data_valid <= window_valid[1];
-      if (window_valid[1]) begin
-        window_data <= window_select[1][1] ? 32'd0 : snapshot_rdata[window_select[1][0]];
-      end
+    end
+  end
+
+  // The window word has no reset: the AHB side takes it after the acknowledge, and a core
+  // reset in between must leave it as it was.
+  always_ff @(posedge clk) begin
+    if (window_valid[1]) begin
+      window_data <= window_select[1][1] ? 32'd0 : snapshot_rdata[window_select[1][0]];
     end
   end
 
