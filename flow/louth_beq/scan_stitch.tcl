@@ -144,8 +144,52 @@ set count [llength $clk_flops]
 for {set index 0} {$index < $clk_chains} {incr index} {
   set first [expr {$index * $count / $clk_chains}]
   set last [expr {($index + 1) * $count / $clk_chains - 1}]
-  lappend chains [fix_ends [chain_order [lrange $clk_flops $first $last] $band]]
+  lappend chains [chain_order [lrange $clk_flops $first $last] $band]
 }
+
+# A stripe of datapath flops can hold no flop with a reset. It then takes the one of a
+# neighbouring stripe that lies nearest to its own last flop.
+proc end_candidates {chain} {
+  set candidates {}
+  foreach inst $chain {
+    if {[has_reset $inst] && ![is_first_stage $inst]} {
+      lappend candidates $inst
+    }
+  }
+  return $candidates
+}
+
+for {set index 0} {$index < $clk_chains} {incr index} {
+  if {[llength [end_candidates [lindex $chains $index]]]} {
+    continue
+  }
+  lassign [centre_of [lindex [lindex $chains $index] end]] x1 y1
+  set best ""
+  foreach neighbour [list [expr {$index + 1}] [expr {$index - 1}]] {
+    if {$neighbour < 0 || $neighbour >= $clk_chains} {
+      continue
+    }
+    foreach inst [end_candidates [lindex $chains $neighbour]] {
+      lassign [centre_of $inst] x2 y2
+      set distance [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $inst $neighbour]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1014 "No flop in chain $index or its neighbours has a reset to end it."
+  }
+  lassign $best distance inst neighbour
+  set donor [lindex $chains $neighbour]
+  set position [lsearch -exact $donor $inst]
+  lset chains $neighbour [lreplace $donor $position $position]
+  lset chains $index [concat [lindex $chains $index] [list $inst]]
+  utl::info FLW 1046 "Chain $index ends on [$inst getName] from chain $neighbour,\
+    [format %.0f [to_um $distance]] um from its last flop."
+}
+
+set chains [lmap chain $chains {fix_ends $chain}]
 lappend chains [fix_ends [chain_order $hclk_flops $band]]
 
 # STITCHING
