@@ -366,7 +366,7 @@ signoff: routed-checks signoff-run views views-checks own-checks
 signoff-run: $(STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
-own-checks: clock-routed em scan-shift-final fourstate-final timing-paths exit-figures pictures
+own-checks: clock-routed em scan-shift-final fourstate-final timing-paths scan-enable-timing exit-figures pictures
 
 # Worst setup and hold paths of the sign-off run, by mode, corner and path group.
 .PHONY: timing-paths
@@ -380,6 +380,22 @@ clock-routed: $(STAMPS)/eco.done
 	CLOCK_REPORT_DB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT_SDC=$(SDC) FLOW_HOME=$(FLOW_HOME) \
 	  CLOCK_REPORT_SPEF="slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef" \
 	  openroad -exit -no_init -no_splash scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report_routed.txt
+
+# scan_en to every SCE pin in the shift mode, setup at slow and hold at fast, on the sign-off
+# run's parasitics. The planted fault holds scan_en by case analysis, so nothing is timed.
+.PHONY: scan-enable-timing
+SCAN_ENABLE_SPEF = slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+scan-enable-timing: $(STAMPS)/eco.done
+	SCAN_ENABLE_DB=$(ECO_RESULTS)/6_final.odb SCAN_ENABLE_SPEF="$(SCAN_ENABLE_SPEF)" \
+	  openroad -exit -no_init -no_splash scripts/scan_enable_timing.tcl 2>&1 | tee $(BUILD)/scan_enable_timing.txt
+	@mkdir -p $(BUILD)/faults
+	{ cat flow/constraints/louth_beq.shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } \
+	  > $(BUILD)/faults/scan_enable_held.sdc
+	SCAN_ENABLE_DB=$(ECO_RESULTS)/6_final.odb SCAN_ENABLE_SPEF="$(SCAN_ENABLE_SPEF)" \
+	  SCAN_ENABLE_SDC=$(BUILD)/faults/scan_enable_held.sdc \
+	  openroad -exit -no_init -no_splash scripts/scan_enable_timing.tcl > $(BUILD)/faults/scan_enable_held.log 2>&1; \
+	  test $$? -eq 1
+	grep "SCAN ENABLE ERROR: setup of .* SCE pins is not timed" $(BUILD)/faults/scan_enable_held.log
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, on the ECO database: a
 # copy of the configuration with them turned on and four times the patience. Not part of
