@@ -7,7 +7,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-TRUNK = re.compile(r"^(clk|clk_trunk_[0-9]+|clk_centre|clk_quarter_[a-z]+|clk_tap_[0-9]+)$")
+TRUNK = re.compile(r"^(clk|clk_trunk_[0-9]+|clk_centre|clk_quarter_[a-z]+(?:_[0-9]+)?|clk_tap_[0-9]+)$")
 TREE = re.compile(r"^clk_local_[0-9]+$")
 MARK_UM = 14
 GRID_LAYERS = ("Metal5", "TopMetal1")

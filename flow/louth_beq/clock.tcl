@@ -366,15 +366,25 @@ foreach item $tap_buffers {
   set name [expr {$y < $centre_y ? "south" : "north"}][expr {$x < $centre_x ? "west" : "east"}]
   dict lappend quarters $name $item
 }
+# A quarter with more than CTS_CLUSTER_SIZE tap buffers gets more quarter buffers, each at the
+# centre of a west-to-east share of its taps, so the depth of the tree stays the same.
 dict for {name items} $quarters {
-  if {[llength $items] > $cluster} {
-    utl::error FLW 978 "The $name quarter has [llength $items] tap buffers, more than $cluster."
+  set shares [expr {int(ceil(double([llength $items]) / $cluster))}]
+  set items [lsort -integer -index 1 $items]
+  for {set share 0} {$share < $shares} {incr share} {
+    set first [expr {$share * [llength $items] / $shares}]
+    set last [expr {($share + 1) * [llength $items] / $shares - 1}]
+    set group [lrange $items $first $last]
+    set suffix [expr {$share == 0 ? "" : "_$share"}]
+    lassign [centre_of $group] x y
+    set output [clock_net clk_quarter_$name$suffix]
+    lappend trunk [trunk_buffer clk_quarter_buffer_$name$suffix $centre $output $x $y]
+    foreach item $group {
+      [[lindex $item 0] findITerm A] connect $output
+    }
   }
-  lassign [centre_of $items] x y
-  set output [clock_net clk_quarter_$name]
-  lappend trunk [trunk_buffer clk_quarter_buffer_$name $centre $output $x $y]
-  foreach item $items {
-    [[lindex $item 0] findITerm A] connect $output
+  if {$shares > 1} {
+    utl::info FLW 978 "The $name quarter's [llength $items] tap buffers hang from $shares quarter buffers."
   }
 }
 
