@@ -112,8 +112,8 @@ Checks in every job
   ``CONFIG``.
 - Every AHB response follows the protocol: ERROR in two cycles, no wait state on IDLE or BUSY,
   ready and OKAY while the bus is idle. The wait states follow the interface note (none for a
-  job-register or ``STATUS`` write, one for a ``CTRL`` write or a register read, at most 40 for
-  a window read).
+  job-register or ``STATUS`` write, one for a ``CTRL`` write or a register read, three for a
+  result register read, at most 40 for a window read).
 
 Runs
 ----
@@ -173,7 +173,13 @@ Runs
        and ``CTRL`` keep their values, ``CORE_RESET`` and ``LOST`` are set and ``DONE`` is not,
        ``START`` and window reads get ERROR. An access in the first ``hclk`` cycle after the
        release is served, and ``START`` written as soon as ``CORE_RESET`` reads 0 gives a job
-       that matches its vectors.
+       that matches its vectors. Then three sweeps of ``rst_n`` in 1 ns steps. Against
+       ``STATUS`` read back to back, over two ``hclk`` periods in capture, sweep and drain of a
+       24-symbol job (81 tries), every read with ``BUSY`` 0 must show ``DONE`` or ``LOST``.
+       Across a window read of a non-zero tap (about 159 tries), the read must end with ERROR
+       or the stored word, and a result read while ``CORE_RESET`` is 1 with ERROR. Across a
+       result read after a ``len1`` job (79 tries, the three registers in turn), ERROR or the
+       stored word.
    * - ``ahb_reset``
      - ``len101`` (1 to 5 jobs)
      - ``hresetn`` in mid-job: registers return to their reset values, a ``CTRL`` write and
@@ -183,7 +189,10 @@ Runs
        job-register write at the first edge after the release, starts no job (``samp_ready``
        low for 250 cycles). ``hresetn`` 0 to 3 cycles after ``START`` either withdraws the
        request (no sample taken, ``BUSY`` and ``DONE`` read 0) or lets the job complete and
-       match its vectors.
+       match its vectors. Then ``hresetn`` in steps of an eighth of a ``clk`` period from one
+       period before to five after the edge at which job control copies the job (48 tries).
+       It must withdraw the request when it falls before the ``clk`` edge after the copy, and
+       otherwise let the job run to ``DONE`` and match its vectors.
 
 Every run has a watchdog. Each wait for the design is bounded by the job's expected length, a
 transfer that waits more than 2,000 ``hclk`` cycles stops the run, and a run still going past

@@ -383,21 +383,30 @@ module louth_beq_tb;
     access_call(ACCESS_VALUE);
   endtask
 
-  // Register reads and CTRL writes take one wait state, other register writes none. An
-  // ERROR adds its first cycle to a CTRL write and ends a window read at any point.
+  // Register reads and CTRL writes take one wait state, result reads three, other register
+  // writes none. An ERROR adds its first cycle to a CTRL write or a result read and ends a
+  // window read at any point.
   task automatic check_waits(input int index);
     int waits;
     bit ok;
+    bit result_read;
     if (!u_ahb.req_sel[index] || !u_ahb.req_trans[index][1]) return;
     waits = u_ahb.rsp_waits[index];
+    result_read = !u_ahb.req_write[index] && u_ahb.req_size[index] == 3'b010
+               && (u_ahb.req_addr[index] == MER_SIGNAL || u_ahb.req_addr[index] == MER_ERROR
+                   || u_ahb.req_addr[index] == CARRIER);
     if (u_ahb.rsp_error[index] && u_ahb.req_addr[index] >= WINDOW) begin
       ok = waits >= 1 && waits <= 40;
     end else if (u_ahb.rsp_error[index] && u_ahb.req_addr[index] == CTRL && u_ahb.req_write[index]) begin
       ok = waits == 1 || waits == 2;
+    end else if (u_ahb.rsp_error[index] && result_read) begin
+      ok = waits == 4;
     end else if (u_ahb.rsp_error[index]) begin
       ok = waits == 1;
     end else if (u_ahb.req_addr[index] >= WINDOW) begin
       ok = waits >= 1 && waits <= 40;
+    end else if (result_read) begin
+      ok = waits == 3;
     end else if (!u_ahb.req_write[index] || u_ahb.req_addr[index] == CTRL) begin
       ok = waits == 1;
     end else begin
@@ -1178,6 +1187,207 @@ module louth_beq_tb;
   endtask
 
   // CORE RESET
+  // The len101 samples cut to a one-sweep job of SHORT_SYMBOLS. Its soft decisions are not in
+  // any case file, so the sink only checks the stream rules.
+  localparam int SHORT_SYMBOLS = 24;
+
+  task automatic short_job_setup();
+    load_case("len101");
+    job_words[0] = 33'(SHORT_SYMBOLS - 1);
+    job_words[1] = {3'b0, job_words[1][31:2], 2'b00};
+    symbols = SHORT_SYMBOLS;
+    sweeps = 1;
+    snapshots = 0;
+    configure_job();
+    write_reg(CTRL, 32'h0);
+    irq_enable_shadow = 1'b0;
+    u_sink.compare = 1'b0;
+  endtask
+
+  function automatic string phase_name(input int phase);
+    case (phase)
+      0: return "capture";
+      1: return "sweep";
+      default: return "drain";
+    endcase
+  endfunction
+
+  // Starts a short job and, once it has reached the phase, reads STATUS back to back from the
+  // hclk edge E until LOST shows, with rst_n asserted at E + offset. Every read with BUSY 0
+  // must show DONE or LOST.
+  task automatic status_try(input int phase, input real offset);
+    logic [31:0] value;
+    int limit;
+    int last;
+
+    watchdog_set(200000.0);
+    u_source.arm(2 * symbols);
+    u_sink.arm(symbols);
+    u_source.open = 1'b1;
+    write_reg(CTRL, START);
+
+    limit = job_limit_hclk() * 2;
+    case (phase)
+      0: begin
+        for (int i = 0; u_source.sent < 8; i++) begin
+          @(posedge clk);
+          if (i > limit) fail_now("capture did not start");
+        end
+      end
+      1: begin
+        for (int i = 0; !capture_done; i++) begin
+          @(posedge clk);
+          if (i > limit) fail_now("capture did not end");
+        end
+        repeat (symbols * slot_cycles / 2) @(posedge clk);
+      end
+      default: begin
+        for (int i = 0; u_sink.received < 4; i++) begin
+          @(posedge clk);
+          if (i > limit) fail_now("drain did not start");
+        end
+      end
+    endcase
+
+    @(negedge hclk);
+    fork
+      begin
+        u_ahb.clear();
+        u_ahb.poll_after(STATUS, LOST, LOST, 40);
+        u_ahb.run();
+      end
+      begin
+        @(posedge hclk);
+        #(offset);
+        core_reset_assert();
+      end
+    join
+
+    foreach (u_ahb.poll_data[i]) begin
+      value = u_ahb.poll_data[i];
+      if (u_ahb.poll_error[i]) begin
+        error($sformatf("STATUS read %0d got ERROR, rst_n %.2f ns after an hclk edge in the %s", i,
+                        offset - HCLK_PERIOD, phase_name(phase)));
+      end else if (!(value & BUSY) && !(value & (DONE | LOST))) begin
+        error($sformatf("STATUS read %0d = %h, BUSY 0 without DONE or LOST, rst_n %.2f ns after an hclk edge in the %s",
+                        i, value, offset - HCLK_PERIOD, phase_name(phase)));
+      end
+    end
+    last = u_ahb.poll_data.size() - 1;
+    if (!(u_ahb.poll_data[last] & LOST)) begin
+      error($sformatf("no LOST in %0d STATUS reads after rst_n in the %s", last + 1, phase_name(phase)));
+    end
+
+    repeat (20) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_status(CORE_RESET | BUSY, 32'h0, 20, "the core back from reset");
+    expect_reg(STATUS, LOST);
+    write_reg(STATUS, LOST);
+  endtask
+
+  // rst_n in 1 ns steps over two hclk periods, so against both edges of a STATUS read. The
+  // offsets here and in the read sweeps end in .25 ns so that rst_n never falls on an hclk edge.
+  task automatic core_reset_status();
+    int tries;
+
+    tries = 0;
+    short_job_setup();
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int step = 0; step < 27; step++) begin
+        status_try(phase, HCLK_PERIOD + 0.25 + real'(step));
+        tries++;
+      end
+    end
+    expect_reg(STATUS, 32'h0);
+    u_sink.compare = 1'b1;
+    $display("STATUS read back to back against %0d core resets in capture, sweep and drain", tries);
+  endtask
+
+  // Reads addr with its address phase driven just after an hclk edge and asserts rst_n offset
+  // after the next edge, which ends the address phase. The read must end with ERROR or return
+  // stored. The core reset is released once CORE_RESET has been seen.
+  task automatic reset_during_read(input logic [12:0] addr, input logic [31:0] stored, input real offset,
+                                   inout int refused);
+    logic [31:0] data;
+
+    watchdog_set(100000.0);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    fork
+      begin
+        u_ahb.clear();
+        u_ahb.add_read(addr);
+        u_ahb.run(1'b1);
+      end
+      begin
+        #(HCLK_PERIOD - DRIVE_DELAY + offset);
+        core_reset_assert();
+      end
+    join
+    if (u_ahb.rsp_error[0]) begin
+      refused++;
+    end else if (u_ahb.rsp_data[0] !== stored) begin
+      error($sformatf("read %h met by rst_n %.2f ns after its address phase = %h with OKAY, expected %h or ERROR",
+                      addr, offset, u_ahb.rsp_data[0], stored));
+    end
+    expect_response(0, u_ahb.rsp_error[0], $sformatf("read %h met by rst_n", addr));
+
+    wait_status(CORE_RESET, CORE_RESET, 10, "CORE_RESET");
+    read_reg(MER_SIGNAL, data, 1'b1);
+    repeat (10) @(posedge clk);
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
+    wait_status(CORE_RESET | BUSY, 32'h0, 20, "the core back from reset");
+    expect_reg(STATUS, 32'h0);
+  endtask
+
+  // A window word swept in 1 ns steps over its whole read, then the result registers after
+  // a finished job, 1 ns apart and taking the three registers in turn.
+  task automatic core_reset_reads();
+    int tap;
+    int tries;
+    int refused;
+    int waits;
+    int index;
+    logic [12:0] addr;
+    logic [31:0] stored;
+    real span;
+
+    run_job("ideal");
+    tap = 2;
+    while (tap < 23 && snapshot_words[tap][31:0] == 32'h0) tap++;
+    stored = snapshot_words[tap][31:0];
+    if (stored == 32'h0) fail_now("snapshot 0 of ideal holds no non-zero tap");
+    addr = window_addr(0, tap);
+    u_ahb.clear();
+    u_ahb.add_read(addr);
+    u_ahb.run();
+    expect_read(0, stored, 32'hFFFF_FFFF, "window word before the core resets");
+    waits = u_ahb.rsp_waits[0];
+    span = real'(waits + 4) * HCLK_PERIOD;
+    tries = 0;
+    refused = 0;
+    for (real offset = -11.75; offset < span; offset += 1.0) begin
+      reset_during_read(addr, stored, offset, refused);
+      expect_reg(addr, stored);
+      tries++;
+    end
+    $display("window read of snapshot 0 tap %0d (%0d wait states) met by rst_n at %0d offsets up to %.2f ns: %0d ERROR",
+             tap, waits, tries, span, refused);
+
+    tries = 0;
+    refused = 0;
+    for (real offset = -11.75; offset < 5.0 * HCLK_PERIOD; offset += 1.0) begin
+      index = tries % 3;
+      run_job("len1");
+      if (result_words[index][31:0] == 32'h0) fail_now($sformatf("len1 gives a zero %s", result_name(index)));
+      reset_during_read(RESULT_ADDR[index], result_words[index][31:0], offset, refused);
+      tries++;
+    end
+    $display("result reads met by rst_n at %0d offsets: %0d ERROR", tries, refused);
+  endtask
+
   task automatic test_core_reset();
     int limit;
 
@@ -1226,6 +1436,10 @@ module louth_beq_tb;
     u_sink.arm(symbols);
     start_job();
     finish_job();
+
+    // rst_n swept against STATUS reads and against window and result reads
+    core_reset_status();
+    core_reset_reads();
   endtask
 
   // AHB RESET
@@ -1291,6 +1505,80 @@ module louth_beq_tb;
     repeat (250) @(posedge clk);
     if (u_source.sent != 0) error("a sample was taken after hresetn while idle");
     u_source.stop();
+  endtask
+
+  // hresetn in steps of an eighth of a clk period, from about one period before the copy edge
+  // to two periods after the start check. The request rises at the edge that ends the CTRL wait
+  // state, and the copy is made three clk edges later (two synchronizer flops, then job
+  // control). The link reset clears the request at the second clk edge after hresetn, so the
+  // request must be withdrawn when hresetn falls before the clk edge after the copy, and the
+  // job must run when it falls after that edge.
+  task automatic ahb_reset_start_sweep();
+    real offset;
+    real request_edge;
+    real copy_edge;
+    int taken;
+    int withdrawn;
+    logic [31:0] status;
+
+    taken = 0;
+    withdrawn = 0;
+    for (int step = 0; step < 48; step++) begin
+      offset = (real'(step) + 0.5) * clk_period / 8.0 - clk_period;
+      prepare_job("len1", 1'b0);
+      u_source.open = 1'b1;
+      @(posedge hclk);
+      request_edge = $realtime + 2.0 * HCLK_PERIOD;
+      #(DRIVE_DELAY);
+      fork
+        begin
+          u_ahb.clear();
+          u_ahb.add_write(CTRL, START);
+          u_ahb.run(1'b1);
+        end
+        begin
+          #(request_edge - $realtime);
+          @(posedge clk);
+          if ($realtime == request_edge) @(posedge clk);
+          copy_edge = $realtime + 2.0 * clk_period;
+          #(copy_edge + offset - $realtime);
+          hresetn = 1'b0;
+          irq_enable_shadow = 1'b0;
+          done_shadow = 1'b0;
+        end
+      join
+      expect_response(0, 1'b0, "START before hresetn");
+      ahb_reset_release();
+      repeat (4) @(posedge hclk);
+      read_reg(STATUS, status);
+
+      if ((status & BUSY) != 0 && offset < clk_period) begin
+        error($sformatf("hresetn %.2f ns after the copy edge did not withdraw the start request", offset));
+      end
+      if ((status & BUSY) == 0 && offset > clk_period) begin
+        error($sformatf("hresetn %.2f ns after the copy edge withdrew the start request", offset));
+      end
+
+      if (status & BUSY) begin
+        taken++;
+        finish_job();
+      end else begin
+        withdrawn++;
+        if (status !== 32'h0) error($sformatf("STATUS = %h after hresetn withdrew the start request", status));
+        for (int i = 0; i < 300; i++) begin
+          @(negedge clk);
+          if (samp_ready) begin
+            error($sformatf("samp_ready high after hresetn %.2f ns from the copy edge withdrew the start", offset));
+            break;
+          end
+        end
+        if (u_source.sent != 0) error("a sample was taken after the START was withdrawn");
+        expect_reg(STATUS, 32'h0);
+        u_source.stop();
+        u_sink.stop();
+      end
+    end
+    $display("hresetn around the start check: %0d jobs taken, %0d requests withdrawn", taken, withdrawn);
   endtask
 
   task automatic test_ahb_reset();
@@ -1374,6 +1662,9 @@ module louth_beq_tb;
         u_sink.stop();
       end
     end
+
+    // hresetn swept around the copy and the start check
+    ahb_reset_start_sweep();
   endtask
 
   // MAIN

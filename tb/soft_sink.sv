@@ -21,6 +21,7 @@ module soft_sink (
   int          received;
   bit          armed;
   bit          stalls;
+  bit          compare;             // judge each beat against the expected file
   int          stall_left;
   logic [31:0] random_state;
   longint      cycle;
@@ -40,6 +41,7 @@ module soft_sink (
     received = 0;
     armed = 1'b0;
     stalls = 1'b0;
+    compare = 1'b1;
     stall_left = 0;
     random_state = 32'h9E37_79B9;
     cycle = 0;
@@ -125,7 +127,7 @@ module soft_sink (
       // BEAT
       if (soft_valid && soft_ready && armed && received < count) begin
         taken[received] = soft_data;
-        if (soft_data !== expected[received][31:0] || soft_last !== (received == count - 1)) begin
+        if (compare && (soft_data !== expected[received][31:0] || soft_last !== (received == count - 1))) begin
           mismatches++;
           errors++;
           if (mismatches <= REPORT_LIMIT) begin
