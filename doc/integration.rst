@@ -251,7 +251,9 @@ Every input is assumed to be driven by an ``sg13g2_buf_4``, and every minimum de
 ``rst_n`` is asynchronous and released inside the block through a synchronizer, with its
 spread bounded to one ``clk`` period. ``hresetn`` is timed as an ``hclk`` input, because the
 fabric releases it on an ``hclk`` edge. The mode is set by ``scan_en`` and ``test_mode``: both
-0 in function, both 1 in scan shift.
+0 in function, both 1 in scan shift. The shift mode holds only ``test_mode``, so the switch of
+``scan_en`` to every scan-enable pin and clock-gate test enable is timed there against its
+16 ns budget, beside the shift and capture paths.
 
 .. list-table::
    :header-rows: 1
@@ -500,9 +502,6 @@ Open items
   exit figures), which the locked goal accepts through the requirement's formula.
 - 256-QAM does not converge blind on the strong late echoes of the design review's first case
   (``runs/model_study.rst``), so the backward-sweep benefit is shown on 16- and 64-QAM only.
-- The locked limits plan 64,000 cells where the requirements estimate about 32,000, and
-  signoff-8 counts 35,713 logic cells. This only loosens the size bar and fails nothing, so it
-  has no pending row.
 
 Hand-off views
 --------------

@@ -149,6 +149,9 @@ All signal inputs and outputs are registered inside the block unless the table s
      -
      - Scan chain outputs, tied low in the RTL until scan insertion
 
+The crossings need a ``clk`` period below two ``hclk`` periods and an ``hclk`` period below
+two ``clk`` periods.
+
 Streams
 -------
 
@@ -214,7 +217,8 @@ Registers sit at 0x0000 to 0x0FFF and the snapshot window at 0x1000 to 0x1FFF.
      - 0x1
      - [0] ``BUSY``. [1] ``DONE``, write 1 to clear. [2] ``CORE_RESET``: the core domain is
        in reset. [3] ``LOST``: a job, or a start request not yet taken by the core, was lost
-       to a core reset, write 1 to clear
+       to a core reset, write 1 to clear. ``DONE`` and ``LOST`` stay set until written 1.
+       ``START`` does not clear them
    * - 0x00C
      - ``CONFIG``
      - RO
@@ -273,8 +277,9 @@ Bus responses
 
 ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq`` are driven from flops. IDLE and
 BUSY transfers get a zero-wait OKAY. A write to a job register or to ``STATUS`` completes
-without wait states. A write to ``CTRL`` and every register read take one wait state, so a
-read always returns the value written by a preceding transfer. A window read takes about 8 to
+without wait states. A write to ``CTRL`` and every register read take one wait state, except
+a read of ``MER_SIGNAL``, ``MER_ERROR`` or ``CARRIER``, which takes three. A read always
+returns the value written by a preceding transfer. A window read takes about 8 to
 10 wait states while the snapshot port is free, and up to 8 more while the core writes a
 snapshot. An ERROR is the two-cycle response: ``ahb_hreadyout`` low with ``ahb_hresp`` high,
 then both high. A refused access and a failed one change nothing. A master must accept any
@@ -305,7 +310,8 @@ A job is started by writing ``CTRL.START`` = 1 while ``STATUS.BUSY`` is 0 and
 ``STATUS.CORE_RESET`` is 0. The core copies the job registers when it sees the request,
 captures 2N samples, runs the sweeps, drains N soft decisions and then reports the end of the
 job. ``STATUS.DONE`` is then set and ``irq`` is raised if ``CTRL.IRQ_EN`` is 1. The results
-and the snapshots stay valid until the next job starts.
+and the snapshots stay valid until the next job starts, and the results until a core reset
+(see Resets).
 
 ``STATUS.BUSY`` is 1 from the write of ``START`` until the core reports the end of the job,
 including the copy of the job registers. It is also 1 at the first two rising edges of ``hclk``
@@ -325,7 +331,7 @@ Requests that meet
      - ERROR response, the running job is unchanged
    * - A job register written while ``BUSY`` is 1
      - ERROR response, the register and the running job are unchanged
-   * - ``START`` or a window read while ``CORE_RESET`` is 1
+   * - ``START``, a window read or a result read while ``CORE_RESET`` is 1
      - ERROR response
    * - Job registers and ``CTRL`` written while idle
      - OKAY, the write takes effect at once
@@ -335,10 +341,15 @@ Requests that meet
      - OKAY after wait states, old or new snapshot (order free)
    * - ``STATUS`` written with ``DONE`` = 1 in the cycle the job ends
      - The end of the job wins, ``DONE`` stays 1
+   * - ``STATUS`` written with ``LOST`` = 1 in the cycle ``LOST`` is set
+     - ``LOST`` stays 1
    * - ``CTRL`` written with ``START`` = 0 while ``BUSY`` is 1
      - OKAY, ``IRQ_EN`` takes the written value
    * - A window read while the core domain enters reset
-     - ERROR response
+     - ERROR response, or OKAY with the word stored before the reset
+   * - A result read while the core domain enters reset
+     - ERROR response when ``CORE_RESET`` reads 1 in one of its wait states, otherwise OKAY
+       with the word taken before the reset
    * - A core reset within a few cycles of the end of a job
      - ``DONE``, ``LOST`` or both are set (order free), never neither
    * - ``hresetn`` asserted while a start request waits
@@ -354,16 +365,19 @@ Resets
 ------
 
 ``rst_n`` resets the core domain alone. The job is lost, ``samp_ready`` and ``soft_valid`` go
-low at once and stay low, and the AHB registers keep their contents. While the core domain is
-in reset, and for the synchronizer's cycles after it, ``STATUS.CORE_RESET`` reads 1, and a
-``START`` write or a window read gets an ERROR response. Other AHB accesses are served as
-usual. If a job was running, or a start request was waiting, ``STATUS.LOST`` is set and
-``STATUS.DONE`` is not. ``START`` may be written in the first transfer that sees
+low at once and stay low. ``CTRL``, the job registers and the flags of ``STATUS`` keep their
+contents. The result registers are core-domain flops, so they are cleared and
+``MER_SIGNAL``, ``MER_ERROR`` and ``CARRIER`` read 0 until the next job ends. The snapshots
+keep their contents. While the core domain is in reset, and for the synchronizer's cycles
+after it, ``STATUS.CORE_RESET`` reads 1, and a ``START`` write, a window read or a result
+read gets an ERROR response. Other AHB accesses are served as usual. If a job was running, or a start request was waiting, ``STATUS.LOST`` is
+set and ``STATUS.DONE`` is not. ``START`` may be written in the first transfer that sees
 ``CORE_RESET`` = 0. After the release the first sample of a new job may be offered in the
 first cycle that ``samp_ready`` is high.
 
-``hresetn`` resets the AHB domain alone. Every register returns to its reset value, and a
-transfer in the first ``hclk`` cycle after the release is taken as usual. A job that is running
+``hresetn`` resets the AHB domain alone. Every AHB register returns to its reset value, and a
+transfer in the first ``hclk`` cycle after the release is taken as usual. The results and the
+snapshots are held in the core domain and keep their contents. A job that is running
 continues with the configuration it copied, and its ``DONE`` is reported after the release. A
 start request that the core has not yet accepted is withdrawn, so no job starts from it. The
 core accepts a request three core cycles after it copies the job registers. The ``DONE`` of a

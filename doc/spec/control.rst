@@ -137,20 +137,28 @@ BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrd
    * - Write to ``CTRL``
      - 1
      - OKAY, or ERROR when ``START`` = 1 while ``BUSY`` or ``CORE_RESET`` is 1
-   * - Register read
+   * - Register read, other than a result register
      - 1
      - OKAY
+   * - Result register read (``MER_SIGNAL``, ``MER_ERROR``, ``CARRIER``)
+     - 3
+     - OKAY, or ERROR when ``CORE_RESET`` is 1 in one of the wait states
    * - Window read
      - about 8 to 10, up to 8 more while a snapshot is written
-     - OKAY, or ERROR when the core domain enters reset during the read
+     - OKAY, or ERROR when ``CORE_RESET`` is 1 during the read
    * - Any access that is refused at its address phase
      - 1
      - ERROR
 
 ``CTRL`` takes a wait state because only its write data says whether ``START`` is set. A
 write of ``CTRL`` with ``START`` = 0 is accepted while busy and changes ``IRQ_EN`` only. Every
-read takes one wait state, so a read that follows a write in the pipeline always sees the new
-value.
+read takes at least one wait state, so a read that follows a write in the pipeline always sees
+the new value.
+
+A result register is taken at the end of the first wait state and the transfer ends two
+cycles later. The core reset clears the results asynchronously, and it reaches the
+``CORE_RESET`` register at most one ``hclk`` cycle later, so a word that was cleared or half
+cleared when it was taken always meets ``CORE_RESET`` = 1 before the end and gets ERROR.
 
 The address phase refuses, with the two-cycle ERROR response, a size other than a word, an
 unaligned address, an unmapped register, a write to a read-only register or to the window, a
@@ -182,7 +190,8 @@ Crossings
      - (is the core reset)
    * - ``hresetn``
      - pin, clk
-     - ``beq_reset_sync``, gives the link reset of the core ends of the handshakes
+     - ``beq_reset_sync`` without asynchronous assertion (two flops), gives the link reset of
+       the core ends of the handshakes
      - (is the link reset)
    * - core reset
      - clk, hclk
@@ -206,7 +215,8 @@ Crossings
      - ``hresetn``, 0
    * - Result registers
      - clk, hclk
-     - Qualified, sampled only while ``BUSY`` and ``CORE_RESET`` are 0
+     - Qualified, sampled only while ``BUSY`` and ``CORE_RESET`` are 0, and the read fails if
+       ``CORE_RESET`` rises before it ends
      - none
    * - Window request and address
      - hclk, clk
@@ -214,11 +224,14 @@ Crossings
      - link reset, 0
    * - Window acknowledge and data
      - clk, hclk
-     - ``beq_sync`` on the acknowledge, data qualified by it
+     - ``beq_sync`` on the acknowledge, data qualified by it. The data register has no reset
      - ``hresetn``, 0
 
 The link reset is the core reset AND the synchronized ``hresetn``, so the core ends of the
-start and window handshakes clear when either domain is in reset. The AHB ends clear on
+start and window handshakes clear when either domain is in reset. The ``hresetn`` copy is
+asserted and released on ``clk`` edges, two cycles after the pin. Job control and the memory
+ports' window registers load from the core ends but are cleared by the core reset alone, so an
+AHB reset must never change those ends between ``clk`` edges. The AHB ends clear on
 ``hresetn`` and, for the start and window requests, as soon as ``CORE_RESET`` is seen. The
 paths into the first stage of each synchronizer and the asynchronous assertion of each reset
 synchronizer are timing exceptions. The
@@ -231,16 +244,23 @@ Reset of each domain alone
 
 Core reset alone (``rst_n``):
 
-- Every core-domain flop is cleared at once. ``samp_ready`` and ``soft_valid`` go low
-  asynchronously and stay low until a new job captures or drains. The job is lost.
+- Every core-domain flop except the window data register is cleared at once. ``samp_ready``
+  and ``soft_valid`` go low asynchronously and stay low until a new job captures or drains.
+  The job is lost. The results are cleared with the core, so ``MER_SIGNAL``, ``MER_ERROR``
+  and ``CARRIER`` read 0 afterwards. The snapshot memories keep their contents.
 - ``CORE_RESET`` is registered from an asynchronously asserted synchronizer, so it reads 1 no
   later than the synchronized busy falls. A running job or a pending request then sets
   ``LOST`` and not ``DONE``, and a pending request is withdrawn. The core reset can only
   lower the done level, so it never sets ``DONE``. When the reset meets the end of a job,
   ``DONE``, ``LOST`` or both are set. A done level that has been high for the four cycles
   before busy falls is always seen, and a reset before busy falls always sets ``LOST``.
-- The AHB registers keep their contents. ``START`` and window reads get ERROR while
-  ``CORE_RESET`` is 1, and a window read in progress ends with ERROR.
+  ``BUSY`` stays 1 for the cycle in which a fall of the synchronized busy under
+  ``CORE_RESET`` has not yet set ``LOST``, so ``BUSY`` never reads 0 before that ``LOST``.
+- The AHB-domain registers keep their contents. ``START``, window reads and result reads get ERROR
+  while ``CORE_RESET`` is 1. A result read in progress ends with ERROR, or with OKAY and the
+  word taken before the reset when ``CORE_RESET`` rises after its last wait state began. A
+  window read in progress ends with ERROR, or with OKAY and the word read before the reset,
+  because the window data register has no reset.
 - After the release job control ignores requests for eight core cycles. The AHB side has
   withdrawn any stale request by then, because it clears the request within three hclk cycles
   (40 ns) of the reset and the core sees it two cycles later, while the eight cycles and the
@@ -256,8 +276,9 @@ AHB reset alone (``hresetn``):
   note). After that ``BUSY`` shows the core again.
 - For the first three cycles the done edge detector takes the current done level and reports
   no edge, and a fall of busy sets no ``LOST``.
-- The link reset clears the core ends of the handshakes. A request that job control has not
-  yet checked (step 3 of the job flow) is withdrawn and nothing starts. A job that has passed
+- The link reset clears the core ends of the handshakes at the second ``clk`` edge after
+  ``hresetn`` falls. A request that job control has not yet checked (step 3 of the job flow)
+  is withdrawn and nothing starts. A job that has passed
   the check runs to its end with the configuration it copied. Its end waits until the AHB
   domain has been out of reset for eight core cycles, so its ``DONE`` is always reported.
   Only a job that ends within about four hclk cycles before ``hresetn`` is asserted can lose

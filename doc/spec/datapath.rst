@@ -184,7 +184,7 @@ component. On the first sweep it is the constant-modulus error
 
 where R2 is ``JOB_CMA`` in units of 2\ :sup:`8` z units squared. D fits 13 bits without
 saturation. R2 is E|a|\ :sup:`4` / E|a|\ :sup:`2` / 256 over the constellation in z units,
-for example 13,517 for 16-QAM at g = 8 and 3,795 for 256-QAM at g = 6. Because the error scale is
+for example 3,379 for 16-QAM at g = 8 and 3,795 for 256-QAM at g = 6. Because the error scale is
 fixed in z units, the constant-modulus step sizes depend on the grid shift. The slicer decision
 d is formed on every sweep, for the decision line, the MER and the soft output.
 
@@ -201,7 +201,7 @@ Power level. The grid-unit power is p = min(floor(P / 2\ :sup:`2g`), 1023). The 
 points (a, b), with a and b odd and below L, have K distinct powers a\ :sup:`2` +
 b\ :sup:`2` (K = 3, 9 and 32). Level j covers p from t\ :sub:`j-1` up to t\ :sub:`j` - 1, where
 t\ :sub:`j` is the mean of powers j and j+1, t\ :sub:`-1` = 0, and the last threshold lies half
-the last gap above the largest power (22, 106 and 478). A symbol with p at or above it has no
+the last gap above the largest power (22, 110 and 478). A symbol with p at or above it has no
 candidates.
 
 Candidates. Level j lists its points (at most four) by increasing a, each with its angle
