@@ -74,6 +74,12 @@ modes = ["func"]
 reason = "the AHB side sees a copy of the core reset, asserted at once and released through a synchronizer on hclk, so CORE_RESET reads 1 before core busy falls"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset synchronizers are bypassed, so the tester drives rst_n and hresetn straight to the registers they reset, and holds them steady while the clocks run"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.job_last_symbol", "u_ahb_slave.job_sweeps_m1", "u_ahb_slave.job_qam", "u_ahb_slave.job_grid_shift", "u_ahb_slave.job_sample_shift", "u_ahb_slave.job_cma_r2", "u_ahb_slave.job_mu_f_cma", "u_ahb_slave.job_mu_b_cma", "u_ahb_slave.job_mu_f_dd", "u_ahb_slave.job_mu_b_dd", "u_ahb_slave.job_loop_kp", "u_ahb_slave.job_loop_ki"]
 reason = "the job registers are held while a start request waits (writes then get ERROR) and are copied on the rise of the synchronized request"
