@@ -63,17 +63,41 @@ puts "corner $corner: $sdc_file, parasitics from $spef"
 # Every scan flop and clock gate takes scan_en at SCE, through the buffer tree alone.
 set enable_pins [get_pins -quiet -hierarchical -filter "lib_pin_name == SCE"]
 set reached [dict create]
-foreach pin [get_pins -quiet [all_fanout -from [get_ports scan_en] -endpoints_only -flat]] {
-  dict set reached [get_full_name $pin] 1
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set seen [dict create]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCE"} {
+      dict set reached "[$inst getName]/SCE" 1
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
 }
 set flops 0
 set gates 0
 set outside {}
 foreach pin $enable_pins {
-  if {![dict exists $reached [get_full_name $pin]]} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {![dict exists $reached "[$inst getName]/SCE"]} {
     lappend outside [get_full_name $pin]
   }
-  if {[string match "sg13g2_*lgcp*" [get_property [get_property $pin cell] ref_name]]} {
+  if {[string match "sg13g2_*lgcp*" [[$inst getMaster] getName]]} {
     incr gates
   } else {
     incr flops

@@ -308,7 +308,10 @@ paths of eco-1 keep 0.45 ns or more of slack (see Read registers).
 
 The constraints are ``flow/constraints/louth_beq.func.sdc`` and
 ``flow/constraints/louth_beq.shift.sdc``. Both clocks have 0.25 ns setup and 0.05 ns hold
-uncertainty, and every cell and net has a 5% early and late derate.
+uncertainty, and every cell and net has a 5% early and late derate. The functional mode holds
+``scan_en`` and ``test_mode`` at 0. The shift mode holds ``test_mode`` at 1 and leaves
+``scan_en`` free, so its paths to the scan-enable pins of the flops and clock gates are timed
+there, beside the shift and capture paths.
 
 .. list-table::
    :header-rows: 1
@@ -356,8 +359,8 @@ Crossings and resets are bounded, never cut:
   clock to pass its second stage, so data that arrives within 8.0 ns, less than the shorter
   period of 8.474 ns, is settled before it is used.
 - ``hresetn`` is an ``hclk`` input with recovery and removal checks, since the fabric
-  releases it on an ``hclk`` edge. Its copy into the core domain passes a reset
-  synchronizer and is bounded like a crossing, counted after its input budget.
+  releases it on an ``hclk`` edge. Its copy into the core domain passes a two-flop
+  synchronizer on ``clk`` and is bounded like a crossing, counted after its input budget.
 - ``rst_n`` has no clock. It asserts the core registers asynchronously and is released
   through a synchronizer, so its spread is bounded to one ``clk`` period and it has no hold
   check. In shift the synchronizers are bypassed and ``rst_n`` reaches every core register,

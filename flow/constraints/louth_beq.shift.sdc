@@ -48,6 +48,11 @@ set_input_delay {*}$clk_outside -min 0.0 $clk_inputs
 set_output_delay {*}$clk_outside -max $clk_budget $clk_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
 
+# scan_en also reaches the 159 scan-enable pins of chain 7, so it has the same budget against
+# hclk.
+set_input_delay {*}$hclk_outside -max $hclk_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0.0 -add_delay [get_ports scan_en]
+
 # AHB-CLOCK PORTS
 # hresetn keeps its recovery and removal checks against hclk, as in the functional mode.
 set hclk_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn scan_in[7]}]
@@ -80,3 +85,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # clk. That path crosses into clk after the port's own hclk budget, so it gets the crossing
 # bound on top of that budget.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {$hclk_budget + $crossing_bound}]
+# scan_en reaches both chains' scan-enable pins and is launched against both clocks, so half
+# of its paths cross. Both shift clocks come from the tester's one clock, so every switch is
+# bounded to the shift period from its launching edge, budget included, in place of the
+# functional crossing bound. The hold checks of the paths within a clock stay.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk] $clk_period
