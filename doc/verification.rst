@@ -216,45 +216,49 @@ passed the same runs at 36 cycles a symbol.
      - Wall time (s)
    * - ``workload``
      - pass
-     - 0.8
+     - 0.5
    * - ``qam256``
      - pass
-     - 0.7
+     - 0.5
    * - ``echo16``
      - pass
-     - 0.8
+     - 0.4
    * - ``echo64``
      - pass
-     - 0.9
+     - 0.4
    * - ``saturate``
      - pass
-     - 1.0
+     - 0.4
    * - ``freqoffset``
      - pass
-     - 0.8
+     - 0.4
    * - ``ideal``
      - pass
      - 0.1
    * - ``lengths``
      - pass
-     - 1.9
+     - 1.6
    * - ``stalls``
      - pass
-     - 0.3
+     - 0.2
    * - ``ahb``
      - pass
-     - 1.8
+     - 1.1
    * - ``core_reset``
      - pass
-     - 0.5
+     - 1.2
    * - ``ahb_reset``
      - pass
-     - 0.4
+     - 0.8
 
-The wall times are from the sign-off's own bench build (``-O1``, one thread a run) on a shared
-machine, 10.0 s in all. Under heavier load on the same machine they came to about 15 s.
-In ``ahb_reset`` the request was withdrawn for a reset 0 to 2 cycles after ``START`` and taken
-by the core at 3 cycles, so both outcomes were exercised.
+The wall times are from the sign-off's own bench build (``-O1``, one thread a run) in
+signoff-9, 28 s for the check in all, beside other runs on the same machine. In ``ahb_reset``
+the request was withdrawn for a reset 0 and 1 cycles after ``START`` and taken by the core at
+2 and 3 cycles, and the sweep around the start check took 32 jobs and withdrew 16 requests, so
+both outcomes were exercised. Two checks of the reset crossings need to reach inside the
+design (core busy forced low ahead of the core reset, and the synchronized start request and
+``link_ready`` watched for changes between ``clk`` edges), so they ran only in a scratch copy of
+the testbench that is not kept (``runs/signoff.rst``).
 
 Before the RTL existed the bench was run against a stand-in of the ports that is not kept in
 the repository. A soft word changed in the stand-in gave ``BENCH FAIL`` with its ``MISMATCH``

@@ -498,6 +498,47 @@ the two trunk nets that the route repair routes again round their diodes (``runs
 The Metal2 and Metal3 wire of depths 7 and 8 is on nets that drive sinks only, which the
 trunk rule does not cover.
 
+The reset-crossing mend (route-15, commit 41184b7) changed the netlist, and the clock stage
+met two new cases on its placement:
+
+- The window data register lost its reset, and the west stripe of 651 ``clk`` flops then had
+  no flop with a reset to end its scan chain (``FLW-1014``). A chain without one now takes the
+  reset flop of a neighbouring stripe nearest to its own last flop. Chain 0 ends on
+  ``u_memory_ports.capture_select[0]`` from chain 1, 547 um from its last flop (``FLW-1046``).
+- The north-west quarter received nine tap buffers, one more than a quarter buffer drives
+  (``FLW-0978`` stopped the stage). Such a quarter now gets as many quarter buffers as it
+  needs, each at the centre of a west-to-east share of its taps and driven by the centre
+  buffer, so every sink keeps the same depth. The north-west quarter has two.
+
+``scan_en`` is still freed ahead of ``repair_design`` and for the hold repair, with its setup
+cut in the flow. Sign-off now times it in the shift mode against its port budget (the shift SDC
+no longer holds it), so that cut is covered there: +11.703 ns of setup at slow and +0.375 ns of
+hold at fast on the 4,805 scan-enable pins (``make scan-enable-timing``, route-15).
+
+.. list-table:: ``clk`` on route-15, the clock stage's estimate against the clock report on the
+   sign-off run's parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Clock stage (estimate)
+     - Extracted (signoff-9)
+   * - Skew at slow (ns)
+     - 0.260
+     - 0.311
+   * - Skew at fast (ns)
+     - 0.110
+     - 0.132
+   * - Insertion at slow (ns)
+     - 1.960
+     - 1.972
+   * - Sinks, clock gates
+     - 4,565, 89
+     - 4,565, 89
+
+The skew and insertion targets are met. The estimate is 0.051 ns short of the extraction at
+slow, 0.001 ns outside the 0.05 ns aimed at, and 0.022 ns at fast. We did not look into which
+branch moved.
+
 Not checked
 -----------
 

@@ -138,6 +138,15 @@ in 168 s at 8 threads. The figures are again those of eco-1, bit for bit:
    netlist: MER 26.83 dB (signal 054a6000, error 0002cf51)
    EXIT FIGURES PASS
 
+Route-15
+--------
+
+Both ``make -k signoff`` of route-15 ran the script on its ECO netlist, the first in 123 s
+and the second (commit 41184b7) in 18 s at 8 threads. Both gave the same figures: 60 cycles a symbol on the RTL and the netlist,
+61,585 cycles from the last sample to the first soft decision, and MER 26.83 dB with the
+accumulators 054a6000 and 0002cf51 on both. The bench's result reads now take three wait
+states, which changes no figure here.
+
 Planted fault
 -------------
 

@@ -877,3 +877,18 @@ stops with ``DRT-1231`` (no access point) on the same 51 signal pins (``_75515_/
 ``u_drain.fifo_data[0][6]``'s ``SCD`` and others), none of them on a trunk net. The first
 trunk pass of the stage meets no such error. Why the router finds no access to those pins
 after the diodes are placed was not found.
+
+Route-15 (the reset-crossing mend)
+----------------------------------
+
+Route-15 routed the mended netlist with the same stages (commit 41184b7's flow, 342 trunk
+nets). The trunk stage's database reads 0 um in the rule report. The rule report was not run
+on the detailed route's or the route repair's database this time. The route repair's first
+antenna round found 25 nets in violation and held 341 routed trunk nets
+aside (``FLW-1045``), so one trunk net broke the antenna rule on its own after the trunk pass,
+as two did in route-14. The ECO database reads::
+
+    FAIL  clock_trunk: 14.5 um below Metal4 outside pin access on 1 of 342 trunk nets (19 of them into clock gates only): clk_tap_15 14.5 um
+
+The cause is the one described above, and the repair in the trunk stage was not tried again.
+The guide check on ``route.guide`` passes, and the planted faults of both checks were caught.

@@ -416,8 +416,77 @@ is the standard-cell area in um2.
    * - drc-extra-2
      - 8d46710
      - sign-off's DRC with the kit's extra rules on the route-14 database (``make extra-drc``,
+       4 threads); no verdict: front, back, wells and five of seven tiles finished without a
+       marker, two tiles still running after 99 minutes, and the machine's cache with the run
+       was gone before its end was read
+     -
+     -
+     -
+     -
+     - no marker in the finished parts
+     -
+     - signoff.rst
+   * - bench-reset
+     - cdba54b
+     - the testbench's new reset-crossing parts on the RTL of 01801b8 (each fails) and of
+       a01d145 (all twelve runs pass); forced-order and level checks in a scratch copy
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst
+   * - route-15
+     - eebd1d3
+     - ``make -k signoff NUM_CORES=8`` in a clean clone, 80 minutes (50 to the ECO database);
+       then at 41184b7 (no flow input changed) ``make -k signoff`` again on the same build,
+       25 minutes
+     - +0.287
+     - 0
+     - +0.0039 (fast)
+     - 0
+     - 0 after every route stage
+     - 699,517
+     - signoff.rst, route.rst, cts.rst
+   * - signoff-9a
+     - eebd1d3
+     - sign-off of route-15's database before the shift SDC's ``scan_en`` change, SIGNOFF FAIL
+       on setup in the shift mode (-15.82 ns, ``scan_en`` to the ``hclk`` chain)
+     - -15.820 (shift)
+     -
+     - +0.0039
+     - 0
+     - 0 (main deck)
+     - 699,517
+     - signoff.rst
+   * - signoff-9
+     - 41184b7
+     - sign-off of route-15's database (``--record``), SIGNOFF PASS (28 checks, lock not
+       applicable in the clone)
+     - +0.287
+     - 0
+     - +0.0039
+     - 0
+     - 0 (main deck)
+     - 699,517
+     - signoff.rst
+   * - signoff-9r
+     - 41184b7
+     - ``signoff run --release`` on route-15's database from the checkout (6 threads, 15
+       minutes), SIGNOFF PASS (30 checks, the lock among them)
+     - +0.287
+     - 0
+     - +0.0039
+     - 0
+     - 0 (main deck)
+     - 699,517
+     - signoff.rst
+   * - drc-extra-3
+     - eebd1d3
+     - sign-off's DRC with the kit's extra rules on route-15's database (``make extra-drc``,
        4 threads); no verdict when recorded: front, back, wells and five of seven tiles
-       finished without a marker, two tiles still running after 99 minutes
+       finished without a marker, tiles 0 and 4 still running after an hour
      -
      -
      -

@@ -1,9 +1,9 @@
 Full sign-off runs
 ==================
 
-Nine full runs of ``signoff run signoff/louth_beq.toml --record`` have been made, and release 1.0's
-sign-off run was repeated once (signoff-6r), each with
-both modes (``func`` and ``shift``) at the slow, typical and fast corners.
+Full runs of ``signoff run signoff/louth_beq.toml`` are listed in ``runs/runs.rst``. Each
+covers both modes (``func`` and ``shift``) at the slow, typical and fast corners. The first
+ones were:
 
 - signoff-1 and signoff-2 ran on the routed database of commit de1adc7 (``build/louth_beq``).
   signoff-1 included the kit's extra DRC rules and was stopped after more than two hours,
@@ -23,6 +23,139 @@ both modes (``func`` and ``shift``) at the slow, typical and fast corners.
   moved, with the same inputs), then the ECO (eco-2), the routed checks, signoff-6, the
   views (views-2) and our own scripts, among them the exit figures (exit-2). signoff-6 took
   26 minutes and wrote ``runs/signoff.csv`` of that clone.
+
+signoff-9 (the reset-crossing mend)
+-----------------------------------
+
+The RTL of release 1.2 had four faults in its reset crossings and one gap in its constraints:
+
+- After a core reset, a ``STATUS`` read 28 to 38 ns after ``rst_n`` fell returned 0x4
+  (``BUSY`` 0 with neither ``DONE`` nor ``LOST``), because ``LOST`` was set from the
+  registered busy one ``hclk`` edge after ``BUSY`` fell. ``BUSY`` is now held for that cycle.
+- A window read that a core reset met in its last ``hclk`` period ended OKAY with 0, because
+  the window data register was cleared before the requester's ``CORE_RESET`` could fail the
+  read. The register has no reset now.
+- A result read could take results that the core reset was clearing, with OKAY. Result reads
+  now take the word and end two cycles later, with ERROR when ``CORE_RESET`` was 1 in one of
+  the three wait states.
+- ``hresetn`` cleared the core ends of the start and window handshakes at any moment against
+  ``clk``, while job control's and the memory ports' registers that load from them are
+  cleared by ``rst_n`` alone. The link reset's copy of ``hresetn`` is now a two-flop
+  synchronizer on ``clk``.
+- ``scan_en`` was held by case analysis in both modes, so no path from it was timed. The shift
+  mode now leaves it free.
+
+Each fault has its part of the testbench (``core_reset`` and ``ahb_reset`` runs,
+``doc/verification.rst``), run on the old RTL of 01801b8 and on the mended one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Old RTL (01801b8)
+     - Mended RTL
+   * - ``STATUS`` after a core reset (81 tries)
+     - ``STATUS read 1 = 00000004, BUSY 0 without DONE or LOST, rst_n 0.25 ns after an hclk
+       edge in the capture``
+     - pass
+   * - Window read met by a core reset (about 159 tries)
+     - ``read 1020 met by rst_n 80.25 ns after its address phase = 00000000 with OKAY``
+     - pass, 104 tries end with ERROR and the rest with the stored word
+   * - Result read met by a core reset (79 tries)
+     - ``read 0040 ... = 00000000 with OKAY, expected 00008000 or ERROR``
+     - pass, 39 end with ERROR
+   * - ``hresetn`` around the start check (48 tries)
+     - ``hresetn 9.00 ns after the copy edge withdrew the start request``
+     - pass, 32 jobs taken and 16 requests withdrawn
+
+The old RTL was judged with its own one-wait rule for result reads, since the test as
+committed stops every old run first on ``read of 0040 took 1 wait states``. Two further checks
+were run only in a scratch copy of the testbench, because the sign-off's bench may not reach
+inside the design. With ``u_job_control.core_busy`` forced low just before an ``hclk`` edge
+and ``rst_n`` asserted just after it, the old RTL gave ``forced order: STATUS read 1 =
+00000004`` and the mended one passed 18 tries. On the old RTL ``start_request_core`` and
+``link_ready`` changed 0.530 ns after a rising ``clk`` edge, and on the mended one only at
+the edge. The scratch bench is not kept in the repository.
+
+The layout is route-15. ``make -k signoff NUM_CORES=8`` in a clean clone of eebd1d3 with an
+empty build folder took 80 minutes, 50 of them to the ECO database. Stage times from
+``runtime.txt``: synthesis 42 s, floorplan 17 s, placement 164 s, clock stage 99 s, global
+route 266 s, trunk pass 159 s, detailed route 491 s, route repair 603 s, route ECO 740 s,
+finish 152 s, ECO 233 s. Its sign-off run (signoff-9a) failed setup in the shift mode by
+15.82 ns on the 159 scan-enable pins of chain 7: ``scan_en`` was timed against ``clk`` alone,
+so its paths into the ``hclk`` chain took the 8.0 ns crossing bound on top of its 16 ns
+budget. ``scan_en`` now has the same budget against ``hclk``, and its paths into each clock
+are bounded to the 40 ns period. The clone was then advanced to 41184b7 (testbench,
+documents, sign-off configuration, shift SDC and own check, no flow input) and ``make -k
+signoff`` ran again on the same build in 25 minutes. The flow stages were up to date, and it
+ran the routed checks, signoff-9, the views and the own scripts. Make ended with one error,
+the rule report. ::
+
+    SIGNOFF PASS louth_beq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock is not applicable there because the clone lies outside the project's tree.
+``signoff run --release`` on the same database, from the working checkout at 41184b7 in its
+own output folder, took 15 minutes at 6 threads and passes the lock too::
+
+    SIGNOFF PASS louth_beq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make extra-drc`` was started on route-15's database at 4 threads once the ECO database stood
+(21:37). After an hour the front, back and well decks and tiles 1, 2, 3 and 5 had finished
+without a marker, and tiles 0 and 4 were still running, so the item has no verdict in this
+record.
+
+.. list-table:: By class, against signoff-8
+   :header-rows: 1
+
+   * - Class
+     - signoff-8 (release 1.2, 8d46710)
+     - signoff-9 (41184b7)
+   * - Verdict
+     - PASS, 29 passed (30 with ``--release``)
+     - PASS, 28 passed, lock not applicable in the clone (30 with ``--release``)
+   * - Setup slack
+     - +0.324 ns (func, slow), ``snapshot_mem0``'s ``A_DOUT[0]`` to its ``rdata_q[0]``
+     - +0.287 ns (func, slow), ``u_core.u_taps.g_read[0].select[11]`` to
+       ``u_core.u_lanes.g_lane[0].u_lane.operand_a_q[10]``
+   * - Setup slack in the shift mode
+     - ``scan_en`` held at 1, no path from it timed
+     - +3.627 ns (slow, ``hresetn`` to ``u_crossings.u_window_request_sync.stage1`` through the
+       bypassed reset); ``scan_en`` to the SCE pins +11.703 ns
+   * - Hold slack
+     - +0.069 ns (fast), ``scan_in[1]`` to ``u_core.u_sample_line.sample[220]`` (``SCD``)
+     - +0.0039 ns (fast), ``u_capture.write_data[21]`` to ``capture_mem0``'s ``A_DIN[21]``
+   * - Power (typical, workload)
+     - 27.6 mW
+     - 27.5 mW
+   * - Cell area, synthesized cells, logic cells
+     - 695,605 um2, 44,894, 35,713
+     - 699,517 um2, 44,735, 35,661
+   * - Wire
+     - 2,885,610 um
+     - 2,874,335 um
+   * - Rule report
+     - FAIL: 27.5 um below Metal4 on 2 of 355 trunk nets
+     - FAIL: 14.5 um below Metal4 on 1 of 342 trunk nets (``clk_tap_15``)
+   * - Clock report on the run's SPEF
+     - PASS: ``clk`` skew 0.313 ns slow, 0.155 ns fast; insertion 1.958 ns slow
+     - PASS: ``clk`` skew 0.311 ns slow, 0.132 ns fast; insertion 1.972 ns slow
+   * - IR drop, worst rail
+     - 0.166% (VDD, 1.99 mV)
+     - 0.141% (VDD, 1.70 mV)
+   * - Worst slew at slow
+     - 0.440 ns of 0.595 ns (``soft_mem1`` ``A_DIN[24]``)
+     - 0.462 ns of 0.595 ns (``snapshot_mem0`` ``A_DIN[25]``)
+   * - Timing exceptions, endpoints they cover
+     - 18, 1,762
+     - 19, 16,117 (the two ``scan_en`` bounds of the shift mode cover the 4,805 SCE pins at
+       each corner)
+
+The worst hold path is new. The ECO buffered ``u_capture.write_data[21]``'s output with an
+``sg13g2_buf_8`` (its slew was 0.262 ns against the 0.3 ns margin), and the path to the SRAM
+pin kept 0.0039 ns at fast on sign-off's extraction. The ECO's hold repair, to 0.08 ns on its
+own extraction, inserted 15 hold buffers and did not take this path up. The ECO also reported
+10 endpoints inside its 0.3 ns setup margin that it could not repair. Both are met in
+sign-off, and neither was worked on further.
 
 signoff-8 (release 1.2)
 -----------------------
@@ -46,8 +179,8 @@ Make ended with one error, the rule report (below). ::
 
 ``make extra-drc`` was started on the same database at 4 threads after the run (08:07). At
 09:46 the front, back and well decks and five of the seven extra-rule tiles had finished with
-no marker, and tiles 0 and 4 were still running after 99 minutes, so the item has no verdict
-in this record.
+no marker, and tiles 0 and 4 were still running after 99 minutes. The machine's cache, with
+that run, was gone before its end was read, so the item has no verdict.
 
 The design changes against route-13a are in the ECO and in the antenna rounds:
 

@@ -8,10 +8,10 @@ snapshot memories run along the north edge over the capture column. Each pair sh
 channel. The equalizer core fills the middle. The core clock enters at the south-west corner,
 where the chip's clock spine ends, and a designed trunk carries it to the centre of the core.
 
-The clock tree figures in this part (Clocking) are those of release 1.2, the run of commit
-8d46710 (route-14) and its sign-off run (signoff-8). The grid and port strip figures are those
-of the route-4 database, its ECO (eco-2) and the sign-off run on it (signoff-6), and were not
-read again for this part; the integration notes give release 1.2's. The channel traffic and read-register
+The clock tree figures in this part (Clocking) are those of the present layout, the run of
+commit 41184b7 (route-15) and its sign-off run (signoff-9). The grid and port strip figures
+are those of the route-4 database, its ECO (eco-2) and the sign-off run on it (signoff-6), and
+were not read again for this part; the integration notes give route-15's. The channel traffic and read-register
 figures are those of the earlier route-3 database and its ECO (eco-1), whose floorplan is the
 same, and were not counted again.
 
@@ -272,27 +272,28 @@ clocked early by design, and count for insertion.
    :header-rows: 1
 
    * - Figure
-     - Placement estimate, clock stage of the release 1.2 run
-     - Extracted (signoff-8 parasitics)
+     - Placement estimate, clock stage of route-15
+     - Extracted (signoff-9 parasitics)
    * - ``clk`` skew, slow / fast
+     - 0.260 / 0.110 ns
      - 0.311 / 0.132 ns
-     - 0.313 / 0.155 ns
    * - ``clk`` insertion to the latest sink, slow
-     - 1.985 ns
-     - 1.958 ns
+     - 1.960 ns
+     - 1.972 ns
    * - ``clk`` clock-gate pins, slow
-     - 1.098 to 1.426 ns
-     - 1.041 to 1.378 ns
+     - 1.064 to 1.383 ns
+     - 1.014 to 1.356 ns
    * - ``hclk`` skew, slow
-     - 0.024 ns
-     - 0.027 ns
+     - 0.014 ns
+     - 0.019 ns
 
-On extracted parasitics the ``clk`` tree spreads by 0.313 ns at slow, within the 0.6 ns limit
+On extracted parasitics the ``clk`` tree spreads by 0.311 ns at slow, within the 0.6 ns limit
 and the 0.5 ns target. The latest sink is a drain output register
-(``u_drain.read_symbol[5]`` at 1.958 ns) and the earliest a CORDIC register of the phase
-detector (``u_core.u_scalar.u_detector.u_cordic.y[15]`` at 1.645 ns). Release 1.1's tree read
-0.272 ns, with an estimate 0.071 ns short at slow, before a head's sinks were limited by span,
-and release 1.0's read 0.863 ns (signoff-6); their records are in ``runs/cts.rst``.
+(``u_drain.read_symbol[10]`` at 1.972 ns) and the earliest a tap register
+(``u_core.u_taps.g_tap[12].value[19]`` at 1.661 ns). Release 1.2's tree read 0.313 ns with an
+estimate 0.002 ns short at slow. Release 1.1's read 0.272 ns, with an estimate 0.071 ns short,
+before a head's sinks were limited by span, and release 1.0's read 0.863 ns (signoff-6).
+Their records are in ``runs/cts.rst``.
 
 Timing budgets
 ~~~~~~~~~~~~~~
