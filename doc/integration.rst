@@ -30,7 +30,8 @@ the chip sees differently:
 - After a core reset ``STATUS.BUSY`` is held one ``hclk`` cycle longer, until ``LOST`` is set,
   so a ``STATUS`` read that shows ``BUSY`` at 0 after a lost job also shows ``LOST``.
 - The copy of ``hresetn`` into the core domain (the link reset) is a plain two-flop
-  synchronizer on ``clk``, so the core side sees it assert and release on ``clk`` edges.
+  synchronizer on ``clk``, so the core side sees it assert and release on ``clk`` edges, and
+  ``hresetn`` has a shortest low time (the interface note, after the port table).
 - The shift mode no longer holds ``scan_en``. Its paths to every scan-enable pin are timed
   against its 16 ns budget against ``clk`` and against ``hclk`` (see Port budgets and loads).
 

@@ -150,7 +150,8 @@ All signal inputs and outputs are registered inside the block unless the table s
      - Scan chain outputs, tied low in the RTL until scan insertion
 
 The crossings need a ``clk`` period below two ``hclk`` periods and an ``hclk`` period below
-two ``clk`` periods.
+two ``clk`` periods. ``hresetn`` must stay low for at least two ``clk`` periods, so that its
+copy into the core domain has reached the core before the release.
 
 Streams
 -------

@@ -38,7 +38,8 @@ Against release 1.2 (commit 8d46710):
   word that the reset was clearing.
 - The AHB reset reaches the core ends of the start and window handshakes through a two-flop
   synchronizer on `clk`, so job control's decision registers never see them change between
-  `clk` edges.
+  `clk` edges. `hresetn` therefore has a shortest low time, given in the interface note after
+  the port table.
 - The shift mode leaves `scan_en` free, so its switch to all 4,805 scan-enable pins is timed:
   +11.703 ns of setup at slow and +0.375 ns of hold at fast (`make scan-enable-timing`).
 - The locked limits plan 32,000 cells.
