@@ -38,7 +38,7 @@ define timed
 endef
 
 .PHONY: all synth floorplan place place-report ci lanes clean FORCE \
-  test model-test function fourstate ci-place place-checks early
+  test model-test function fourstate lanes-bench ci-place place-checks early
 all: place-report
 
 synth: $(STAMPS)/synth.done
@@ -216,7 +216,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.sha
 	@touch $@
 
 # The checks on the routed database. make -k runs each after a failure of another.
-routed-checks: routed-rules routed-rule-faults routed-floorplan guide-faults
+ROUTED_CHECKS = routed-rules routed-rule-faults routed-floorplan guide-faults
+routed-checks: $(ROUTED_CHECKS)
 
 # The trunk guides of the global route, with a trunk guide moved to Metal3
 .PHONY: guide-faults
@@ -330,7 +331,8 @@ $(STAMPS)/views.done: $(STAMPS)/eco.done $(BLOCK)/views.tcl $(BLOCK)/view_sdc.tc
 
 # Each check first meets a planted fault in a copy of the views, which it must fail, and then
 # judges the views themselves. Run with make -k to see both checks whatever the first gives.
-views-checks: model-check abstract-check
+VIEWS_CHECKS = model-check abstract-check
+views-checks: $(VIEWS_CHECKS)
 
 model-check: $(STAMPS)/views.done
 	$(PYTHON) $(FAULTS)/model_fault.py $(VIEWS) $(BUILD)/faults/model_views
@@ -356,17 +358,34 @@ abstract-check: $(STAMPS)/views.done
 
 # SIGN-OFF
 # The whole flow from the RTL, the checks on the routed database, the hand-off views, the
-# sign-off run in both modes and our own scripts on its parasitics and grid currents. Run
-# it with make -k so that every check reports, whatever failed before it.
+# sign-off run in both modes and our own scripts on its parasitics and grid currents. The
+# flow to the ECO database comes first, and make signoff stops if it fails. Every part after
+# it is then made in its own make, whatever the parts before it gave, so that a failed check
+# stops neither the sign-off run nor the views. The last lines list each part that failed,
+# and make signoff fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/full
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+SIGNOFF_PARTS = $(ROUTED_CHECKS) signoff-run views $(VIEWS_CHECKS) $(OWN_CHECKS)
 .PHONY: signoff signoff-run own-checks clock-routed em scan-shift-final fourstate-final
-signoff: routed-checks signoff-run views views-checks own-checks
+signoff:
+	$(MAKE) --no-print-directory eco
+	@mkdir -p $(BUILD); failed=; for part in $(SIGNOFF_PARTS); do \
+	  echo "make signoff: $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	{ for part in $(SIGNOFF_PARTS); do \
+	    case " $$failed " in *" $$part "*) echo "FAIL  $$part";; *) echo "pass  $$part";; esac; \
+	  done; } > $(BUILD)/signoff_parts.txt; \
+	echo "make signoff: parts of $(abspath $(BUILD))"; cat $(BUILD)/signoff_parts.txt; \
+	case " $$failed " in *" routed-rules "*) grep -h "^FAIL" $(BUILD)/rule_report.txt;; esac; \
+	grep -h "^SIGNOFF " $(BUILD)/signoff_full.txt | tail -1; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-run: $(STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -D variant=eco -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.txt
 
-own-checks: clock-routed em scan-shift-final fourstate-final timing-paths scan-enable-timing exit-figures pictures
+OWN_CHECKS = clock-routed em scan-shift-final fourstate-final timing-paths scan-enable-timing exit-figures pictures
+own-checks: $(OWN_CHECKS)
 
 # Worst setup and hold paths of the sign-off run, by mode, corner and path group.
 .PHONY: timing-paths
@@ -478,7 +497,7 @@ lanes:
 SIGNOFF_CONFIG = signoff/louth_beq.toml
 FAULTS = tests/faults
 
-test: model-test function fourstate
+test: model-test function fourstate lanes-bench
 
 model-test:
 	$(PYTHON) -m model.selftest
@@ -495,6 +514,16 @@ fourstate:
 	$(PYTHON) scripts/fourstate.py --patch $(FAULTS)/fourstate_scalar_step_reset.patch \
 	  --work $(BUILD)/faults/fourstate_step | tee $(BUILD)/faults/fourstate_step.txt; test $$? -eq 1
 	grep "FOURSTATE FAIL: .* failed assertions" $(BUILD)/faults/fourstate_step.txt
+
+# The bench of design.json at LANES = 2 and 3, which the sign-off's checks (at the RTL's LANES
+# = 1) never build, and its planted fault: the three-lane snapshot writer started by either of
+# its two conditions instead of both, which hangs every job.
+lanes-bench:
+	$(PYTHON) scripts/lanes_bench.py --threads $(NUM_CORES) --work $(BUILD)/lanes_bench
+	@mkdir -p $(BUILD)/faults
+	$(PYTHON) scripts/lanes_bench.py --lanes 3 --patch $(FAULTS)/snapshot_start_or_arm.patch --threads $(NUM_CORES) \
+	  --work $(BUILD)/faults/lanes_bench > $(BUILD)/faults/lanes_bench.txt; test $$? -eq 1
+	grep "^FAIL  lanes3: +test=qam256 failed" $(BUILD)/faults/lanes_bench.txt
 
 # CI: the flow through global placement, then the checks on the placed database
 ci-place: place-report place-checks early

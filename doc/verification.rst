@@ -267,6 +267,41 @@ changes of the job units' RTL (operators and constants, drawn at random). Seven 
 one run fail. The eighth, the reset value of the capture's done pulse, changes no output (see
 below).
 
+Other lane counts
+-----------------
+
+The RTL's top sets ``LANES`` = 1, the value that the cell count chose (``runs/lanes.rst``), and
+the bench sets no parameter of the design. The sign-off's bench, mutant and coverage checks
+therefore build one lane only, and the code that only two or three lanes switch on (the
+two-lane snapshot writer, the three-lane writer's reads in the lanes' idle cycles, the lane
+array and tap bank at more than one lane) is run by ``scripts/lanes_bench.py`` alone
+(``make lanes-bench``, part of ``make test``). It copies the top with its ``LANES`` default set
+to 2 and to 3, builds the bench of ``design.json`` on each copy with Verilator as the exit
+figures script does, and makes all twelve runs from the same random start. Each run must end
+in ``BENCH PASS``, and the workload run must report the lanes it was built with and at most
+2 x ceil(24/LANES) + 12 cycles a symbol.
+
+On the RTL of a3704a1, the last change to which is a01d145, all twelve runs pass at both values. The
+workload gives 36 cycles a symbol at two lanes and 28 at three, the planned slots. Both builds
+and all 24 runs took 43 s at 4 threads.
+
+Its planted fault (``tests/faults/snapshot_start_or_arm.patch``) starts the three-lane snapshot
+writer on either of its two conditions, the slot's start or the snapshot's arm, instead of on
+both together. The writer then copies the taps in every slot, its ``busy`` output is high in
+the last cycle of every slot, and the sweep never leaves its last state. Every run at three
+lanes stops with no end-of-job interrupt. ``make test`` requires the script to fail with it,
+with the ``qam256`` run among the failures.
+
+We also made five more single changes to the snapshot writer, as scratch patches that are not
+kept, and ran the script on each at the lane count that uses the changed line. Four made all
+twelve runs fail: the count ending at cycle 26 instead of 27, pair 11's write dropped, the
+two-lane even word taken from lane 1, and the three-lane pair's lane select taken modulo 2.
+The fifth, the three-lane ``busy`` without its registered write enable, passed all twelve runs.
+We did not prove that change equivalent; this is reasoning only. The sweep reads ``busy`` only
+in a slot's last cycle (27 of 0 to 27). The write enable is high in cycles 9 to 19 and in cycle
+0 of the next slot, and in the arm's slot the count is still running at cycle 27, so that term
+of ``busy`` never holds the sweep.
+
 Mutants
 -------
 

@@ -70,7 +70,7 @@ def sram_models():
     return models
 
 
-def build(design, name, sources, work, threads, timeout):
+def build(design, name, sources, work, threads, timeout, monitors=(PROBE,)):
     folder = os.path.join(work, name)
     os.makedirs(folder, exist_ok=True)
     bench = design["bench"]
@@ -82,7 +82,7 @@ def build(design, name, sources, work, threads, timeout):
                "--top-module", bench["top"], "--Mdir", os.path.join(folder, "obj"), "-o", "bench",
                "--build-jobs", str(threads), "--output-split", "20000",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1"]
-    command += sources + files + [PROBE]
+    command += sources + files + list(monitors)
     code, output, seconds = tool(command, os.path.join(folder, "build.log"), timeout)
     binary = os.path.join(folder, "obj", "bench")
     if code != 0 or not os.path.isfile(binary):

@@ -81,8 +81,8 @@ Every row is from route-15: the flow and the own scripts of that run, signoff-9 
 | MER | the netlist's MER equals the reference model's (512-symbol 256-QAM burst, two sweeps) | 26.83 dB on the model, the RTL and the final netlist, accumulators bit-exact (054a6000, 0002cf51) | route-15 |
 | Size | about 32,000 cells (the size check allows 48,000 logic cells) | 35,661 logic cells, 44,735 in all after synthesis, 48,019 placed | signoff-9 |
 | LANES | 1 to 3, nearest 32,000 cells | 1 (35,661 / 41,817 / 51,397 logic cells at 1 / 2 / 3) | route-15 (`make lanes`) |
-| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass | signoff-9 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | signoff-9 |
+| Function | bit-exact with the reference model | 12 of 12 bench runs pass on the RTL; gate-level runs on the final netlist: 24 of 24 items pass; 12 of 12 runs at LANES = 2 and 12 of 12 at LANES = 3, 36 and 28 cycles a symbol | signoff-9, lanes-bench |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20, drawn at LANES = 1 (the sign-off draws none in code that only two or three lanes use) | signoff-9 |
 | Coverage | 90% of lines and branches | 98.1% lines, 97.5% branches | signoff-9 |
 | Starting utilization | 52% | 51.8% at the floorplan, 58.1% routed | route-15, signoff-9 |
 | Outline | 1.6:1, at most 3,107,000 um2 | 2220.96 x 1398.60 um (1.59:1), 3,106,235 um2 | signoff-9 |
@@ -111,7 +111,9 @@ Closed:
   reset crossings (`STATUS` after a core reset, window and result reads met by a core reset,
   the AHB reset's copy into the core domain). Synthesis of the same RTL repeats byte for byte
   (`runs/synthesis.rst`).
-- Testbench of twelve runs, mutants and coverage in CI. The `core_reset` and `ahb_reset` runs
+- Testbench of twelve runs, mutants and coverage in CI, and the same twelve runs on the RTL
+  built with LANES = 2 and 3, with a planted fault in the three-lane snapshot writer that
+  every run catches (`doc/verification.rst`). The `core_reset` and `ahb_reset` runs
   sweep the resets against `STATUS`, window and result reads and the start check, and each of
   those parts fails on the RTL of release 1.2. The surviving mutants are the known five and
   change no output (`doc/verification.rst`).
@@ -147,7 +149,8 @@ Open:
   repair gives it diodes and the trunk pass, run again into the routed design, reaches the
   diodes by Metal2 and Metal3 jogs. Repairing release 1.2's two such nets in the trunk stage
   stopped the router on `DRT-1231` at 51 signal pins, and that was not tried again
-  (`runs/route.rst`). The item stands in `signoff/pending` as the project's own row.
+  (`runs/route.rst`). The item stands in `signoff/pending` as the project's own row, and
+  `make signoff` lists `routed-rules` as its failed part and ends with an error status.
 - Hold at fast is met by 0.0039 ns on `u_capture.write_data[21]` to `capture_mem0`'s
   `A_DIN[21]`, after the ECO buffered that register's output. The ECO's hold repair to 0.08 ns
   on its own extraction did not take the path up, and it was not worked on further.
@@ -178,16 +181,24 @@ The test command is
     make test
 
 It runs the model's self-test, the sign-off command's function checks (lock, design, the
-twelve bench runs, mutants and coverage) and the four-state reset simulation with its planted
-fault. CI (`.ci/run`) runs it and then `make ci-place`: the flow through placement, the
+twelve bench runs, mutants and coverage), the four-state reset simulation with its planted
+fault, and the twelve bench runs on the RTL built with LANES = 2 and 3 with theirs
+(`make lanes-bench`). The sign-off's checks build the RTL at its LANES = 1 only, so the code
+that two or three lanes switch on is run by that last part alone. CI (`.ci/run`) runs it and then `make ci-place`: the flow through placement, the
 floorplan check, the manufacturability rule script, the rail-feed check, their planted faults
 and `signoff run --early` on the placed database.
 
-`make -k signoff` rebuilds every level from a clean checkout to GDS and the ECO database, runs
-the checks on the routed database, runs `signoff run` in full (both modes, three corners, with
-`--record`), writes the hand-off views from the sign-off run's parasitics and checks them, and
-runs the own scripts on the run's output: clock report, EM, scan shift, four-state, the worst
-timing paths, the `scan_en` timing, the exit-criterion figures and the layout pictures.
+`make signoff` rebuilds every level from a clean checkout to GDS and the ECO database, and
+stops there if that fails. It then runs the checks on the routed database, runs `signoff run`
+in full (both modes, three corners, with `--record`), writes the hand-off views from the
+sign-off run's parasitics and checks them, and runs the own scripts on the run's output: clock
+report, EM, scan shift, four-state, the worst timing paths, the `scan_en` timing, the
+exit-criterion figures and the layout pictures. Each of these parts runs in its own make,
+whatever the ones before it gave, so a failed check stops neither the sign-off run nor the
+views. The last lines list every part as `pass` or `FAIL` (kept in
+`build/louth_beq/signoff_parts.txt`), with the rule report's failures and the sign-off verdict,
+and `make signoff` fails if any part did. While the rule report's miss stands (see the open
+items), it therefore ends with `routed-rules` failed and an error status after SIGNOFF PASS.
 Route-15 took 80 minutes at 8 threads (`NUM_CORES=8`, the default), 50 of them to the ECO
 database.
 
@@ -195,7 +206,7 @@ Other targets, in flow order: `make synth`, `floorplan`, `place`, `place-report`
 `scan-shift`, `global-route`, `detail-route`, `route-repair`, `route-eco` (`route` runs all four),
 `finish`, `eco`, `routed-checks`, `signoff-run`, `views`, `views-checks`, `own-checks`,
 `timing-paths`, `scan-enable-timing`, `exit-figures`, `pictures` and `lanes` (synthesis at LANES 1 to 3 for the cell
-counts). Each stage reruns when the content of its inputs changes. Results go to
+counts); `lanes-bench` is part of `make test`. Each stage reruns when the content of its inputs changes. Results go to
 `build/louth_beq/`, or to the folder that `BUILD=` names.
 
 The project needs these installed tools:
