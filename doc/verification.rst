@@ -281,9 +281,10 @@ figures script does, and makes all twelve runs from the same random start. Each 
 in ``BENCH PASS``, and the workload run must report the lanes it was built with and at most
 2 x ceil(24/LANES) + 12 cycles a symbol.
 
-On the RTL of a3704a1, the last change to which is a01d145, all twelve runs pass at both values. The
-workload gives 36 cycles a symbol at two lanes and 28 at three, the planned slots. Both builds
-and all 24 runs took 43 s at 4 threads.
+In run lanes-bench (commit 9cb9b56, whose RTL last changed in a01d145) all twelve runs pass
+at both values. The workload gives 36 cycles a symbol at two lanes and 28 at three, the
+planned slots. Both builds and all 24 runs took 43 s at 4 threads, and 42 s at 8 threads in
+CI's run of ``make test`` on the same commit.
 
 Its planted fault (``tests/faults/snapshot_start_or_arm.patch``) starts the three-lane snapshot
 writer on either of its two conditions, the slot's start or the snapshot's arm, instead of on

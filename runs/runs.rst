@@ -482,6 +482,31 @@ is the standard-cell area in um2.
      - 0 (main deck)
      - 699,517
      - signoff.rst
+   * - lanes-bench
+     - 9cb9b56
+     - ``make lanes-bench``: the twelve bench runs on the RTL built with LANES = 2 and 3, 12 of
+       12 pass at each (36 and 28 cycles a symbol); the planted snapshot-writer fault fails all
+       twelve at LANES = 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - ../doc/verification.rst
+   * - route-15r
+     - a3704a1
+     - ``make eco NUM_CORES=8`` in a clean clone with an empty build folder (52 minutes), then
+       at 9cb9b56 (no flow input changed) ``make signoff NUM_CORES=8`` without ``-k`` on the
+       same build (31 minutes): every part made, SIGNOFF PASS (28 checks), ``routed-rules``
+       the one failed part, exit status 2; figures equal to route-15's
+     - +0.287
+     - 0
+     - +0.0039 (fast)
+     - 0
+     - 0 (main deck)
+     - 699,517
+     - signoff.rst
    * - drc-extra-3
      - eebd1d3
      - sign-off's DRC with the kit's extra rules on route-15's database (``make extra-drc``,

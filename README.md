@@ -28,6 +28,11 @@ written. After an hour the front, back and well decks and five of the seven extr
 had finished without a marker, and tiles 0 and 4 were still running, as in the attempt on
 release 1.2.
 
+Route-15r rebuilt the same layout from a clean clone (`make eco`, then `make signoff` without
+`-k` at 9cb9b56). Every part of `make signoff` ran, the sign-off run read SIGNOFF PASS, and the
+rule report was the one failed part. The sign-off figures and the worst timing paths came out
+identical to route-15's (`runs/signoff.rst`).
+
 Against release 1.2 (commit 8d46710):
 
 - After a core reset `STATUS.BUSY` is held until `LOST` is set, so a `STATUS` read never
