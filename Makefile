@@ -244,7 +244,7 @@ routed-floorplan: $(STAMPS)/eco.done
 	  --cells $(BUILD)/cells.json
 
 # An ECO on the routed database, as its own ORFS variant, whose final report and GDS are
-# ORFS's. Its database is the one that is signed off and handed over.
+# ORFS's. Its database is the one that `signoff run` judges and that is handed over.
 ECO_RESULTS = $(BUILD)/results/ihp-sg13g2/louth_beq/eco
 eco: $(STAMPS)/eco.done
 

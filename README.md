@@ -12,11 +12,12 @@ SG13G2, with a 118 MHz core clock and a 75 MHz AHB clock.
 
 ## Present layout
 
-The block as it stands is the design of commit 41184b7, laid out in run route-15 and signed
-off: `signoff run` reads SIGNOFF PASS on its database (signoff-9, 28 checks pass; the lock is
-not applicable in the build's clone, which lies outside the project tree, and passes in the
-checkout). `signoff run --release` on the same database, from the checkout at 41184b7, reads
-SIGNOFF PASS with 30 checks, the lock among them (signoff-9r, 15 minutes at 6 threads).
+The block as it stands is the design of commit 41184b7, laid out in run route-15. It is not
+signed off, because the rule report fails (see the open items). `signoff run` reads SIGNOFF
+PASS on its database (signoff-9, 28 checks pass; the lock is not applicable in the build's
+clone, which lies outside the project tree, and passes in the checkout). `signoff run
+--release` on the same database, from the checkout at 41184b7, reads SIGNOFF PASS with 30
+checks, the lock among them (signoff-9r, 15 minutes at 6 threads).
 Route-15 was one `make -k signoff NUM_CORES=8` in a clean clone of eebd1d3 with an empty build
 folder (80 minutes, 50 of them to the ECO database). The clone was then advanced to 41184b7,
 which changes the testbench, the documents, the sign-off configuration, the shift SDC and an
@@ -144,7 +145,7 @@ Closed:
   EM, scan shift and four-state on the final netlist, `scan_en` timing in the shift mode with
   its planted fault, worst timing paths (`runs/timing_paths.txt`), and the exit-criterion
   figures. The clock arrival by sink group (`make clock-groups`) was not run on route-15.
-- The integration drop from the signed-off database (`make views`), with its timing-model and
+- The integration drop from route-15's ECO database (`make views`), with its timing-model and
   abstract checks passing (`doc/integration.rst`).
 
 Open:
